@@ -1,0 +1,698 @@
+Baikal-RPB design plan
+======================
+
+Baikal-RPB is the transmit buffer and replay engine of one switch station.
+The crossbar writes each TLP once, as linked 64-byte cells, into a 48 KB cell
+store, and four x4 ports read it out, send it again on a NAK or a replay
+timeout, and release it when their link partner acknowledges it. A multicast
+TLP is stored once and read once per destination port, so a replay is a
+second read of the store and never a copy. The pins, packet formats,
+registers and outside rules are given in "Baikal-RPB interface" and are not
+repeated here. This plan says how the block meets them.
+
+Data flow
+---------
+
+A TLP enters on the west edge, one 512-bit cell per ``core_clk`` cycle. The
+write port takes a free cell from the allocator for every cell, writes it into
+one of three banks, records its successor in the cell metadata, and enqueues
+the TLP to the sequencer of every port in its destination mask. Each sequencer
+gives the TLP its sequence number and keeps its descriptor (head cell and
+length) in a replay ring addressed by that number. When the port's FIFO has
+room, the sequencer walks the TLP's cells through the metadata and reads them,
+one cell per core cycle for the whole block, into the port's transmit FIFO.
+The FIFO crosses into ``pclkN``, where the port splits each cell into four
+16-byte beats, adds the LCRC and drives the PHY.
+
+ACK and NAK DLLPs come back on the east edge and cross into ``core_clk``. An
+ACK lets the sequencer release the TLPs it covers. The free walk then follows
+each released TLP's cells, drops the port's reference on each, frees a cell
+when its last reference goes, and returns one cell credit of that port for
+every cell.
+
+Units and pipeline
+------------------
+
+=====================  =====  ==============================================
+Unit                   Clock  Job
+=====================  =====  ==============================================
+``write_port``         core   Input register, cell requests, bank and
+                              metadata writes, enqueue to each port in the
+                              mask that is up, progress of the TLP being
+                              written. Configuration packets go to
+                              ``config_regs``.
+``cell_allocator``     core   768-bit free map, 2-bit reference counts, one
+                              free candidate per bank, write bank choice.
+``bank_arbiter``       core   One read per cycle among the sequencers (round
+                              robin), SRAM addresses, read mux chain, read
+                              data register.
+``cell_metadata``      core   Copies A and B, readiness, holding register.
+``port_sequencer`` x4  core   Sequence numbers, enqueue queue, replay ring,
+                              transmit walk, ACK and NAK, replay timer,
+                              REPLAY_NUM, release, flush.
+``free_walk``          core   Release jobs, one cell per cycle via copy B.
+``config_regs``        core   Registers, credit counters and messages,
+                              completions.
+``tx_fifo`` x4         both   ``FIFO_DEPTH`` whole-cell entries, Gray
+                              pointers, reset handshakes.
+``tx_port`` x4         pclkN  Beat and output registers, LCRC, nullify beat,
+                              DLLP input, ACK/NAK crossing, data link reset.
+=====================  =====  ==============================================
+
+Only the wrappers (``sram_256x256``, ``sram_256x32``, ``sram_128x64_2p``,
+``clock_gate``, ``sync_cell`` and ``reset_sync``) instantiate kit cells and
+macros.
+
+Cut-through pipeline
+~~~~~~~~~~~~~~~~~~~~
+
+With no contention, a cell moves as below. Edges are counted from the core
+edge that accepts it.
+
+====  =====  ===============================================================
+Edge  Clock  Step
+====  =====  ===============================================================
+0     core   Cell captured in the ``write_port`` input register.
+1     core   Cell allocated, both macros of the bank written, TLP enqueued.
+2     core   Sequencer request, arbitration, read address into the bank.
+3     core   Read data through the AND-OR chain into the read data register.
+4     core   FIFO entry written, write pointer advanced.
+5, 6  port   Write pointer through the two-stage synchronizer.
+7     port   Beat mux into the beat register.
+8     port   Output register, first 16 bytes on ``portN_tx_data``.
+====  =====  ===============================================================
+
+The bound is 12 cycles, so four stages are spare. If timing forces a stage,
+it goes on the write bus out of the west strip, on the read bus from the read
+data register to the FIFO storage in the east region, or into the
+synchronizer as a third flop. Each costs one of the four.
+
+Memories and address maps
+-------------------------
+
+Cell store
+~~~~~~~~~~
+
+The store holds 768 cells in three banks. A bank is a pair of
+``fakeram7_256x256`` macros written and read together, the low macro holding
+bits 255:0 of the cell and the high macro bits 511:256. A cell is named by
+its index ``{bank[1:0], row[7:0]}``, bank 0 to 2 and row 0 to 255, and the
+same 10-bit index is used by the free map, the metadata and every pointer.
+
+The allocator keeps one free candidate per bank from a find-first over that
+bank's 256 bits of the free map. In every cycle the bank arbiter grants at
+most one read, and the write goes to a bank other than the read's, chosen in
+turn among those with a free candidate. A cell freed by the free walk in one
+cycle can be allocated from the next.
+
+Cell metadata
+~~~~~~~~~~~~~
+
+Every cell has a 21-bit metadata entry:
+
+===========  ================================
+Bits         Field
+===========  ================================
+``[9:0]``    Next cell index
+``[15:10]``  Byte count of the cell minus one
+``[16]``     End of TLP
+``[20:17]``  Spare, written 0
+===========  ================================
+
+There are two copies. Copy A is read by the transmit walks and copy B by the
+free walk, and the write port writes both with the same entry in the same
+cycle. Each copy is two ``fakeregfile_128x64`` macros. An entry lives in
+macro ``row[7]``, word ``row[6:0]``, lane ``bank``, where lane b is bits
+``[21b+20:21b]`` of the 64-bit word and is written through the write mask.
+For example cell ``{2, 8'h85}`` is lane 2 of word 5 in the second macro of
+each copy.
+
+An entry falls due when its cell's successor is allocated or its TLP ends.
+At the end of a TLP of two or more cells, two entries fall due in one cycle
+and may need the same macro. The second then goes into a one-entry holding
+register and is written in the next cycle. One entry is enough because the
+cycle after such a pair can add at most one more entry, so the backlog never
+exceeds one.
+
+Readiness is kept per entry as a 768-bit map. A bit is set by the edge that
+writes the entry and cleared when the cell is allocated. A reader may use an
+entry only when its bit was already set in the cycle of the read, because a
+macro read in the cycle of a write to the same word returns the old entry.
+
+Replay ring
+~~~~~~~~~~~
+
+Each port has one ``fakeram7_256x32`` ring, a single-port macro indexed by
+``seq[7:0]``:
+
+===========  ================
+Bits         Field
+===========  ================
+``[9:0]``    Head cell index
+``[20:10]``  TLP length in DW
+``[31:21]``  Spare, written 0
+===========  ================
+
+A port never holds more than 256 TLPs, because each one holds at least one of
+the port's cell credits and a quota is at most 256. Ring reads (transmit
+start, replay, release and flush) go first. Enqueue writes wait in an 8-entry
+enqueue queue, and a sequencer that reaches a TLP still in that queue takes
+the descriptor from there. The sequencer also keeps its own copy of the
+descriptor of the TLP it is reading, so a ring entry is not needed once its
+TLP is acknowledged and its release read is done.
+
+Credits
+-------
+
+The crossbar sends only with credits in hand. There are three kinds. Cell
+and TLP credits come back on the credit channel (see "Baikal-RPB interface",
+section Credit channel), and the configuration credit with each completion.
+
+====================  =====  ====================  ==========================
+Kind                  Count  Spent on each         Returned
+====================  =====  ====================  ==========================
+Cell credit, port N   quota  cell sent to port N   when the cell drops port N
+TLP credit, port N    8      TLP sent to port N    when it leaves the enqueue
+                                                   queue for the ring
+Configuration credit  1      configuration packet  with the completion
+====================  =====  ====================  ==========================
+
+While it waits for a message slot, the block adds up returns of one kind and
+port, so one message can carry many credits. Waiting kinds and ports are
+served in turn, one message per cycle.
+
+Issued credits and quotas
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block counts the cell credits issued to each port. A credit counts from
+the cycle it is sent until it is held back or reclaimed, and one spent on a
+stored cell stays issued while the cell holds that port's reference. The
+quota rules keep every quota at or below 256 and their sum at or below 511.
+A quota write that breaks either is refused with an error completion.
+
+When a cell drops port N's reference, the credit goes back to the crossbar
+unless port N has more credits issued than its quota, in which case it is
+held back and port N's count falls by one. When port N has fewer credits
+issued than its quota and all ports together have fewer than 511, the block
+issues new credits to port N. A raised quota is therefore granted as credits
+come back, and a lowered quota takes effect through held-back returns.
+
+The total of 511 matters for the banks. A cell in use holds at least one
+issued credit, so at most 511 cells are in use and at least 257 are free.
+One bank holds only 256 cells, so at least two banks have a free cell at
+every moment, and the write always finds a bank other than the one being
+read. If the quotas could add up to 768, every free cell could sit in one
+bank, and reads of that bank would then stall for as long as writes went
+on.
+
+Reclaim
+~~~~~~~
+
+A port that is idle sends nothing back, so held-back returns alone would
+never move quota away from it. A quota write that leaves port N's issued
+credits above its new quota therefore sends a reclaim request for port N,
+unless one is outstanding already. The crossbar answers once with the number
+of unspent port-N credits it gave up, and the block takes that number off
+port N's count. If the answer leaves port N still above its quota, the rest
+comes through held-back returns. An answer that arrives while
+``xbar_stop_req`` is high is ignored, and the outstanding flag is cleared by
+a core reset.
+
+Starting credits after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``xbar_stop_req`` is high in reset and stays high until ``xbar_stop_ack`` has
+been seen high with the core out of reset. In the next nine cycles the block
+sends the starting values with ``xbar_credit_init`` high, in this order: cell
+credits of ports 0 to 3 (each port's quota, 127 after reset), TLP credits of
+ports 0 to 3 (8 each) and the configuration credit (1). The issued cell credits
+of each port start at its quota. ``xbar_stop_req`` falls in the cycle after the
+last message, and a cell presented in the cycle after that is accepted. Because
+the values replace the crossbar's counters, credits that it held before the
+reset can never add to new ones.
+
+Cut-through rules
+-----------------
+
+A sequencer may start a TLP once its head cell is written, which happens at the
+edge that allocates the cell (edge 1 of the pipeline). To read the next cell it
+needs a next pointer. It takes it from metadata copy A only if that entry's
+readiness bit was set at least one cycle earlier. Otherwise it takes it from
+the write port's progress, which gives the last two cells allocated to the TLP
+being written, in order. A sequencer that has caught up with the write port
+waits for the next cell.
+
+The holding register matters here. At the end of a TLP, the last entry may
+fall due in the same cycle as the one before it and be written a cycle
+later. Its readiness bit stays clear until then, so a sequencer that reaches
+it in that cycle takes the pointer from the write port or waits, and never
+reads the old entry. The free walk follows the same rule on copy B.
+
+Replay rules
+------------
+
+The ports follow the data link layer as described in "Design of General
+Peripheral Interface Using Serial Link" (section II.2 on the data link layer
+and section III.3 on retransmission and its replay buffer addressed by
+sequence number) and in "A H/W & S/W Co-Design and Functional
+Co-Verification for PCI Express Controller" (section 2, and section 3 under
+the handling of received ACK and NAK DLLPs and timer management). The second
+runs its replay timer in firmware, while ours is in hardware, one per port.
+
+Each sequencer keeps the next sequence number to give, the next to send, and
+the last acknowledged (4095 after a reset, so the first TLP is 0). A TLP
+counts as sent from the cycle its head cell is read for the FIFO, and is
+unacknowledged from then until an ACK or NAK covers it.
+
+ACK and NAK
+  A DLLP with AckNak_Seq_Num n, where n is an unacknowledged TLP,
+  acknowledges every TLP up to n. This is progress, which sets REPLAY_NUM to
+  0 and restarts the timer, or stops it when nothing is left. A DLLP whose n
+  is the last acknowledged TLP makes no progress. Any other n is ignored and
+  counted in ``PORT_COUNT_N``. A NAK, once applied, also asks for a replay.
+
+Replay timer
+  The timer counts core cycles while the port has unacknowledged TLPs and
+  ``CONTROL[8]`` is set. It restarts when a TLP is sent and the timer is not
+  running, and on progress. When it reaches ``REPLAY_TIMEOUT`` a replay
+  starts and the timer stops, so it runs again from the first TLP that the
+  replay sends.
+
+REPLAY_NUM
+  Every replay start adds one to the 2-bit REPLAY_NUM. The replay that takes
+  it from 3 to 0 is a rollover. It still runs, and it also pulses
+  ``portN_retrain`` for one port cycle and counts in ``PORT_COUNT_N``. A
+  replay request with nothing unacknowledged is not started and not counted.
+
+Replay order
+  The sequencer first finishes reading the TLP it is sending. It then sends
+  every unacknowledged TLP again, oldest first, with its own sequence number
+  and ``tx_replay`` high, and only then goes on with new TLPs. Note that TLPs
+  whose cells are already in the FIFO go out ahead of the replay, because a
+  FIFO entry cannot be taken back.
+
+Skip and finish
+  A TLP acknowledged during a replay before it is read again is skipped. One
+  that is being read when its ACK arrives is finished. A NAK during a replay
+  starts it again from the oldest unacknowledged TLP once the TLP being read
+  is finished.
+
+Release
+  A TLP is released when it is acknowledged and the sequencer is not reading
+  it. The TLPs that an ACK covers are released oldest first, one ring read
+  each, and each read hands the free walk a job (port, head cell, cell
+  count). The TLP being read when its ACK arrives is released from the
+  sequencer's own copy of its descriptor after its last cell is read. The
+  free walk takes one cell per cycle, so a TLP of 5 cells frees its cells
+  and returns 5 credits over 5 cycles.
+
+A port whose enable bit in ``CONTROL`` is 0 starts no TLP, new or replayed,
+and finishes the one it is reading.
+
+Resets
+------
+
+Every flop with a reset value resets synchronously, because no ASAP7 scan flop
+has an asynchronous reset. Each reset pin goes through ``reset_sync``, two
+flops in its own clock. The synchronizer output is set by the second edge after
+the pin falls, so the logic holds its reset values from the third edge on. This
+is why every reset pin must stay low for three cycles. Release takes two edges
+the same way. In the tables below, an edge marked + counts from the step
+above it in that clock. All counts are planned and assume that the other
+domain's clock runs.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+The store, the rings and every credit counter are lost, so every link must go
+down and start again from sequence 0.
+
+=====  ===========  ==========================================================
+Clock  Edge         Step
+=====  ===========  ==========================================================
+core   1, 2         ``core_rst_n`` through ``reset_sync``.
+core   3            Core logic at reset values, ``xbar_stop_req`` high, cells
+                    discarded, FIFO write pointers held at 0. A core-down
+                    level goes to each port.
+pclkN  1, 2         Core-down through ``sync_cell``.
+pclkN  3            The port stops reading its FIFO. A TLP in transmission
+                    gets its nullify beat once the beat on the pins is taken.
+pclkN  3, or later  At 3, or at the edge that takes the nullify beat:
+                    ``portN_dl_reset`` high, ``dllp_ready`` low, read pointer
+                    0, port side of the ACK/NAK handshake cleared. A
+                    read-side-clear level goes to the core.
+core   +1, +2       Read-side clear through ``sync_cell``.
+core   +3           Once the core is out of reset (third edge after the pin
+                    rises) and the read side is clear, a release level goes
+                    to the port.
+pclkN  +1 to +3     Release through ``sync_cell``, then ``portN_dl_reset``
+                    falls and ``dllp_ready`` rises.
+=====  ===========  ==========================================================
+
+Meanwhile the credit channel restarts as described under Credits. With
+``xbar_stop_ack`` already high, the nine messages take the nine cycles after
+the first cycle out of reset, and the first cell can be accepted two cycles
+after the last message.
+
+The nullify beat carries zero data, ``dw`` 3, ``eop`` and ``nullify`` high,
+and the inverse of the LCRC over every beat of the TLP including itself.
+A port that is still down when TLPs arrive is treated as in a port reset: it
+is left out of their masks and its credits go back at once.
+
+The reset moves the write pointer to 0 in one step, which can change several
+Gray bits at once. The read side therefore ignores its copy of the write
+pointer from core-down until the release, by which time the copy has settled.
+
+Port reset alone
+~~~~~~~~~~~~~~~~
+
+The port's own logic resets at once, without waiting for the core. The core
+then flushes every TLP of that port and only then lets the port come up.
+
+=====  ===========  ==========================================================
+Clock  Edge         Step
+=====  ===========  ==========================================================
+pclkN  1, 2         ``portN_rst_n`` through ``reset_sync``.
+pclkN  3            ``tx_valid`` low without ending the TLP,
+                    ``portN_dl_reset`` high, ``dllp_ready`` low, read pointer
+                    0. The port is held, and a port-down level goes to the
+                    core.
+core   1, 2         Port-down through ``sync_cell``.
+core   3            New TLPs leave the port out of their masks and its credits
+                    go back at once. The sequencer stops filling the FIFO and
+                    clears its side of the ACK/NAK handshake.
+core   then         After the TLP being written ends, the flush hands every
+                    queued, unacknowledged or in-transmission TLP to the free
+                    walk, one ring read per TLP.
+core   +1           Sequencer pointers and FIFO write pointer at 0, release
+                    level to the port.
+pclkN  +1 to +3     Release through ``sync_cell``. With its own reset released,
+                    the port leaves the held state, ``portN_dl_reset`` falls,
+                    ``dllp_ready`` rises, and the next TLP has sequence 0.
+=====  ===========  ==========================================================
+
+For an empty port the flush takes a few cycles, and the port comes up about
+15 ns after the pin falls, or three port cycles after it rises, whichever is
+later. The worst flush, a 128-cell TLP still being written followed by 256
+cells of the port, takes about 400 core cycles.
+
+Holding the read pointer and the port until the release matters. The core
+sees the port down two or three core cycles late, and may write cells into
+the FIFO in that time. Because the write pointer is cleared only after the
+flush and the read side waits for the release, none of those cells is sent
+on the new link. The quota is not granted again, and the port's credits come
+back only as the flush releases its cells.
+
+Throughput and rate bounds
+--------------------------
+
+The store writes one cell and reads one cell in every core cycle, and each
+port sends one 16-byte beat per port cycle.
+
+For TLPs of whole cells the four ports need 4 cells per 4 ns, against 1.0625
+reads per ns. The arbiter may therefore lose at most one read slot in 17.
+Writes never take a read slot, because the write goes to another bank.
+
+A TLP that ends in a partial cell costs a whole read and a whole free-walk
+step for fewer beats. Four ports busy with 272-byte TLPs (5 cells, 17 beats)
+would need 1.18 reads per ns, so each port reaches at most
+1.0625 x 17 / 20 = 903 permille. In general, with all four ports busy, each
+port reaches ``1.0625 * beats / (4 * cells)`` of full rate, and the bench
+holds it to at least that.
+
+A FIFO entry holds one cell whatever the TLP's length, so TLPs shorter than
+a cell also run below full rate. The same formula gives 266 permille for
+one-beat TLPs with four ports busy. A port alone is bounded by its refill
+loop instead: ``FIFO_DEPTH`` one-beat TLPs last 8 ns at depth 8, while the
+loop through both pointer crossings, the arbiter and the read takes about
+10 ns (planned).
+
+Sizes and margins
+-----------------
+
+Cell count
+~~~~~~~~~~
+
+===========================================================  ===============
+Unit                                                         Cells (planned)
+===========================================================  ===============
+``tx_fifo`` x4 (4 x 8 entries of about 540 flops, beat mux)  31,600
+``cell_allocator``                                           7,000
+``tx_port`` x4                                               6,200
+``port_sequencer`` x4                                        3,200
+``write_port``, ``config_regs``, completions, credits        2,000
+``bank_arbiter`` and read data register                      2,000
+``cell_metadata``, ``free_walk``, crossings                  1,700
+Total, of which about 23,000 flops                           about 53,700
+===========================================================  ===============
+
+Each FIFO entry adds about 3,900 cells over the four ports. The first
+synthesis counts the cells at depth 8, and ``FIFO_DEPTH`` is then set to the
+value from 6 to 12 whose count comes nearest 50,000. With the planned 53,700
+that would be 7 (about 49,800). Below 6 a port cannot hold full rate,
+because about three entries are in flight around the refill loop and the
+arbiter can delay a port by up to three more cycles.
+
+Outline
+~~~~~~~
+
+Utilization is counted after the scan-flop swap. Standard cells then take
+about 11,100 um2 (23,000 ``SDFHx1`` at 0.3645 um2 and 30,000 gates at about
+0.09 um2). The macros take 19,286 um2:
+
+======================  =====  ============  ==========
+Macro                   Count  Size (um)     Area (um2)
+======================  =====  ============  ==========
+``fakeram7_256x256``    6      33.25 x 84.0  2,793 each
+``fakeregfile_128x64``  4      8.36 x 33.6   281 each
+``fakeram7_256x32``     4      8.36 x 42.0   351 each
+======================  =====  ============  ==========
+
+At 52% the core is about 58,400 um2, which at 1.8 to 1 is about 324 um wide
+and 180 um tall. Two bank macros stacked take 168 um of the 180, which sets
+the height. The outline is recomputed from the first synthesis.
+
+Read bandwidth and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Whole-cell traffic uses 16 of every 17 read slots, as shown above. The
+uncontended cut-through path takes 8 of the 12 allowed cycles. Counting
+4 core cycles, up to one port cycle of phase and 4 port cycles, the planned
+worst case is about 8,800 ps against 12,000 ps.
+
+Timing budget
+~~~~~~~~~~~~~
+
+The budget is at SS, 0.63 V, 100 C with 5% OCV. The fakeram views are
+typical only, so we derate them by 10%: clock to read data 218 ps becomes
+240 ps, and setup and hold 50 ps become 55 ps. Every figure here is an
+estimate until the first placed timing run.
+
+=======================================  =====  ===============================
+Path                                     Clock  Estimate (ps)
+=======================================  =====  ===============================
+Free walk: copy-B read, select, address  core   240 + 70 + 40 + 55 + 28 = 433
+SRAM read, bank mux, read data register  core   240 + 60 + 50 + 25 + 28 = 403
+Write bus to the farthest SRAM (170 um)  core   50 + 130 + 55 + 28 = 263
+Sequencer request to SRAM address        core   50 + 80 + 60 + 110 + 55 + 28 = 383
+Find-first over a 256-bit bank map       core   about 380
+West inputs, 423 ps outside              core   941 - 423 - 28 = 490 left
+West outputs, 470 ps outside             core   941 - 470 - 28 = 443 left
+East inputs and outputs, 400 ps outside  port   1000 - 400 - 30 = 570 left
+LCRC over 128 bits, partial last beat    port   about 400 (10 XOR levels)
+=======================================  =====  ===============================
+
+Scan adds about 18 ps to each path. The free walk loop cannot be pipelined,
+because the next pointer read in one cycle is the read address of the next.
+
+Floorplan
+---------
+
+Data flows west to east, and so does the floorplan. Fakeram obstructs M1 to
+M4 and has its pins on one vertical edge (M4). M5 and M7 run north to south,
+so M6 is the only layer on which a bus can cross a macro from west to east.
+
+====================  ==========  ============================================
+Column, west to east  Width (um)  Contents
+====================  ==========  ============================================
+West strip            30          Crossbar input register, configuration,
+                                  credits, completions
+Bank 0                33.25       Low macro on the south edge, high macro on
+                                  the north edge
+Channel 0             20          Bank 0 pins, first read mux stage, allocator
+Bank 1                33.25       As bank 0
+Channel 1             20          Bank 1 pins, second mux stage, allocator,
+                                  bank arbiter
+Bank 2                33.25       As bank 0
+Channel 2             20          Bank 2 pins, last mux stage, read data
+                                  register, free walk, clock root
+Metadata column       8.4         Copy A to the north, copy B to the south
+                                  beside the free walk
+Sequencer channel     12          Four port sequencers
+Ring column           8.4         Rings of ports 0 to 3, port 0 to the north
+East region           about 105   Port slices 0 to 3, north to south
+====================  ==========  ============================================
+
+Each bank's low macro is flush with the south edge and its high macro flush
+with the north edge. The 12 um band between them is a placement blockage and
+carries only control nets. All six bank macros are mirrored (MY) so that
+their pins face east into a channel at least 20 um wide. The metadata and
+ring macros keep their pins on the west side, facing the free walk and the
+sequencers.
+
+The read mux is an AND-OR chain with one stage in each bank channel. Each
+stage ANDs its bank's read data with that bank's select and ORs in the
+result from the west. No macro row then carries more than its 256-bit write
+half and its 256-bit read half on M6. An 84 um macro has about 1,310 M6
+tracks, so that is about 40% of them. With a single mux east of bank 2,
+1,536 nets would cross bank 2, 768 over each macro.
+
+Each port slice in the east region is about 45 um tall and contains that
+port's FIFO storage, beat mux, LCRC, output registers and DLLP input.
+
+Pins
+~~~~
+
+=====  =======================================================================
+Edge   Pins
+=====  =======================================================================
+West   ``xbar_data[255:0]`` in the south half and ``[511:256]`` in the north
+       half, ordered by bit so that each bit sits at the row of the SRAM pin
+       it feeds. The other ``xbar_`` pins in the middle, level with the band.
+East   Each port's pins, ``pclkN`` and ``pclkN_rst_n`` within its slice, port
+       0 to the north.
+North  ``core_clk`` and ``core_rst_n`` over channel 2, the channel nearest the
+       middle, because the middle itself lies over bank 2.
+South  ``scan_en``, ``scan_in`` and ``scan_out``, over the channels and the
+       east region, never under a macro.
+=====  =======================================================================
+
+A script places macros, halos, blockages and pins by querying the design for
+them and derives every position from the core size.
+
+Clocking
+--------
+
+``core_clk`` (1.0625 GHz) and ``pclk0`` to ``pclk3`` (1.0 GHz) are
+asynchronous to each other. In the ``shift`` mode ``test_clk`` (100 MHz) is
+defined on all five clock pins at once and arrives in phase, so the block
+has no clock mux.
+
+Clock domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+================================  ================  ==========================
+Crossing                          Direction         Method
+================================  ================  ==========================
+FIFO write pointer                core to pclkN     Gray code, ``sync_cell``
+FIFO read pointer                 pclkN to core     Gray code, ``sync_cell``
+FIFO storage to the beat mux      core to pclkN     Guarded by the write
+                                                    pointer
+ACK/NAK sequence number and flag  pclkN to core     Request and acknowledge
+                                                    handshake, data held
+Retrain pulse                     core to pclkN     Toggle, ``sync_cell``
+Core-down and release             core to pclkN     Level, ``sync_cell``
+Port-down and read-side clear     pclkN to core     Level, ``sync_cell``
+Reset pins                        pin to own clock  ``reset_sync``
+================================  ================  ==========================
+
+FIFO pointers count modulo 2 x ``FIFO_DEPTH`` in a reflected Gray code taken
+from the middle of the power-of-two sequence, so every step, the wrap
+included, changes one bit. Every crossing path is bounded by
+``set_max_delay -ignore_clock_latency`` of at most 0.94 ns, with
+``set_false_path -hold``, so that a bit arrives within one core period.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` reaches about 21,500 flops, one ``clock_gate`` per FIFO entry
+(32 at depth 8) and 18 SRAM clock pins. Each ``pclkN`` reaches about 400
+flops. Insertion delay must stay at or below 350 ps and skew at or below
+80 ps within a domain, apart from scheduled offsets of at most 120 ps.
+
+We plan one offset. The SRAM clock pins are clocked early, which takes up
+the 55 ps SRAM input hold at FF and lengthens the read window. A buffer
+offset shrinks at FF, so it is sized there at about 50 ps, which gives about
+80 ps at SS. The SRAM clock pins are disconnected before the tree is built
+and hung on the register tree afterwards, so that the tool does not balance
+them with the flops. Each offset goes into the skew table with its reason
+and its value at each corner, and its routed latency must lie within 15 ps
+of plan. Clock nets use a non-default rule and the wire RC of M5.
+
+Power
+-----
+
+M1 and M2 carry follow-pin rails. Sparse M5 and M6 straps run over the
+standard cells, with macro grids over the SRAMs, whose supply pins are on M4.
+M7 straps tie them to an M8 and M9 mesh, and the block's supply pins are on
+M9. Signals use M2 to M7.
+
+Static IR drop must stay at or below 3% on each rail. The macro power is
+estimated at 6 mW per ``fakeram7_256x256`` and 1.5 mW per smaller macro,
+48 mW for all fourteen, and the standard-cell power comes from the activity
+of the workload run. The block is one flat level, so the whole 3% is its
+own.
+
+Scan and test
+-------------
+
+Every flop except synchronizer stages is a scan flop (``SDFHx1`` and its
+sizes), swapped in at the floorplan. There are 16 chains: 12 in
+``core_clk`` of about 1,800 flops each and one in each ``pclkN`` of about
+400 flops. No chain crosses a domain, and since synchronizer stages stay out
+of the chains, no chain ends on a synchronizer's first stage.
+
+``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``, and it is also
+the test enable of every ``clock_gate``. The scan ports stand in the RTL
+with ``scan_out`` tied low until the chains are stitched after global
+placement.
+
+Verification plan
+-----------------
+
+The top-level testbench is written from "Baikal-RPB interface" and checks
+the block against its own reference model. Its runs are:
+
+==============  ==============================================================
+Run             Contents
+==============  ==============================================================
+``workload``    Sustained whole-cell traffic on all ports, multicast included,
+                with ACKs. Prints ``FIGURE write_cells_permille`` and
+                ``FIGURE port_beats_permille``, both 1000, and gives the power
+                activity.
+``latency``     Single cells into idle ports over the drift of each ``pclkN``
+                against ``core_clk``. Prints ``FIGURE cut_through_ps``, at
+                most 12,000.
+``rate272``     272-byte TLPs on four ports, held to 903 permille. Then a
+                burst of 40 single-cell TLPs to one idle port, which must run
+                at full rate, and one-beat TLPs held to their bound.
+``replay``      NAK, timeout, ACK during a replay (skip and finish), NAK
+                during a replay, rollover and retrain, ignored DLLPs, port
+                enable off.
+``quota``       Quota writes under full traffic, refused writes, held-back
+                returns, and a reclaim from an idle port.
+``metadata``    Two entries due at the end of a TLP into a full FIFO, and a
+                long cut-through TLP behind a full FIFO.
+``core_reset``  Core reset in mid-traffic, nullify beats, the stop handshake,
+                the starting credits, and a cell and a configuration packet in
+                the first cycle allowed after the reset.
+``port_reset``  Port reset with TLPs queued, unacknowledged, in transmission
+                and being written. Every cell free and every credit back at
+                the end, and a DLLP in the first cycle ``dllp_ready`` is high.
+``banks``       Traffic that drives free cells towards one bank while reads
+                continue, with the read slot loss held to one in 17.
+==============  ==============================================================
+
+Up to three more runs replay counterexamples of the protocol models, which
+keeps the bench within 12 runs. The credit ledger and the port streams are
+checked in every cycle of every run.
+
+The protocol models are two Murphi models, one of the replay messages and one
+of the buffer pipeline cycle by cycle. ``make model`` runs them with rumur
+outside CI. Their sizes, findings and what they leave out are given in
+doc/protocol_models.rst.
+
+The bench runs also drive mutant and coverage checks. Mutants are checked
+from the first landing whose bench passes, and coverage from RTL freeze on.
+A scan shift simulation through every chain and a four-state simulation of
+the control outputs after reset run beside them.
