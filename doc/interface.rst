@@ -205,7 +205,8 @@ Credit channel (``core_clk``)
 
 At most one message is sent per cycle. The block adds up returns of one kind
 and port while it waits to send them, so one message may carry many credits.
-Messages of one kind and port are applied in the order sent.
+Messages of one kind and port are applied in the order sent. The order in
+which different kinds and ports are served is free.
 
 Starting values. After a core reset, ``xbar_stop_req`` stays high until
 ``xbar_stop_ack`` has been seen high. The block then sends nine messages
@@ -217,7 +218,7 @@ of them, and the crossbar may send from the next cycle.
 Reclaim. When a quota is lowered below the credits issued to its port, the
 block sends a reclaim request for that port, and has at most one outstanding
 for each port. The crossbar answers it once, with ``xbar_reclaim_valid``, and
-gives back all or some of the unspent credits of that port that it holds. A
+gives back every unspent credit of that port that it holds at that moment. A
 reclaim answer in a cycle in which ``xbar_stop_req`` is high is ignored.
 
 Cell quotas and issued credits
@@ -380,7 +381,8 @@ or NAK acknowledges at least one TLP. It stops when nothing is left
 unacknowledged. When it reaches ``REPLAY_TIMEOUT`` core cycles, a replay
 starts.
 
-Replay. The TLP in transmission is finished first. Then every unacknowledged
+Replay. The TLP in transmission is finished first, and cells already in the
+port's FIFO are sent as they are. Then every unacknowledged
 TLP is sent again, oldest first, with its own sequence number and with
 ``tx_replay`` high, and only then do new TLPs follow. A TLP that is
 acknowledged during a replay before it is sent again is skipped. One that is
@@ -405,8 +407,10 @@ included), and ``portN_dl_reset`` rises in the
 cycle after that beat is taken. Both sides of every FIFO are cleared.
 ``xbar_stop_req`` is high from the reset until the starting credits have been
 sent. ``portN_dl_reset`` falls when the core has left reset and both sides of
-the port's FIFO are clear. Quotas, timeout and enables return to their reset
-values.
+the port's FIFO are clear. Until then the port counts as down for the
+crossbar channel (see Port reset alone). If the PHY holds ``tx_ready`` low,
+the nullify beat waits and the port stays down. Quotas, timeout and enables
+return to their reset values.
 
 Port reset alone. The port's transmit side resets at once: ``tx_valid`` falls
 without ending the TLP, and ``portN_dl_reset`` and ``dllp_ready`` are held
