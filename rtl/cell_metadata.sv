@@ -1,0 +1,130 @@
+// Metadata of every cell in two copies: copy A is read by transmit beside the
+// cell data, copy B by the free walk, and both take the same writes. The entry
+// of a cell inside a TLP is written when its successor is allocated. The entry
+// of a last cell goes through a one-entry holding register and is written in
+// the next cycle, which is always a head cell with no entry due, so the two
+// never meet on a macro. A ready bit per cell tells a reader whether the entry
+// was written at least one cycle before its read.
+module cell_metadata
+  import rpb_pkg::*;
+(
+  input  logic            clk,
+  input  logic            reset,
+
+  // entries due from the write port
+  input  logic            prev_due,
+  input  cell_t           prev_cell,
+  input  cell_t           prev_next,
+  input  logic            last_due,
+  input  cell_t           last_cell,
+  input  logic [5:0]      last_bytes,
+
+  // allocation, one-hot bank and the row of each bank
+  input  logic [2:0]      alloc_taken,
+  input  logic [2:0][7:0] alloc_rows,
+
+  // copy A read, in the cycle of the granted cell read
+  input  logic            read_valid,
+  input  cell_t           read_cell,
+  output cell_t           read_next,
+  output logic            read_ok,
+
+  // copy A read port
+  output logic [1:0]       a_read_en,
+  output logic [6:0]       a_read_addr,
+  input  logic [1:0][63:0] a_read_data,
+
+  // write port of all four macros, macro = row[7]
+  output logic [1:0]       write_en,
+  output logic [1:0][6:0]  write_addr,
+  output logic [1:0][63:0] write_data,
+  output logic [1:0][63:0] write_mask
+);
+
+  // holding register
+  logic        hold_valid;
+  cell_t       hold_cell;
+  meta_entry_t hold_entry;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= last_due;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hold_cell <= last_cell;
+    hold_entry.spare <= 4'd0;
+    hold_entry.last <= 1'b1;
+    hold_entry.bytes <= last_bytes;
+    hold_entry.next <= 10'd0;
+  end
+
+  // write of this cycle
+  logic        write_valid;
+  cell_t       write_cell;
+  meta_entry_t prev_entry;
+  meta_entry_t write_entry;
+
+  assign prev_entry.spare = 4'd0;
+  assign prev_entry.last = 1'b0;
+  assign prev_entry.bytes = 6'd63;
+  assign prev_entry.next = prev_next;
+
+  assign write_valid = prev_due || hold_valid;
+  assign write_cell = prev_due ? prev_cell : hold_cell;
+  assign write_entry = prev_due ? prev_entry : hold_entry;
+
+  always_comb begin
+    for (int macro = 0; macro < 2; macro++) begin
+      write_en[macro] = write_valid && write_cell[7] == macro[0];
+      write_addr[macro] = write_cell[6:0];
+      write_data[macro] = '0;
+      write_mask[macro] = '0;
+      write_data[macro][21*write_cell[9:8] +: 21] = write_entry;
+      write_mask[macro][21*write_cell[9:8] +: 21] = '1;
+    end
+  end
+
+  // ready bits
+  logic [2:0][255:0] ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready <= '0;
+    end else begin
+      for (int bank = 0; bank < 3; bank++) begin
+        logic [255:0] cleared;
+        logic [255:0] written;
+        cleared = alloc_taken[bank] ? 256'(1) << alloc_rows[bank] : '0;
+        written = (write_valid && write_cell[9:8] == 2'(bank)) ? 256'(1) << write_cell[7:0] : '0;
+        ready[bank] <= (ready[bank] & ~cleared) | written;
+      end
+    end
+  end
+
+  // copy A read
+  logic       read_ready;
+  logic [1:0] read_bank;
+  logic       read_macro;
+
+  assign a_read_en = {read_valid && read_cell[7], read_valid && !read_cell[7]};
+  assign a_read_addr = read_cell[6:0];
+
+  always_ff @(posedge clk) begin
+    read_ready <= read_valid && ready[read_cell[9:8]][read_cell[7:0]];
+    read_bank <= read_cell[9:8];
+    read_macro <= read_cell[7];
+    read_next <= a_read_data[read_macro][21*read_bank +: 10];
+    read_ok <= read_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(prev_due && hold_valid));
+    end
+  end
+
+endmodule

@@ -1,0 +1,859 @@
+// Runs of the baikal_rpb testbench, one task each
+
+  task automatic wait_sent(int limit = 5000);
+    int waited = 0;
+    while (xbar.busy()) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("crossbar could not send its directed TLPs in %0d cycles (credits %0d/%0d/%0d/%0d)", limit,
+                       xbar.cell_credit[0], xbar.cell_credit[1], xbar.cell_credit[2], xbar.cell_credit[3]));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_delivered(Tlp t, int p, int limit = 5000);
+    int waited = 0;
+    while (!t.delivered[p]) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("port %0d: TLP id %0d not delivered %0d cycles after it was queued", p, t.id, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic send_dllp(int p, bit nak, int seq, int gap = 64, bit when_down = 0);
+    dllp_t entry;
+    int waited = 0;
+    entry.nak = nak;
+    entry.seq = 12'(seq);
+    entry.when_down = when_down;
+    entry.gap = gap;
+    phy[p].directed.push_back(entry);
+    while (phy[p].directed.size() > 0) begin
+      @(posedge pclk[p]);
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("port %0d: DLLP never taken", p));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_passes(int p, int passes, int limit = 4000);
+    int waited = 0;
+    while (phy[p].m.passes < passes) begin
+      @(posedge pclk[p]);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("port %0d: %0d replay passes seen, expected %0d", p, phy[p].m.passes, passes));
+        return;
+      end
+    end
+  endtask
+
+  // wait until the replay of this port has resent ext
+  task automatic wait_replayed(int p, int ext, int limit = 4000);
+    int waited = 0;
+    while (!(phy[p].m.last_replay && phy[p].m.last_replay_ext >= ext && !phy[p].in_tlp)) begin
+      @(posedge pclk[p]);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("port %0d: replay did not reach seq %0d", p, phy[p].m.seq_of(ext)));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_received(int p, int ext, int limit = 4000);
+    int waited = 0;
+    while (!(phy[p].m.next_ext > ext && !phy[p].in_tlp)) begin
+      @(posedge pclk[p]);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("port %0d: seq %0d never received", p, phy[p].m.seq_of(ext)));
+        return;
+      end
+    end
+  endtask
+
+  function automatic int permille(longint part, longint whole);
+    return whole > 0 ? int'((part * 1000) / whole) : 0;
+  endfunction
+
+  // Sustained whole-cell traffic on every port, with multicast mixed in.
+  task automatic run_workload();
+    int lowest = 1000;
+    watchdog_cycles = 22000;
+    power_on();
+    for (int p = 0; p < Ports; p++) begin
+      phy[p].ready_mode = ReadyRandom;
+      phy[p].ready_low_permille = 3;
+      phy[p].ready_low_max = 6;
+      phy[p].ack_delay_max = 8;
+    end
+    xbar.gen_ports = 4'hF;
+    xbar.gen_len_min = 16;
+    xbar.gen_len_max = 128;
+    xbar.gen_whole = 1;
+    xbar.gen_multicast_pct = 25;
+    xbar.gen_on = 1;
+
+    // fill the FIFOs and the store before measuring
+    core_wait(1500);
+    xbar.measure = 1;
+    for (int p = 0; p < Ports; p++)
+      phy[p].window = 1;
+
+    for (int i = 0; i < 12; i++) begin
+      bit [31:0] data;
+      core_wait(1000);
+      cfg_read(RegStatus + 8'(4 * (i % 4)), data);
+    end
+
+    xbar.measure = 0;
+    for (int p = 0; p < Ports; p++) begin
+      int rate = permille(phy[p].window_beats, phy[p].window_ready);
+      phy[p].window = 0;
+      note($sformatf("workload: port %0d took %0d beats in %0d ready cycles", p, phy[p].window_beats, phy[p].window_ready));
+      if (rate < lowest)
+        lowest = rate;
+    end
+    xbar.gen_on = 0;
+    note($sformatf("workload: %0d cells accepted in %0d cycles with credits in hand", xbar.window_cells, xbar.credit_cycles));
+    note($sformatf("FIGURE write_cells_permille %0d", permille(xbar.window_cells, xbar.credit_cycles)));
+    note($sformatf("FIGURE port_beats_permille %0d", lowest));
+  endtask
+
+  // Isolated single-cell TLPs, one at a time, over the drift of every pclk
+  // against core_clk.
+  task automatic run_latency();
+    realtime worst = 0;
+    watchdog_cycles = 16000;
+    power_on();
+    for (int p = 0; p < Ports; p++) begin
+      phy[p].measure_latency = 1;
+      phy[p].check_latency = 1;
+    end
+    for (int i = 0; i < 240; i++) begin
+      int p = i % Ports;
+      Tlp t = xbar.send(4'b0001 << p, $urandom_range(1, 16));
+      wait_delivered(t, p);
+      core_wait($urandom_range(18, 34));
+    end
+    for (int p = 0; p < Ports; p++) begin
+      note($sformatf("latency: port %0d worst %0.3f ns over %0d TLPs", p, phy[p].worst_latency, phy[p].latency_samples));
+      if (phy[p].worst_latency > worst)
+        worst = phy[p].worst_latency;
+    end
+    note($sformatf("FIGURE cut_through_ps %0d", int'(worst * 1000.0)));
+  endtask
+
+  // 272-byte TLPs on all four ports, then a burst of one-cell TLPs to one port
+  task automatic run_rate272();
+    int lowest = 1000;
+    int tolerance;
+    longint cycles = 0;
+    Tlp first;
+    Tlp last;
+    watchdog_cycles = 16000;
+    pclk_period = '{1.000, 1.000, 1.000, 1.000};
+    power_on();
+    xbar.gen_ports = 4'hF;
+    xbar.gen_len_min = 68;
+    xbar.gen_len_max = 68;
+    xbar.gen_whole = 0;
+    xbar.gen_on = 1;
+    core_wait(1200);
+    for (int p = 0; p < Ports; p++)
+      phy[p].window = 1;
+    core_wait(8500);
+    for (int p = 0; p < Ports; p++) begin
+      int rate = permille(phy[p].window_beats, phy[p].window_ready);
+      phy[p].window = 0;
+      note($sformatf("rate272: port %0d took %0d beats in %0d cycles", p, phy[p].window_beats, phy[p].window_ready));
+      if (rate < lowest) begin
+        lowest = rate;
+        cycles = phy[p].window_ready;
+      end
+    end
+    // The FIFO content at the ends of the window (at most 12 cells of 4
+    // beats) is the measurement's own uncertainty.
+    tolerance = int'((48 * 1000 + cycles - 1) / cycles);
+    note($sformatf("FIGURE rate272_permille %0d", lowest));
+    if (lowest * 1000 < 903125 - tolerance * 1000)
+      fail($sformatf("rate272: lowest port at %0d permille, below 1.0625 x 17 / 20 = 903.125 (window tolerance %0d)", lowest, tolerance));
+    note($sformatf("rate272: lowest port %0d permille, bound 903.125 less %0d for the window", lowest, tolerance));
+    drain();
+    settle_credits();
+
+    // 40 one-cell TLPs to an idle port, as fast as its TLP credits allow
+    for (int i = 0; i < 40; i++) begin
+      Tlp t = xbar.send(4'b0001, 16);
+      if (i == 0)
+        first = t;
+      last = t;
+    end
+    phy[0].strict_from = first.id;
+    phy[0].strict_to = last.id;
+    phy[0].bubbles = 0;
+    wait_sent();
+    wait_delivered(last, 0);
+    if (phy[0].bubbles != 0)
+      fail($sformatf("burst: port 0 missed %0d beats while the burst lasted", phy[0].bubbles));
+    note($sformatf("burst: 40 one-cell TLPs sent in %0d cycles, port 0 at full rate for 160 beats",
+                   last.accept_cycle - first.accept_cycle + 1));
+  endtask
+
+  // NAK and timeout replays, ACKs during a replay, ignored DLLPs, and the
+  // sequence number wrap on port 3.
+  task automatic scenario_nak(int p);
+    Tlp t[$];
+    int base;
+    phy[p].auto_ack = 0;
+    base = phy[p].m.next_ext;
+    for (int i = 0; i < 6; i++)
+      t.push_back(xbar.send(4'b0001 << p, 32));
+    wait_received(p, base + 5);
+    send_dllp(p, 0, base + 1);
+    send_dllp(p, 1, base + 2, 0);
+    wait_replayed(p, base + 5);
+    begin
+      bit [31:0] data;
+      cfg_read(RegStatus + 8'(4 * p), data);
+      if (data[17:16] != 1)
+        fail($sformatf("port %0d: REPLAY_NUM %0d after one NAK, expected 1", p, data[17:16]));
+    end
+    send_dllp(p, 0, base + 5, 0);
+    core_wait(60);
+    cfg_expect(RegStatus + 8'(4 * p), 0, 32'h00030000);
+    note($sformatf("replay: port %0d NAK replayed seq %0d to %0d, REPLAY_NUM back to 0 on ACK", p,
+             phy[p].m.seq_of(base + 3), phy[p].m.seq_of(base + 5)));
+
+    // NAK while a long TLP is still arriving from the crossbar
+    base = phy[p].m.next_ext;
+    void'(xbar.send(4'b0001 << p, 16));
+    void'(xbar.send(4'b0001 << p, 16));
+    t.push_back(xbar.send(4'b0001 << p, 768));
+    wait_received(p, base + 1);
+    while (!(phy[p].in_tlp && phy[p].cur == t[$]))
+      @(posedge pclk[p]);
+    if (!xbar.busy())
+      fail("replay: the long TLP was written before its first beat went out");
+    send_dllp(p, 1, base, 0);
+    wait_replayed(p, base + 2, 6000);
+    send_dllp(p, 0, base + 2, 0);
+    note($sformatf("replay: port %0d NAK during a cut-through TLP replayed it whole", p));
+  endtask
+
+  task automatic scenario_ack_in_replay(int p);
+    Tlp t[$];
+    int base = phy[p].m.next_ext;
+    int sent_before;
+    phy[p].auto_ack = 0;
+    for (int i = 0; i < 6; i++)
+      t.push_back(xbar.send(4'b0001 << p, 128));
+    wait_received(p, base + 5);
+    send_dllp(p, 1, base, 0);
+    while (!(phy[p].in_tlp && phy[p].cur == t[2] && phy[p].cur_replay))
+      @(posedge pclk[p]);
+    sent_before = phy[p].replays;
+    send_dllp(p, 0, base + 3, 0);
+    wait_replayed(p, base + 5);
+    note($sformatf("replay: port %0d ACK for seq %0d during its replay, %0d TLPs resent after it", p,
+             phy[p].m.seq_of(base + 3), phy[p].replays - sent_before));
+
+    // a second NAK restarts the replay
+    base = phy[p].m.next_ext;
+    t.delete();
+    for (int i = 0; i < 4; i++)
+      t.push_back(xbar.send(4'b0001 << p, 128));
+    wait_received(p, base + 3);
+    send_dllp(p, 1, base, 0);
+    while (!(phy[p].in_tlp && phy[p].cur == t[2] && phy[p].cur_replay))
+      @(posedge pclk[p]);
+    sent_before = phy[p].m.passes;
+    send_dllp(p, 1, base, 0);
+    wait_passes(p, sent_before + 1);
+    wait_replayed(p, base + 3);
+    send_dllp(p, 0, base + 3, 0);
+    note($sformatf("replay: port %0d NAK during a replay restarted it", p));
+  endtask
+
+  task automatic scenario_ignored(int p);
+    bit [31:0] count_before;
+    bit [31:0] count_after;
+    int base = phy[p].m.next_ext;
+    int passes = phy[p].m.passes;
+    int ignored = phy[p].m.ignored_expected;
+    phy[p].auto_ack = 0;
+    cfg_read(RegCount + 8'(4 * p), count_before);
+    void'(xbar.send(4'b0001 << p, 16));
+    void'(xbar.send(4'b0001 << p, 40));
+    wait_received(p, base + 1);
+    send_dllp(p, 0, base + 1000);
+    send_dllp(p, 1, base + 2000);
+    send_dllp(p, 0, base + 2);
+    core_wait(300);
+    if (phy[p].m.passes != passes)
+      fail($sformatf("port %0d: replay after an ignored NAK", p));
+    send_dllp(p, 0, base + 1);
+    send_dllp(p, 0, base + 1);
+    core_wait(40);
+    cfg_read(RegCount + 8'(4 * p), count_after);
+    if (phy[p].m.ignored_expected - ignored != 3)
+      fail("replay: ignored DLLP bookkeeping of the bench is off");
+    if (count_after[31:24] != count_before[31:24] + 3)
+      fail($sformatf("port %0d: PORT_COUNT ignored DLLPs went from %0d to %0d, expected +3", p, count_before[31:24], count_after[31:24]));
+    phy[p].auto_ack = 1;
+    note($sformatf("replay: port %0d ignored 3 DLLPs outside the window and counted them", p));
+  endtask
+
+  task automatic scenario_timeout(int p);
+    bit [31:0] data;
+    bit [31:0] counted;
+    int passes;
+    int base = phy[p].m.next_ext;
+    phy[p].auto_ack = 0;
+    phy[p].m.allow_timeout = 1;
+    phy[p].allow_retrain = 1;
+    cfg_read(RegCount + 8'(4 * p), data);
+    counted = data;
+    cfg_write(RegTimeout, 200);
+    passes = phy[p].m.passes;
+    for (int i = 0; i < 3; i++)
+      void'(xbar.send(4'b0001 << p, 16));
+    wait_received(p, base + 2);
+    wait_passes(p, passes + 3);
+    if (phy[p].retrains != 0)
+      fail($sformatf("port %0d: retrain after 3 replays", p));
+    wait_passes(p, passes + 5);
+    cfg_read(RegStatus + 8'(4 * p), data);
+    if (phy[p].retrains != 1)
+      fail($sformatf("port %0d: %0d retrain pulses after 5 timeout replays, expected 1", p, phy[p].retrains));
+    if (data[17:16] != 1)
+      fail($sformatf("port %0d: REPLAY_NUM %0d after 5 replays, expected 1", p, data[17:16]));
+    cfg_read(RegCount + 8'(4 * p), data);
+    if (data[15:0] != counted[15:0] + 5 || data[23:16] != counted[23:16] + 1)
+      fail($sformatf("port %0d: PORT_COUNT went from %0d replays and %0d rollovers to %0d and %0d, expected 5 and 1 more",
+                     p, counted[15:0], counted[23:16], data[15:0], data[23:16]));
+
+    // timer disabled: no replay however long the ACK is held back
+    cfg_write(RegControl, 32'h0000000F);
+    passes = phy[p].m.passes;
+    core_wait(700);
+    if (phy[p].m.passes > passes + 1)
+      fail($sformatf("port %0d: timeout replays with the replay timer disabled", p));
+    passes = phy[p].m.passes;
+    core_wait(700);
+    if (phy[p].m.passes != passes)
+      fail($sformatf("port %0d: timeout replays with the replay timer disabled", p));
+    cfg_write(RegControl, 32'h0000010F);
+    wait_passes(p, passes + 1, 1000);
+    send_dllp(p, 0, base + 2, 0);
+    core_wait(30);
+    cfg_write(RegTimeout, 2048);
+    phy[p].auto_ack = 1;
+    note($sformatf("replay: port %0d timeout replays, rollover with one retrain pulse, timer enable obeyed", p));
+  endtask
+
+  task automatic run_replay();
+    watchdog_cycles = 26000;
+    power_on();
+
+    // port 3 wraps its sequence numbers under short TLPs and random NAKs
+    phy[3].ready_mode = ReadyRandom;
+    phy[3].ready_low_permille = 5;
+    phy[3].ready_low_max = 4;
+    phy[3].nak_permille = 4;
+    xbar.gen_ports = 4'b1000;
+    xbar.gen_len_min = 1;
+    xbar.gen_len_max = 8;
+    xbar.gen_whole = 0;
+    xbar.gen_on = 1;
+
+    fork
+      begin
+        scenario_nak(0);
+        scenario_ignored(0);
+      end
+      scenario_ack_in_replay(2);
+    join
+    scenario_timeout(1);
+
+    // NAKs close together around the wrap, so replays cross it
+    while (phy[3].m.next_ext < 4080)
+      @(posedge pclk[3]);
+    phy[3].nak_permille = 100;
+    while (phy[3].m.next_ext < 4110)
+      @(posedge pclk[3]);
+    phy[3].nak_permille = 4;
+    while (phy[3].m.next_ext < 4096 + 120)
+      @(posedge pclk[3]);
+    xbar.gen_on = 0;
+    note($sformatf("replay: port 3 sent %0d TLPs, sequence numbers wrapped, %0d replay passes", phy[3].m.next_ext, phy[3].m.passes));
+  endtask
+
+  // Quotas moved under traffic, refused writes, port enables and the
+  // reclaim of an idle port's credits.
+  task automatic run_quota();
+    bit [31:0] data;
+    bit error;
+    int reclaims;
+    watchdog_cycles = 20000;
+    power_on();
+
+    cfg_expect(RegId, IdValue);
+    cfg_expect(RegControl, 32'h0000010F);
+    cfg_expect(RegTimeout, 32'h00000800);
+    for (int p = 0; p < Ports; p++) begin
+      cfg_expect(RegQuota + 8'(4 * p), ResetQuota);
+      cfg_expect(RegStatus + 8'(4 * p), ResetQuota);
+      cfg_expect(RegCount + 8'(4 * p), 0);
+    end
+    cfg_expect(RegFree, StoreCells);
+    note("quota: reset values read back");
+
+    for (int p = 0; p < Ports; p++) begin
+      phy[p].ready_mode = ReadyRandom;
+      phy[p].ready_low_permille = 10;
+      phy[p].ready_low_max = 12;
+      phy[p].ack_delay_max = 40;
+    end
+    xbar.gen_ports = 4'hF;
+    xbar.gen_len_min = 16;
+    xbar.gen_len_max = 96;
+    xbar.gen_whole = 1;
+    xbar.gen_multicast_pct = 20;
+    xbar.gen_on = 1;
+    xbar.reclaim_all_pct = 50;
+    core_wait(800);
+
+    // lowered quota: a reclaim request, then held-back returns
+    reclaims = xbar.reclaim_requests[0];
+    cfg_write(RegQuota, 20);
+    core_wait(30);
+    if (xbar.reclaim_requests[0] != reclaims + 1)
+      fail("quota: no reclaim request after port 0's quota fell below its issued credits");
+    cfg_write(RegQuota + 4, 200);
+    core_wait(1500);
+
+    // refused accesses change nothing
+    cfg_refused(RegQuota + 8, 257);
+    cfg_refused(RegQuota + 8, 511);
+    cfg_refused(RegQuota + 8, 256);
+    cfg_refused(RegTimeout, 15);
+    cfg_refused(RegTimeout, 0);
+    cfg_refused(RegId, 0);
+    cfg_refused(RegStatus, 5);
+    cfg_refused(RegCount + 4, 0);
+    cfg_refused(RegFree, 0);
+    cfg_refused(8'h44, 0);
+    cfg_refused(8'h0C, 0);
+    cfg_refused(8'h11, 50);
+    cfg_refused(8'hFC, 0);
+    cfg_access(0, 8'h44, 0, error, data);
+    if (!error)
+      fail("quota: read of unknown address 0x44 was not refused");
+    cfg_access(0, 8'h06, 0, error, data);
+    if (!error)
+      fail("quota: read of unaligned address 0x06 was not refused");
+    cfg_expect(RegQuota, 20);
+    cfg_expect(RegQuota + 4, 200);
+    cfg_expect(RegQuota + 8, ResetQuota);
+    cfg_expect(RegTimeout, 2048);
+    // timeout replays are due while the timeout is 16
+    for (int p = 0; p < Ports; p++)
+      phy[p].m.allow_timeout = 1;
+    cfg_write(RegTimeout, 32'hABCD0010);
+    cfg_expect(RegTimeout, 16);
+    cfg_write(RegTimeout, 2048);
+    core_wait(300);
+    for (int p = 0; p < Ports; p++)
+      phy[p].m.allow_timeout = 0;
+    cfg_write(RegQuota + 4, 32'hFFFFFE00 | 150);
+    cfg_expect(RegQuota + 4, 150);
+    note("quota: 15 refused accesses changed nothing, unused bits ignored");
+
+    // more moves under traffic
+    cfg_write(RegQuota + 12, 60);
+    cfg_write(RegQuota + 8, 200);
+    core_wait(1200);
+    cfg_write(RegQuota, 100);
+    cfg_write(RegQuota + 8, 90);
+    core_wait(800);
+
+    // a disabled port starts nothing once its FIFO has drained
+    begin
+      longint tlps;
+      cfg_write(RegControl, 32'h0000010D);
+      core_wait(300);
+      tlps = phy[1].tlps;
+      core_wait(500);
+      if (phy[1].tlps != tlps || phy[1].in_tlp)
+        fail($sformatf("quota: port 1 started %0d TLPs while disabled", phy[1].tlps - tlps));
+      cfg_write(RegControl, 32'h0000010F);
+      core_wait(300);
+      if (phy[1].tlps == tlps)
+        fail("quota: port 1 did not resume after its enable returned");
+    end
+    note("quota: port enable obeyed");
+
+    // 256 credits parked on idle port 2 must move to port 3 by reclaim
+    xbar.gen_ports = 4'b1011;
+    core_wait(600);
+    cfg_write(RegQuota, 20);
+    cfg_write(RegQuota + 4, 100);
+    cfg_write(RegQuota + 12, 100);
+    cfg_write(RegQuota + 8, 256);
+    begin
+      int waited = 0;
+      while (xbar.cell_credit[2] != 256) begin
+        core_wait(1);
+        waited++;
+        if (waited > 4000) begin
+          fail($sformatf("quota: port 2 holds %0d of its 256 credits", xbar.cell_credit[2]));
+          break;
+        end
+      end
+    end
+    xbar.reclaim_all_pct = 100;
+    begin
+      int requests = xbar.reclaim_requests[2];
+      int given = xbar.reclaimed[2];
+      int waited = 0;
+      cfg_write(RegQuota + 8, 0);
+      cfg_write(RegQuota + 12, 256);
+      while (xbar.reclaimed[2] - given < 256) begin
+        core_wait(1);
+        waited++;
+        if (waited > 3000) begin
+          fail($sformatf("quota: %0d credits reclaimed from idle port 2, expected 256", xbar.reclaimed[2] - given));
+          break;
+        end
+      end
+      if (xbar.reclaim_requests[2] != requests + 1)
+        fail($sformatf("quota: %0d reclaim requests for the idle port, expected 1", xbar.reclaim_requests[2] - requests));
+    end
+    core_wait(600);
+    note("quota: idle port 2 gave 256 credits back by reclaim, port 3 raised to 256");
+  endtask
+
+  // Metadata entries due together at a TLP end, and long cut-through TLPs,
+  // while the FIFO is full.
+  task automatic run_metadata();
+    watchdog_cycles = 22000;
+    power_on();
+    phy[0].m.allow_timeout = 1;
+    phy[1].m.allow_timeout = 1;
+    cfg_write(RegQuota + 12, 54);
+    cfg_write(RegQuota + 4, 200);
+
+    fork
+      // Each 2-cell TLP is sent once the port's backlog fits in its FIFO,
+      // so that the sequencer waits on the TLP's own write for FIFO space.
+      begin
+        for (int i = 0; i < 160; i++) begin
+          int cells = $urandom_range(0, 9) < 7 ? 2 : $urandom_range(1, 3);
+          bit [3:0] mask = $urandom_range(0, 9) < 2 ? 4'b0101 : 4'b0001;
+          int backlog = $urandom_range(3, 9);
+          if (i % 20 == 0) begin
+            phy[0].ready_mode = ReadyLow;
+            for (int k = 0; k < 10; k++)
+              void'(xbar.send(4'b0001, 16));
+            core_wait(60);
+            phy[0].ready_mode = ReadyDuty;
+            phy[0].ready_duty_pct = $urandom_range(15, 60);
+          end
+          while (phy[0].m.pending_cells() > backlog)
+            core_wait(1);
+          core_wait($urandom_range(0, 3));
+          void'(xbar.send(mask, 16 * (cells - 1) + $urandom_range(1, 16)));
+        end
+        wait_sent();
+        note("metadata: port 0 took 160 TLPs, mostly of 2 cells, each written as the full FIFO freed");
+      end
+      begin
+        int lengths[4] = '{1024, 2047, 1000, 1024};
+        for (int round = 0; round < 4; round++) begin
+          Tlp t;
+          phy[1].ready_mode = ReadyLow;
+          for (int i = 0; i < 10; i++)
+            void'(xbar.send(4'b0010, 16));
+          core_wait(80);
+          t = xbar.send(4'b0010, lengths[round]);
+          while (!t.accept_cycle)
+            core_wait(1);
+          phy[1].ready_mode = ReadyDuty;
+          phy[1].ready_duty_pct = 30 + 20 * round;
+          wait_delivered(t, 1, 8000);
+          phy[1].ready_mode = ReadyRandom;
+          phy[1].ready_low_permille = 50;
+          phy[1].ready_low_max = 5;
+          core_wait(100);
+        end
+        note("metadata: port 1 took 1024, 2047, 1000 and 1024 DW TLPs cut through behind a full FIFO");
+      end
+      begin
+        phy[2].ready_mode = ReadyRandom;
+        phy[2].ready_low_permille = 20;
+        phy[2].ready_low_max = 30;
+      end
+    join
+  endtask
+
+  // core_rst_n alone in mid-traffic
+  task automatic core_reset_once(int index, bit config_first);
+    longint nullified = 0;
+    int downs[Ports];
+    longint discarded = xbar.discarded_cells;
+    string first;
+    for (int p = 0; p < Ports; p++) begin
+      nullified -= phy[p].nullified;
+      downs[p] = phy[p].downs;
+    end
+    xbar.keep_sending = 14;
+    core_reset_pulse(5);
+
+    while (!xbar.o_stop_ack)
+      core_wait(1);
+    xbar.gen_on = 0;
+    if (config_first) begin
+      ConfigRequest request = new(0, RegId, 0);
+      xbar.cfg_queue.push_back(request);
+      fork
+        begin
+          while (!request.done && !request.aborted)
+            core_wait(1);
+          if (request.aborted || request.rdata != IdValue || request.error)
+            fail($sformatf("core_reset: ID read in the first cycle returned 0x%08h, error %0d", request.rdata, request.error));
+          if (request.accept_cycle != xbar.release_cycle + 1)
+            fail("core_reset: the ID read was not sent in the first cycle after xbar_stop_req fell");
+        end
+      join_none
+    end else begin
+      Tlp t = xbar.send(4'b1111, 48);
+      fork
+        begin
+          while (xbar.stopping || t.accept_cycle == 0)
+            core_wait(1);
+          if (t.accept_cycle != xbar.release_cycle + 1)
+            fail("core_reset: the TLP for the first cycle after xbar_stop_req fell was not sent then");
+        end
+      join_none
+    end
+    wait_links_up(600);
+    for (int p = 0; p < Ports; p++) begin
+      nullified += phy[p].nullified;
+      if (phy[p].downs != downs[p] + 1)
+        fail($sformatf("core_reset: dl_reset of port %0d rose %0d times, expected once", p, phy[p].downs - downs[p]));
+    end
+    if (index < 3 && nullified == 0)
+      fail($sformatf("core_reset: reset %0d cut no TLP, so the nullify beat went unchecked", index));
+    first = config_first ? "an ID read" : "a 4-port TLP";
+    note($sformatf("core_reset: reset %0d done, %0d TLPs nullified, %0d cells sent while stopped, %s in the first cycle",
+             index, nullified, xbar.discarded_cells - discarded, first));
+    core_wait(20);
+    cfg_expect(RegControl, 32'h0000010F);
+    cfg_expect(RegTimeout, 32'h00000800);
+    for (int p = 0; p < Ports; p++) begin
+      cfg_expect(RegQuota + 8'(4 * p), ResetQuota);
+      cfg_expect(RegCount + 8'(4 * p), 0);
+    end
+    xbar.gen_on = 1;
+  endtask
+
+  task automatic run_core_reset();
+    watchdog_cycles = 14000;
+    power_on();
+    xbar.gen_ports = 4'hF;
+    xbar.gen_len_min = 48;
+    xbar.gen_len_max = 128;
+    xbar.gen_whole = 1;
+    xbar.gen_multicast_pct = 30;
+    xbar.gen_on = 1;
+    core_wait(700);
+
+    // registers away from their reset values, and a reclaim left unanswered
+    cfg_write(RegControl, 32'h0000000F);
+    cfg_write(RegTimeout, 999);
+    cfg_write(RegQuota + 12, 100);
+    cfg_write(RegQuota + 4, 150);
+    xbar.reclaim_delay_max = 2000;
+    xbar.reclaim_during_stop = 1;
+    cfg_write(RegQuota + 8, 30);
+    core_wait(300);
+    core_reset_once(1, 0);
+    xbar.reclaim_delay_max = 20;
+    xbar.reclaim_during_stop = 0;
+
+    core_wait(900);
+    core_reset_once(2, 1);
+
+    // no TLP in flight this time
+    xbar.gen_on = 0;
+    drain();
+    core_wait(50);
+    core_reset_once(3, 0);
+    core_wait(600);
+  endtask
+
+  // Each pclkN_rst_n alone in mid-traffic
+  task automatic port_reset_once(int p, realtime length, bit stalled);
+    bit [31:0] count_before;
+    bit [31:0] count_after;
+    int first = phy[p].first_ready_dllps;
+    int waited = 0;
+    cfg_read(RegCount + 8'(4 * p), count_before);
+    if (stalled) begin
+      phy[p].ready_mode = ReadyLow;
+      core_wait(120);
+    end else begin
+      // a 12-cell TLP for this port is being written, and the port is sending
+      bit ready = 0;
+      for (int attempt = 0; attempt < 20 && !ready; attempt++) begin
+        bit [3:0] mask = 4'b0001 << p;
+        Tlp t;
+        if ($urandom_range(0, 1))
+          mask[$urandom_range(0, 3)] = 1'b1;
+        t = xbar.send(mask, 192);
+        while (xbar.cur != t && waited < 4000) begin
+          core_wait(1);
+          waited++;
+        end
+        for (int i = 0; i < 7 && !ready; i++) begin
+          ready = xbar.cur == t && phy[p].in_tlp;
+          if (!ready)
+            core_wait(1);
+        end
+      end
+      if (!ready)
+        fail($sformatf("port_reset: no TLP being written for port %0d while it was sending", p));
+    end
+    fork
+      port_reset_pulse(p, length);
+      begin
+        dllp_t entry;
+        port_wait(p, 5);
+        entry.nak = 0;
+        entry.seq = 12'd2000;
+        entry.when_down = 1;
+        entry.gap = 64;
+        phy[p].directed.push_back(entry);
+        cfg_expect(RegStatus + 8'(4 * p), 32'h01000000, 32'h01000000);
+      end
+    join
+    waited = 0;
+    while (!phy[p].m.up) begin
+      core_wait(1);
+      waited++;
+      if (waited > 6000) begin
+        fail($sformatf("port_reset: port %0d did not come back up", p));
+        return;
+      end
+    end
+    phy[p].ready_mode = ReadyRandom;
+    port_wait(p, 80);
+    if (phy[p].first_ready_dllps != first + 1)
+      fail($sformatf("port_reset: port %0d: the DLLP presented as dllp_ready rose was not taken then", p));
+    cfg_read(RegCount + 8'(4 * p), count_after);
+    if (count_after[31:24] != count_before[31:24] + 1 && count_after[31:24] != 1)
+      fail($sformatf("port_reset: port %0d: ignored DLLPs went from %0d to %0d, the DLLP after the reset was lost",
+                     p, count_before[31:24], count_after[31:24]));
+    if (stalled)
+      note($sformatf("port_reset: port %0d reset for %0.1f ns with a full FIFO and tx_ready low, first DLLP taken", p, length));
+    else
+      note($sformatf("port_reset: port %0d reset for %0.1f ns in mid-TLP, first DLLP taken", p, length));
+  endtask
+
+  task automatic run_port_reset();
+    watchdog_cycles = 20000;
+    power_on();
+    for (int p = 0; p < Ports; p++) begin
+      phy[p].ready_mode = ReadyRandom;
+      phy[p].ready_low_permille = 5;
+      phy[p].ready_low_max = 8;
+      phy[p].ack_delay_max = 120;
+    end
+    xbar.gen_ports = 4'hF;
+    xbar.gen_len_min = 16;
+    xbar.gen_len_max = 128;
+    xbar.gen_whole = 1;
+    xbar.gen_multicast_pct = 30;
+    xbar.gen_on = 1;
+    core_wait(600);
+    for (int p = 0; p < Ports; p++) begin
+      port_reset_once(p, 6.0 + 3 * p, 0);
+      core_wait(500);
+    end
+    port_reset_once(1, 10.0, 1);
+    core_wait(500);
+    port_reset_once(2, 10.0, 0);
+    port_reset_once(2, 40.0, 0);
+    core_wait(400);
+  endtask
+
+  // Worst case for the bank arbiter that the quota rules allow
+  task automatic run_banks();
+    Tlp first;
+    Tlp last;
+    bit [31:0] data;
+    int waited = 0;
+    watchdog_cycles = 14000;
+    power_on();
+    xbar.reclaim_all_pct = 100;
+    cfg_write(RegQuota + 8, 0);
+    cfg_write(RegQuota + 12, 0);
+    cfg_write(RegQuota, 256);
+    cfg_write(RegQuota + 4, 255);
+    while (!(xbar.cell_credit[0] == 256 && xbar.cell_credit[1] == 255 && xbar.cell_credit[2] == 0 && xbar.cell_credit[3] == 0)) begin
+      core_wait(1);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("banks: credits %0d/%0d/%0d/%0d, expected 256/255/0/0",
+                       xbar.cell_credit[0], xbar.cell_credit[1], xbar.cell_credit[2], xbar.cell_credit[3]));
+        return;
+      end
+    end
+
+    // port 1 stalled on all of its 255 cells
+    phy[1].ready_mode = ReadyLow;
+    phy[1].auto_ack = 0;
+    phy[1].m.allow_timeout = 1;
+    for (int i = 0; i < 51; i++)
+      void'(xbar.send(4'b0010, 80));
+    wait_sent();
+    core_wait(100);
+    cfg_expect(RegFree, StoreCells - 255);
+    cfg_expect(RegStatus + 4, 255, 32'h1FF);
+
+    // burst of multi-cell TLPs to port 0
+    for (int i = 0; i < 60; i++) begin
+      Tlp t = xbar.send(4'b0001, 64);
+      if (i == 0)
+        first = t;
+      last = t;
+    end
+    phy[0].strict_from = first.id;
+    phy[0].strict_to = last.id;
+    phy[0].bubbles = 0;
+    wait_sent();
+    if (last.accept_cycle - first.accept_cycle != 236)
+      fail($sformatf("banks: 240 cells took %0d cycles to write", last.accept_cycle - first.accept_cycle + 4));
+    wait_delivered(first, 0);
+    if (phy[0].first_id != first.id)
+      fail("banks: the burst was not the first traffic of port 0");
+    note($sformatf("banks: first beat of port 0 %0.3f ns after its cell", phy[0].first_beat_time - first.accept_time));
+    if (phy[0].first_beat_time - first.accept_time > 12.0)
+      fail($sformatf("banks: first beat of port 0 came %0.3f ns after its cell was accepted",
+                     phy[0].first_beat_time - first.accept_time));
+    wait_delivered(last, 0, 3000);
+    if (phy[0].bubbles != 0)
+      fail($sformatf("banks: port 0 missed %0d beats with 511 cells in use", phy[0].bubbles));
+    note("banks: 240 cells written on consecutive cycles with 511 in use, port 0 at full rate");
+    phy[1].ready_mode = ReadyAlways;
+    phy[1].auto_ack = 1;
+  endtask
