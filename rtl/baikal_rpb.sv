@@ -2,7 +2,7 @@
 module baikal_rpb
   import rpb_pkg::*;
 #(
-  parameter int FIFO_DEPTH = 8
+  parameter int FIFO_DEPTH = 6
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
