@@ -83,8 +83,16 @@ module cell_metadata
       write_addr[macro] = write_cell[6:0];
       write_data[macro] = '0;
       write_mask[macro] = '0;
-      write_data[macro][21*write_cell[9:8] +: 21] = write_entry;
-      write_mask[macro][21*write_cell[9:8] +: 21] = '1;
+
+      // Lanes are picked with constant slices. A part-select at a variable
+      // offset on the left becomes a shift by a negative amount in Yosys,
+      // and its Verilog reads back as zero for lanes 1 and 2.
+      for (int lane = 0; lane < 3; lane++) begin
+        if (write_cell[9:8] == 2'(lane)) begin
+          write_data[macro][21*lane +: 21] = write_entry;
+          write_mask[macro][21*lane +: 21] = '1;
+        end
+      end
     end
   end
 
