@@ -78,6 +78,8 @@ module tx_fifo
   logic     down_request;
   logic     held_sync;
   logic     down_request_sync;
+  logic     down_ack;
+  logic     down_ack_sync;
 
   sync_cell #(
     .WIDTH (PointerBits)
@@ -113,6 +115,12 @@ module tx_fifo
     .q   (down_request_sync)
   );
 
+  sync_cell u_down_ack_sync (
+    .clk (pclk),
+    .d   (down_ack),
+    .q   (down_ack_sync)
+  );
+
   // core side of the reset handshake
   // port_down and core_hold encode three states: up (0, 0), holding the port
   // while the write side is cleared (1, 1) and released, waiting for the
@@ -122,13 +130,23 @@ module tx_fifo
   logic       release_port;
 
   assign clearing = port_down && core_hold && held_sync && flush_done;
-  assign release_port = clearing && settle_count == SettleCycles && !down_request_sync;
+  assign release_port = clearing && !down_request_sync && (settle_count == SettleCycles || down_ack);
 
   always_ff @(posedge core_clk) begin
     if (core_reset || !clearing) begin
       settle_count <= '0;
     end else begin
       settle_count <= settle_count + 1'b1;
+    end
+  end
+
+  // A port's request is acknowledged only after a full settle count of
+  // holding, so the hold that the port sees alongside it is not stale.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      down_ack <= 1'b0;
+    end else begin
+      down_ack <= clearing && down_request_sync && (down_ack || settle_count == SettleCycles);
     end
   end
 
@@ -206,43 +224,72 @@ module tx_fifo
   // port side of the reset handshake
   // held rises with the port reset or with the core's hold, and falls only
   // once the core has held and then released the port. down_request asks
-  // the core for that cycle. It stays up while the port reset lasts and is
-  // withdrawn once the hold is seen, so a release never predates the reset.
+  // the core for that cycle and is a four-phase handshake with down_ack: it
+  // stays up while the port reset lasts and until the acknowledge, and a
+  // new one waits until the old acknowledge has fallen. A port reset in
+  // that gap is kept in down_wanted.
+  logic down_wanted;
+  logic request_start;
+
   assign port_held = held || port_reset;
+  assign request_start = (port_reset || down_wanted) && !down_ack_sync;
 
   always_ff @(posedge pclk) begin
-    held <= port_reset || core_hold_sync || down_request;
-    down_request <= port_reset || (down_request && !core_hold_sync);
+    held <= port_reset || core_hold_sync || down_request || down_wanted;
+    down_wanted <= !down_request && (port_reset || down_wanted) && down_ack_sync;
+    if (down_request) begin
+      down_request <= port_reset || !down_ack_sync;
+    end else begin
+      down_request <= request_start;
+    end
   end
 
   // read pointer and beat mux
-  index_t rd_index;
-  logic   rd_lap;
-  logic   rd_wrap;
-  index_t rd_index_next;
-  logic   rd_lap_next;
+  // The mux is steered by one-hot copies of the entry and beat, kept beside
+  // the binary pointer, because a decoded select would fan out to 4k inputs.
+  index_t           rd_index;
+  logic             rd_lap;
+  logic             rd_wrap;
+  index_t           rd_index_next;
+  logic             rd_lap_next;
+  logic [DEPTH-1:0] rd_entry;
+  logic [3:0]       rd_beat_select;
 
   assign rd_valid = !port_held && wr_gray_sync != rd_gray;
-  assign rd_data = cell_data[rd_index][rd_beat];
-  assign rd_info = cell_info[rd_index];
   assign rd_wrap = rd_index == index_t'(DEPTH - 1);
   assign rd_index_next = rd_wrap ? index_t'(0) : rd_index + 1'b1;
   assign rd_lap_next = rd_lap ^ rd_wrap;
+
+  always_comb begin
+    rd_data = '0;
+    rd_info = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      rd_info = rd_info | (rd_entry[entry] ? cell_info[entry] : '0);
+      for (int beat = 0; beat < 4; beat++) begin
+        rd_data = rd_data | ((rd_entry[entry] && rd_beat_select[beat]) ? cell_data[entry][beat] : '0);
+      end
+    end
+  end
 
   always_ff @(posedge pclk) begin
     if (port_held) begin
       rd_index <= '0;
       rd_lap <= 1'b0;
       rd_gray <= ClearedCode;
+      rd_entry <= DEPTH'(1);
       rd_beat <= '0;
+      rd_beat_select <= 4'b0001;
     end else if (rd_take) begin
       if (rd_beat == rd_info.last_beat) begin
         rd_index <= rd_index_next;
         rd_lap <= rd_lap_next;
         rd_gray <= gray_code(rd_lap_next, rd_index_next);
+        rd_entry <= {rd_entry[DEPTH-2:0], rd_entry[DEPTH-1]};
         rd_beat <= '0;
+        rd_beat_select <= 4'b0001;
       end else begin
         rd_beat <= rd_beat + 1'b1;
+        rd_beat_select <= {rd_beat_select[2:0], 1'b0};
       end
     end
   end

@@ -62,38 +62,40 @@ module tx_port
     return crc;
   endfunction
 
-  function automatic logic [31:0][127:0] beat_masks();
-    logic [31:0][127:0] masks;
-    logic [31:0]        column;
+  // Masks are flat vectors, 128 or 12 bits per result bit, because some
+  // simulators take no packed array parameters.
+  function automatic logic [32*128-1:0] beat_masks();
+    logic [32*128-1:0] masks;
+    logic [31:0]       column;
     masks = '0;
     for (int i = 0; i < 128; i++) begin
       column = crc_run(32'h0, 128'(1) << i, 128);
       for (int j = 0; j < 32; j++) begin
-        masks[j][i] = column[j];
+        masks[128*j + i] = column[j];
       end
     end
     return masks;
   endfunction
 
   // The sequence number goes first as {4'b0000, seq[11:8]} and seq[7:0].
-  function automatic logic [31:0][11:0] seq_masks();
-    logic [31:0][11:0] masks;
-    logic [31:0]       column;
-    int                position;
+  function automatic logic [32*12-1:0] seq_masks();
+    logic [32*12-1:0] masks;
+    logic [31:0]      column;
+    int               position;
     masks = '0;
     for (int k = 0; k < 12; k++) begin
       position = k >= 8 ? k - 8 : k + 8;
       column = crc_run(32'h0, 128'(1) << position, 16);
       for (int j = 0; j < 32; j++) begin
-        masks[j][k] = column[j];
+        masks[12*j + k] = column[j];
       end
     end
     return masks;
   endfunction
 
-  localparam logic [31:0][127:0] BeatMasks = beat_masks();
-  localparam logic [31:0][11:0]  SeqMasks = seq_masks();
-  localparam logic [31:0]        SeqBase = crc_run(32'hFFFFFFFF, 128'h0, 16);
+  localparam logic [32*128-1:0] BeatMasks = beat_masks();
+  localparam logic [32*12-1:0]  SeqMasks = seq_masks();
+  localparam logic [31:0]       SeqBase = crc_run(32'hFFFFFFFF, 128'h0, 16);
 
   // stage 1: beat register
   logic         beat_valid;
@@ -129,7 +131,7 @@ module tx_port
   assign rd_last = rd_info.eop && rd_beat == rd_info.last_beat;
 
   for (genvar j = 0; j < 32; j++) begin : g_seq_seed
-    assign seq_seed[j] = SeqBase[j] ^ (^(rd_info.seq & SeqMasks[j]));
+    assign seq_seed[j] = SeqBase[j] ^ (^(rd_info.seq & SeqMasks[12*j +: 12]));
   end
 
   // While the port is held the beat register is emptied, or, when a TLP has
@@ -180,14 +182,16 @@ module tx_port
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       crc_input[slot] = beat_slot[slot] ? crc_state : 32'h0;
-      for (int shift = 0; shift <= slot; shift++) begin
-        crc_input[slot] = crc_input[slot] ^ (beat_slot[shift] ? beat_words[slot - shift] : 32'h0);
+      for (int shift = 0; shift < 4; shift++) begin
+        if (shift <= slot) begin
+          crc_input[slot] = crc_input[slot] ^ (beat_slot[shift] ? beat_words[slot - shift] : 32'h0);
+        end
       end
     end
   end
 
   for (genvar j = 0; j < 32; j++) begin : g_crc_next
-    assign crc_next[j] = ^(crc_input & BeatMasks[j]);
+    assign crc_next[j] = ^(crc_input & BeatMasks[128*j +: 128]);
   end
 
   always_ff @(posedge pclk) begin
@@ -257,7 +261,7 @@ module tx_port
     end
   end
 
-  assign dllp_taken = dllp_valid && dllp_ready && !tx_hold;
+  assign dllp_taken = dllp_valid && dllp_ready;
   assign dllp_launch = !dllp_request && !dllp_acknowledge_sync && !tx_hold && (pending_valid || dllp_taken);
 
   always_ff @(posedge pclk) begin
