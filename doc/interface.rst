@@ -386,9 +386,10 @@ port's FIFO are sent as they are. Then every unacknowledged
 TLP is sent again, oldest first, with its own sequence number and with
 ``tx_replay`` high, and only then do new TLPs follow. A TLP that is
 acknowledged during a replay before it is sent again is skipped. One that is
-being sent again when its ACK comes is finished. A NAK during a replay starts
-the replay again from the oldest unacknowledged TLP after the TLP in
-transmission. REPLAY_NUM counts replays since the last acknowledgement that
+being sent again when its ACK comes is finished. A NAK or a timeout during a
+replay restarts it: once the TLP in transmission has ended, the oldest
+unacknowledged TLP is sent next. A replay counts in ``PORT_COUNT_N`` when it
+starts. REPLAY_NUM counts replays since the last acknowledgement that
 made progress, which sets it to 0. A replay that takes it from 3 to 0
 (rollover) also pulses ``portN_retrain`` and counts in ``PORT_COUNT_N``.
 
@@ -506,7 +507,7 @@ Requests that meet
      - The read goes first. The write waits in the enqueue queue.
    * - Free walk and allocator on the free map
      - Both take effect. A cell freed in a cycle can be allocated from the
-       next cycle.
+       second cycle after it.
    * - Configuration and data
      - Applied in the order accepted.
    * - Quota write and credit return
@@ -522,7 +523,12 @@ Requests that meet
    * - Port reset and crossbar channel
      - The port is left out of masks, and its credits are returned at once.
    * - Port reset and DLLP input
-     - ``dllp_ready`` is low until the release reaches ``pclkN``.
+     - ``dllp_ready`` is low until the release reaches ``pclkN``. A DLLP
+       taken before the reset is discarded.
+   * - Port reset and a TLP that arrives
+     - A TLP whose first cell is accepted while ``PORT_STATUS_N`` shows the
+       port down is not sent to that port. One accepted earlier is stored
+       whole and released by the flush.
    * - Port reset and the TLP being written
      - The TLP is stored whole, and the flush releases it after its last
        cell.
