@@ -19,7 +19,8 @@
       @(posedge core_clk);
       waited++;
       if (waited > limit) begin
-        fail($sformatf("port %0d: TLP id %0d not delivered %0d cycles after it was queued", p, t.id, limit));
+        fail($sformatf("port %0d: TLP id %0d not delivered %0d cycles after it was queued (accepted in cycle %0d, crossbar credits %0d cells %0d TLPs, %0d TLPs due)",
+                       p, t.id, limit, t.accept_cycle, xbar.cell_credit[p], xbar.tlp_credit[p], phy[p].m.pending_must()));
         return;
       end
     end
@@ -132,7 +133,7 @@
   // against core_clk.
   task automatic run_latency();
     realtime worst = 0;
-    watchdog_cycles = 16000;
+    watchdog_cycles = 22000;
     power_on();
     for (int p = 0; p < Ports; p++) begin
       phy[p].measure_latency = 1;
@@ -150,6 +151,37 @@
         worst = phy[p].worst_latency;
     end
     note($sformatf("FIGURE cut_through_ps %0d", int'(worst * 1000.0)));
+
+    // the idle ports count ignored DLLPs up to 255 and stay there
+    core_wait(60);
+    fork
+      ignored_saturation(0);
+      ignored_saturation(1);
+      ignored_saturation(2);
+      ignored_saturation(3);
+    join
+  endtask
+
+  // ACKs and NAKs outside the window, spaced so that none merge in the crossing
+  task automatic ignored_saturation(int p);
+    bit [31:0] count_before;
+    bit [31:0] count_after;
+    int ignored = phy[p].m.ignored_expected;
+    int expected;
+    cfg_read(RegCount + 8'(4 * p), count_before);
+    for (int i = 0; i < 264; i++)
+      send_dllp(p, i % 4 == 3, phy[p].m.acked_ext + 1 + i, 16);
+    core_wait(40);
+    cfg_read(RegCount + 8'(4 * p), count_after);
+    expected = count_before[31:24] + phy[p].m.ignored_expected - ignored;
+    if (phy[p].m.ignored_expected - ignored != 264)
+      fail($sformatf("latency: port %0d: %0d of 264 DLLPs outside the window", p, phy[p].m.ignored_expected - ignored));
+    if (expected > 255)
+      expected = 255;
+    if (count_after[31:24] != expected || count_after[23:0] != count_before[23:0])
+      fail($sformatf("latency: port %0d: PORT_COUNT 0x%08h after 264 ignored DLLPs from 0x%08h, expected the top byte at %0d",
+                     p, count_after, count_before, expected));
+    note($sformatf("latency: port %0d counted 264 ignored DLLPs, PORT_COUNT top byte saturated at %0d", p, count_after[31:24]));
   endtask
 
   // 272-byte TLPs on all four ports, then a burst of one-cell TLPs to one port
@@ -209,7 +241,7 @@
   endtask
 
   // NAK and timeout replays, ACKs during a replay, ignored DLLPs, and the
-  // sequence number wrap on port 3.
+  // sequence number wrap on port 3. Every scenario runs on each port.
   task automatic scenario_nak(int p);
     Tlp t[$];
     int base;
@@ -241,12 +273,58 @@
     wait_received(p, base + 1);
     while (!(phy[p].in_tlp && phy[p].cur == t[$]))
       @(posedge pclk[p]);
-    if (!xbar.busy())
-      fail("replay: the long TLP was written before its first beat went out");
+    if (xbar.cur != t[$])
+      fail($sformatf("replay: port %0d: the long TLP was written before its first beat went out", p));
     send_dllp(p, 1, base, 0);
     wait_replayed(p, base + 2, 6000);
     send_dllp(p, 0, base + 2, 0);
     note($sformatf("replay: port %0d NAK during a cut-through TLP replayed it whole", p));
+  endtask
+
+  task automatic wait_port_idle(int p, int limit = 8000);
+    int waited = 0;
+    while (!(phy[p].m.pending_must() == 0 && phy[p].m.acked_ext == phy[p].m.next_ext - 1 && !phy[p].in_tlp)) begin
+      core_wait(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("port %0d: still %0d TLPs due and seq %0d unacknowledged after %0d cycles", p,
+                       phy[p].m.pending_must(), phy[p].m.seq_of(phy[p].m.acked_ext + 1), limit));
+        return;
+      end
+    end
+  endtask
+
+  // A NAK that finds nothing unacknowledged has nothing to resend, so it
+  // starts no replay and leaves REPLAY_NUM and PORT_COUNT as they were. With
+  // next_seq >= 0 the port is first moved on to that sequence number.
+  task automatic scenario_idle_nak(int p, int next_seq);
+    bit [31:0] status_before;
+    bit [31:0] count_before;
+    bit [31:0] status_after;
+    bit [31:0] count_after;
+    int passes;
+    int last_acked;
+    phy[p].auto_ack = 1;
+    if (next_seq >= 0) begin
+      int count = (next_seq - phy[p].m.seq_of(phy[p].m.next_ext)) & 255;
+      for (int i = 0; i < count; i++)
+        void'(xbar.send(4'b0001 << p, 1 + i % 5));
+    end
+    wait_sent(8000);
+    wait_port_idle(p);
+    core_wait(40);
+    last_acked = phy[p].m.seq_of(phy[p].m.acked_ext);
+    passes = phy[p].m.passes;
+    cfg_read(RegStatus + 8'(4 * p), status_before);
+    cfg_read(RegCount + 8'(4 * p), count_before);
+    send_dllp(p, 1, last_acked, 0);
+    core_wait(300);
+    cfg_read(RegStatus + 8'(4 * p), status_after);
+    cfg_read(RegCount + 8'(4 * p), count_after);
+    if (phy[p].m.passes != passes || status_after[17:16] != status_before[17:16] || count_after != count_before)
+      fail($sformatf("port %0d: NAK of seq %0d with nothing unacknowledged: %0d replay passes, REPLAY_NUM %0d to %0d, PORT_COUNT 0x%08h to 0x%08h",
+                     p, last_acked, phy[p].m.passes - passes, status_before[17:16], status_after[17:16], count_before, count_after));
+    note($sformatf("replay: port %0d NAK of seq %0d with nothing unacknowledged started no replay", p, last_acked));
   endtask
 
   task automatic scenario_ack_in_replay(int p);
@@ -254,15 +332,21 @@
     int base = phy[p].m.next_ext;
     int sent_before;
     phy[p].auto_ack = 0;
+    // t[2] is long enough that t[3] is neither sent nor in the FIFO when its ACK comes
     for (int i = 0; i < 6; i++)
-      t.push_back(xbar.send(4'b0001 << p, 128));
+      t.push_back(xbar.send(4'b0001 << p, i == 2 ? 256 : 128));
     wait_received(p, base + 5);
     send_dllp(p, 1, base, 0);
     while (!(phy[p].in_tlp && phy[p].cur == t[2] && phy[p].cur_replay))
       @(posedge pclk[p]);
-    sent_before = phy[p].replays;
     send_dllp(p, 0, base + 3, 0);
+    sent_before = phy[p].replays;
+    if (phy[p].beat_index > 8)
+      fail($sformatf("port %0d: ACK taken only at beat %0d of the replayed seq %0d", p, phy[p].beat_index, phy[p].m.seq_of(base + 2)));
     wait_replayed(p, base + 5);
+    if (phy[p].replays - sent_before != 2)
+      fail($sformatf("port %0d: %0d TLPs resent after the ACK of seq %0d, expected 2 (seq %0d and %0d)", p,
+                     phy[p].replays - sent_before, phy[p].m.seq_of(base + 3), phy[p].m.seq_of(base + 4), phy[p].m.seq_of(base + 5)));
     note($sformatf("replay: port %0d ACK for seq %0d during its replay, %0d TLPs resent after it", p,
              phy[p].m.seq_of(base + 3), phy[p].replays - sent_before));
 
@@ -312,56 +396,97 @@
     note($sformatf("replay: port %0d ignored 3 DLLPs outside the window and counted them", p));
   endtask
 
-  task automatic scenario_timeout(int p);
+  task automatic replay_scenarios(int p);
+    scenario_nak(p);
+    scenario_idle_nak(p, -1);
+    scenario_ignored(p);
+    scenario_ack_in_replay(p);
+    // the last acknowledged number is then 159, with bit 7 set
+    scenario_idle_nak(p, 160);
+  endtask
+
+  task automatic timeout_rollovers(int p, bit [31:0] counted, int retrains, int passes, int base);
     bit [31:0] data;
-    bit [31:0] counted;
-    int passes;
-    int base = phy[p].m.next_ext;
-    phy[p].auto_ack = 0;
-    phy[p].m.allow_timeout = 1;
-    phy[p].allow_retrain = 1;
-    cfg_read(RegCount + 8'(4 * p), data);
-    counted = data;
-    cfg_write(RegTimeout, 200);
-    passes = phy[p].m.passes;
-    for (int i = 0; i < 3; i++)
-      void'(xbar.send(4'b0001 << p, 16));
     wait_received(p, base + 2);
     wait_passes(p, passes + 3);
-    if (phy[p].retrains != 0)
+    if (phy[p].retrains != retrains)
       fail($sformatf("port %0d: retrain after 3 replays", p));
-    wait_passes(p, passes + 5);
-    cfg_read(RegStatus + 8'(4 * p), data);
-    if (phy[p].retrains != 1)
-      fail($sformatf("port %0d: %0d retrain pulses after 5 timeout replays, expected 1", p, phy[p].retrains));
-    if (data[17:16] != 1)
-      fail($sformatf("port %0d: REPLAY_NUM %0d after 5 replays, expected 1", p, data[17:16]));
-    cfg_read(RegCount + 8'(4 * p), data);
-    if (data[15:0] != counted[15:0] + 5 || data[23:16] != counted[23:16] + 1)
-      fail($sformatf("port %0d: PORT_COUNT went from %0d replays and %0d rollovers to %0d and %0d, expected 5 and 1 more",
-                     p, counted[15:0], counted[23:16], data[15:0], data[23:16]));
+    for (int rollover = 1; rollover <= 2; rollover++) begin
+      wait_passes(p, passes + 4 * rollover + 1, 6000);
+      cfg_read(RegStatus + 8'(4 * p), data);
+      if (phy[p].retrains - retrains != rollover)
+        fail($sformatf("port %0d: %0d retrain pulses after %0d timeout replays, expected %0d", p,
+                       phy[p].retrains - retrains, 4 * rollover + 1, rollover));
+      if (data[17:16] != 1)
+        fail($sformatf("port %0d: REPLAY_NUM %0d after %0d replays, expected 1", p, data[17:16], 4 * rollover + 1));
+      cfg_read(RegCount + 8'(4 * p), data);
+      if (data[15:0] != counted[15:0] + 4 * rollover + 1 || data[23:16] != counted[23:16] + rollover)
+        fail($sformatf("port %0d: PORT_COUNT went from %0d replays and %0d rollovers to %0d and %0d, expected %0d and %0d more",
+                       p, counted[15:0], counted[23:16], data[15:0], data[23:16], 4 * rollover + 1, rollover));
+    end
+  endtask
+
+  // Timeout replays on the ports of mask at once, through two REPLAY_NUM
+  // rollovers, each with exactly one retrain pulse.
+  task automatic scenario_timeout(bit [3:0] mask);
+    bit [31:0] counted[Ports];
+    int retrains[Ports];
+    int passes[Ports];
+    int base[Ports];
+    for (int p = 0; p < Ports; p++)
+      if (mask[p]) begin
+        phy[p].auto_ack = 0;
+        phy[p].m.allow_timeout = 1;
+        phy[p].allow_retrain = 1;
+        retrains[p] = phy[p].retrains;
+        passes[p] = phy[p].m.passes;
+        base[p] = phy[p].m.next_ext;
+        cfg_read(RegCount + 8'(4 * p), counted[p]);
+      end
+    cfg_write(RegTimeout, 200);
+    for (int p = 0; p < Ports; p++)
+      if (mask[p])
+        for (int i = 0; i < 3; i++)
+          void'(xbar.send(4'b0001 << p, 16));
+
+    fork
+      if (mask[0]) timeout_rollovers(0, counted[0], retrains[0], passes[0], base[0]);
+      if (mask[1]) timeout_rollovers(1, counted[1], retrains[1], passes[1], base[1]);
+      if (mask[2]) timeout_rollovers(2, counted[2], retrains[2], passes[2], base[2]);
+      if (mask[3]) timeout_rollovers(3, counted[3], retrains[3], passes[3], base[3]);
+    join
 
     // timer disabled: no replay however long the ACK is held back
     cfg_write(RegControl, 32'h0000000F);
-    passes = phy[p].m.passes;
+    for (int p = 0; p < Ports; p++)
+      passes[p] = phy[p].m.passes;
     core_wait(700);
-    if (phy[p].m.passes > passes + 1)
-      fail($sformatf("port %0d: timeout replays with the replay timer disabled", p));
-    passes = phy[p].m.passes;
+    for (int p = 0; p < Ports; p++)
+      if (mask[p] && phy[p].m.passes > passes[p] + 1)
+        fail($sformatf("port %0d: timeout replays with the replay timer disabled", p));
+    for (int p = 0; p < Ports; p++)
+      passes[p] = phy[p].m.passes;
     core_wait(700);
-    if (phy[p].m.passes != passes)
-      fail($sformatf("port %0d: timeout replays with the replay timer disabled", p));
+    for (int p = 0; p < Ports; p++)
+      if (mask[p] && phy[p].m.passes != passes[p])
+        fail($sformatf("port %0d: timeout replays with the replay timer disabled", p));
     cfg_write(RegControl, 32'h0000010F);
-    wait_passes(p, passes + 1, 1000);
-    send_dllp(p, 0, base + 2, 0);
+    for (int p = 0; p < Ports; p++)
+      if (mask[p]) begin
+        wait_passes(p, passes[p] + 1, 1000);
+        send_dllp(p, 0, base[p] + 2, 0);
+        phy[p].auto_ack = 1;
+      end
     core_wait(30);
     cfg_write(RegTimeout, 2048);
-    phy[p].auto_ack = 1;
-    note($sformatf("replay: port %0d timeout replays, rollover with one retrain pulse, timer enable obeyed", p));
+    for (int p = 0; p < Ports; p++)
+      if (mask[p])
+        phy[p].m.allow_timeout = 0;
+    note($sformatf("replay: ports %04b timeout replays, two rollovers with one retrain pulse each, timer enable obeyed", mask));
   endtask
 
   task automatic run_replay();
-    watchdog_cycles = 26000;
+    watchdog_cycles = 30000;
     power_on();
 
     // port 3 wraps its sequence numbers under short TLPs and random NAKs
@@ -376,25 +501,28 @@
     xbar.gen_on = 1;
 
     fork
+      replay_scenarios(0);
+      replay_scenarios(1);
+      replay_scenarios(2);
       begin
-        scenario_nak(0);
-        scenario_ignored(0);
+        // NAKs close together around the wrap, so replays cross it
+        while (phy[3].m.next_ext < 4080)
+          @(posedge pclk[3]);
+        phy[3].nak_permille = 100;
+        while (phy[3].m.next_ext < 4110)
+          @(posedge pclk[3]);
+        phy[3].nak_permille = 4;
+        while (phy[3].m.next_ext < 4096 + 120)
+          @(posedge pclk[3]);
+        xbar.gen_on = 0;
+        phy[3].nak_permille = 0;
+        note($sformatf("replay: port 3 sent %0d TLPs, sequence numbers wrapped, %0d replay passes", phy[3].m.next_ext, phy[3].m.passes));
       end
-      scenario_ack_in_replay(2);
     join
-    scenario_timeout(1);
-
-    // NAKs close together around the wrap, so replays cross it
-    while (phy[3].m.next_ext < 4080)
-      @(posedge pclk[3]);
-    phy[3].nak_permille = 100;
-    while (phy[3].m.next_ext < 4110)
-      @(posedge pclk[3]);
-    phy[3].nak_permille = 4;
-    while (phy[3].m.next_ext < 4096 + 120)
-      @(posedge pclk[3]);
-    xbar.gen_on = 0;
-    note($sformatf("replay: port 3 sent %0d TLPs, sequence numbers wrapped, %0d replay passes", phy[3].m.next_ext, phy[3].m.passes));
+    phy[3].ready_mode = ReadyAlways;
+    wait_port_idle(3);
+    replay_scenarios(3);
+    scenario_timeout(4'b1111);
   endtask
 
   // Quotas moved under traffic, refused writes, port enables and the
@@ -603,6 +731,57 @@
         phy[2].ready_low_max = 30;
       end
     join
+    wait_sent();
+
+    for (int p = 0; p < Ports; p++)
+      held_replay(p);
+  endtask
+
+  // TLPs held unacknowledged on one port while the other ports churn the
+  // store near its limit, then replayed twice. Their cells sit in every bank
+  // and in rows above 127, and their next pointers must survive the writes
+  // of other cells in the same rows.
+  task automatic held_replay(int p);
+    Tlp last;
+    int cells = 0;
+    int passes;
+    for (int q = 0; q < Ports; q++) begin
+      phy[q].ready_mode = ReadyDuty;
+      phy[q].ready_duty_pct = 60;
+      phy[q].ack_delay_max = 80;
+    end
+    phy[p].ready_mode = ReadyAlways;
+    phy[p].ack_delay_max = 4;
+    xbar.gen_ports = 4'hF & ~(4'b0001 << p);
+    xbar.gen_len_min = 8;
+    xbar.gen_len_max = 100;
+    xbar.gen_whole = 0;
+    xbar.gen_multicast_pct = 20;
+    xbar.gen_on = 1;
+    wait_port_idle(p);
+    phy[p].auto_ack = 0;
+    phy[p].m.allow_timeout = 1;
+    core_wait(300);
+    while (cells + 7 <= quota[p] - 4 && cells < 100) begin
+      int len = $urandom_range(17, 100);
+      last = xbar.send(4'b0001 << p, len);
+      cells += (len + 15) / 16;
+      core_wait($urandom_range(4, 16));
+    end
+    wait_delivered(last, p);
+    for (int round = 0; round < 2; round++) begin
+      core_wait(500);
+      passes = phy[p].m.passes;
+      send_dllp(p, 1, phy[p].m.acked_ext, 0);
+      wait_passes(p, passes + 1);
+      wait_replayed(p, phy[p].m.next_ext - 1, 8000);
+    end
+    send_dllp(p, 0, phy[p].m.next_ext - 1, 0);
+    phy[p].auto_ack = 1;
+    phy[p].m.allow_timeout = 0;
+    xbar.gen_on = 0;
+    wait_sent();
+    note($sformatf("metadata: port %0d held %0d cells under churn on the other ports and replayed them twice", p, cells));
   endtask
 
   // core_rst_n alone in mid-traffic
@@ -770,7 +949,7 @@
   endtask
 
   task automatic run_port_reset();
-    watchdog_cycles = 20000;
+    watchdog_cycles = 26000;
     power_on();
     for (int p = 0; p < Ports; p++) begin
       phy[p].ready_mode = ReadyRandom;
@@ -794,6 +973,45 @@
     port_reset_once(2, 10.0, 0);
     port_reset_once(2, 40.0, 0);
     core_wait(400);
+
+    // one-DW TLPs that meet the reset, with no other traffic
+    xbar.gen_on = 0;
+    drain();
+    for (int p = 0; p < Ports; p++)
+      phy[p].ack_delay_max = 4;
+    for (int p = 0; p < Ports; p++)
+      for (int delay = 2; delay < 8; delay++)
+        reset_meets_tlp(p, delay);
+  endtask
+
+  // A one-DW TLP in queue slot 5 is accepted delay core cycles after
+  // the port reset pin falls, so that over the sweep it arrives just before,
+  // with and just after the port goes down in the core. It may be sent or
+  // dropped, and the ledger at the end of the run checks that its cell came
+  // back to the store.
+  task automatic reset_meets_tlp(int p, int delay);
+    int waited = 0;
+    for (int i = 0; i < (13 - phy[p].m.next_ext % 8) % 8; i++)
+      void'(xbar.send(4'b0001 << p, 1 + i % 3));
+    wait_sent();
+    wait_port_idle(p);
+    core_wait(40);
+    fork
+      port_reset_pulse(p, 6.0);
+      begin
+        core_wait(delay);
+        void'(xbar.send(4'b0001 << p, 1));
+      end
+    join
+    while (!phy[p].m.up) begin
+      core_wait(1);
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("port_reset: port %0d did not come back up after the reset %0d cycles ahead of a TLP", p, delay));
+        return;
+      end
+    end
+    wait_sent();
   endtask
 
   // Worst case for the bank arbiter that the quota rules allow
