@@ -50,7 +50,8 @@
       "+test=metadata",
       "+test=core_reset",
       "+test=port_reset",
-      "+test=banks"
+      "+test=banks",
+      "+test=models"
     ]
   },
   "spec": "doc/plan.rst",

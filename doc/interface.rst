@@ -394,8 +394,9 @@ made progress, which sets it to 0. A replay that takes it from 3 to 0
 (rollover) also pulses ``portN_retrain`` and counts in ``PORT_COUNT_N``.
 
 Release. A TLP is released when it has been acknowledged and is not being
-sent. Its cells then drop this port's reference, and return this port's
-credits.
+sent. A TLP counts as being sent until its last cell has been copied into the
+port's FIFO, so its release can come before its eop beat leaves the port. Its
+cells then drop this port's reference, and return this port's credits.
 
 Resets
 ------

@@ -1075,3 +1075,532 @@
     phy[1].ready_mode = ReadyAlways;
     phy[1].auto_ack = 1;
   endtask
+
+  // Counterexamples of the protocol models, one case each, every case on at
+  // least two ports. P-1 (quota rule) and P-2 (readiness check) are covered
+  // by the banks and metadata runs, so they have no case here.
+  task automatic run_models();
+    watchdog_cycles = 40000;
+    power_on();
+    models_r5();
+    models_r3();
+    models_r4();
+    models_p3();
+    models_r1();
+    models_r2();
+  endtask
+
+  function automatic void log_start(int p);
+    phy[p].log.delete();
+    phy[p].log_on = 1;
+  endfunction
+
+  // index of the first logged transmission of t from start on, or -1
+  function automatic int log_find(int p, Tlp t, bit replay, int start = 0);
+    for (int i = start; i < phy[p].log.size(); i++)
+      if (phy[p].log[i].t == t && phy[p].log[i].replay == replay)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic wait_logged(int p, Tlp t, bit replay, int limit, string what);
+    int waited = 0;
+    forever begin
+      int index = log_find(p, t, replay);
+      if (index >= 0 && phy[p].log[index].ended)
+        break;
+      core_wait(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("port %0d: %s (%0d core cycles)", p, what, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_up(int p, int limit = 3000);
+    int waited = 0;
+    while (!phy[p].m.up) begin
+      core_wait(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("port %0d did not come back up after its reset", p));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_port_credits(int p, int limit = 2000);
+    int waited = 0;
+    while (!(xbar.cell_credit[p] == quota[p] && xbar.tlp_credit[p] == TlpCredits && !xbar.reclaim_pending[p])) begin
+      core_wait(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("port %0d: crossbar holds %0d of %0d cell credits and %0d of 8 TLP credits", p,
+                       xbar.cell_credit[p], quota[p], xbar.tlp_credit[p]));
+        return;
+      end
+    end
+  endtask
+
+  // R-5: one TLP and no DLLP. Only the replay timer can resend it, and not
+  // before REPLAY_TIMEOUT core cycles have passed since it was accepted.
+  task automatic r5_port(int p, output realtime delay);
+    Tlp t;
+    TxRecord first;
+    TxRecord again;
+    realtime timeout = replay_timeout * core_period;
+    delay = 0;
+    wait_port_idle(p);
+    phy[p].auto_ack = 0;
+    phy[p].m.allow_timeout = 1;
+    log_start(p);
+    t = xbar.send(4'b0001 << p, 16);
+    wait_logged(p, t, 1, replay_timeout + 400, "R-5: single TLP not resent by the replay timer");
+    if (failed)
+      return;
+    if (log_find(p, t, 0) != 0 || log_find(p, t, 1) != 1) begin
+      fail($sformatf("R-5: port %0d: %0d transmissions before the first replay of the single TLP", p, log_find(p, t, 1)));
+      return;
+    end
+    first = phy[p].log[0];
+    again = phy[p].log[1];
+    delay = again.sop_time - first.sop_time;
+    if (again.sop_time < t.accept_time + timeout)
+      fail($sformatf("R-5: port %0d resent its TLP %0.3f ns after accepting it, REPLAY_TIMEOUT is %0d cycles (%0.3f ns)",
+                     p, again.sop_time - t.accept_time, replay_timeout, timeout));
+    if (again.sop_time > first.eop_time + timeout + 24.0)
+      fail($sformatf("R-5: port %0d resent its TLP %0.3f ns after the eop beat, more than REPLAY_TIMEOUT %0.3f ns and 24 ns",
+                     p, again.sop_time - first.eop_time, timeout));
+    send_dllp(p, 0, first.seq, 0);
+    phy[p].auto_ack = 1;
+    core_wait(40);
+    phy[p].m.allow_timeout = 0;
+    phy[p].log_on = 0;
+  endtask
+
+  task automatic models_r5();
+    realtime delay[Ports];
+    cfg_write(RegTimeout, 100);
+    fork
+      r5_port(0, delay[0]);
+      r5_port(1, delay[1]);
+      r5_port(2, delay[2]);
+      r5_port(3, delay[3]);
+    join
+    note($sformatf("models: R-5 ports 0-3, one TLP and no DLLP, resent %0.1f/%0.1f/%0.1f/%0.1f ns after its sop, REPLAY_TIMEOUT 100 (%0.1f ns)",
+                   delay[0], delay[1], delay[2], delay[3], 100 * core_period));
+    cfg_write(RegTimeout, 2048);
+  endtask
+
+  // R-3: the timeout asks for a replay while TLP 1, longer than the FIFO,
+  // is still being read behind tx_ready low. The ACK of TLP 0 comes before
+  // the replay can start, so TLP 0 must be skipped.
+  task automatic r3_port(int p, output int resent);
+    Tlp t0;
+    Tlp t1;
+    bit [31:0] status;
+    int base;
+    int waited = 0;
+    resent = 0;
+    wait_port_idle(p);
+    cfg_write(RegTimeout, 16);
+    phy[p].auto_ack = 0;
+    phy[p].m.allow_timeout = 1;
+    base = phy[p].m.next_ext;
+    log_start(p);
+    t0 = xbar.send(4'b0001 << p, 16);
+    t1 = xbar.send(4'b0001 << p, 192);
+    while (!(phy[p].in_tlp && phy[p].cur == t1)) begin
+      @(posedge pclk[p]);
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("R-3: port %0d never started TLP 1", p));
+        return;
+      end
+    end
+    phy[p].ready_mode = ReadyLow;
+
+    // REPLAY_NUM shows the timeout before the ACK goes out
+    waited = 0;
+    do begin
+      cfg_read(RegStatus + 8'(4 * p), status);
+      waited++;
+    end while (status[17:16] == 0 && waited < 20);
+    if (status[17:16] != 1) begin
+      fail($sformatf("R-3: port %0d: REPLAY_NUM %0d with TLP 1 held, expected 1 after the timeout", p, status[17:16]));
+      return;
+    end
+    send_dllp(p, 0, base, 0);
+    cfg_write(RegTimeout, 2048);
+    core_wait(100);
+    phy[p].ready_mode = ReadyAlways;
+    wait_logged(p, t1, 1, 2000, "R-3: TLP 1 not resent after the ACK of TLP 0");
+    send_dllp(p, 0, base + 1, 0);
+    phy[p].auto_ack = 1;
+    core_wait(40);
+
+    foreach (phy[p].log[i])
+      if (phy[p].log[i].replay) begin
+        if (phy[p].log[i].t != t1)
+          fail($sformatf("R-3: port %0d resent seq %0d after the ACK of seq %0d, only seq %0d was due", p,
+                         phy[p].log[i].seq, phy[p].m.seq_of(base), phy[p].m.seq_of(base + 1)));
+        resent++;
+      end
+    phy[p].m.allow_timeout = 0;
+    phy[p].log_on = 0;
+  endtask
+
+  task automatic models_r3();
+    int resent[Ports];
+    r3_port(1, resent[1]);
+    r3_port(3, resent[3]);
+    note($sformatf("models: R-3 ports 1 and 3, ACK of TLP 0 after a timeout of 16 cycles, TLP 1 alone resent (%0d and %0d times)",
+                   resent[1], resent[3]));
+  endtask
+
+  // R-4: an ACK of sequence 0 is taken by the last pclk edge before the
+  // reset pin falls. On the new link it must not acknowledge the new TLP 0
+  // nor count as ignored. With acks 2 the same ACK also comes one cycle
+  // earlier, so that the last one waits in the merge register behind the
+  // crossing.
+  task automatic r4_port(int p, int acks, output realtime delay);
+    Tlp old_tlp;
+    Tlp new_tlp;
+    bit [31:0] count_before;
+    bit [31:0] count_after;
+    dllp_t entry;
+    int ignored;
+    int taken;
+    int credit;
+    int index;
+    int waited = 0;
+    delay = 0;
+
+    // a fresh link, so that sequence 0 is the TLP on both sides of the reset
+    wait_port_idle(p);
+    port_reset_pulse(p, 6.0);
+    wait_up(p);
+    wait_port_credits(p);
+    phy[p].auto_ack = 0;
+    cfg_read(RegCount + 8'(4 * p), count_before);
+    old_tlp = xbar.send(4'b0001 << p, 16);
+    wait_delivered(old_tlp, p);
+    if (phy[p].m.seq_of(phy[p].m.next_ext - 1) != 0)
+      fail($sformatf("R-4: port %0d: old TLP has seq %0d, expected 0", p, phy[p].m.seq_of(phy[p].m.next_ext - 1)));
+
+    // the ACK is taken at edge k and the pin falls 0.3 ns after it
+    entry.nak = 0;
+    entry.seq = 0;
+    entry.when_down = 0;
+    entry.gap = 0;
+    taken = phy[p].dllps_taken;
+    repeat (acks)
+      phy[p].directed.push_back(entry);
+    while (phy[p].directed.size() > 0) begin
+      @(posedge pclk[p]);
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("R-4: port %0d did not take the ACK", p));
+        return;
+      end
+    end
+    #0.3;
+    pclk_rst_n[p] = 0;
+    phy[p].pin_reset_fall();
+    if (phy[p].dllps_taken != taken + acks || phy[p].last_dllp_cycle != phy[p].cycle - 1)
+      fail($sformatf("R-4: port %0d: the ACK was not taken in the last cycle before the reset", p));
+    #6.0;
+    pclk_rst_n[p] = 1;
+    phy[p].pin_reset_rise();
+    wait_up(p);
+    wait_port_credits(p);
+
+    // new TLP 0 with no ACK: only the timer may resend it
+    ignored = phy[p].m.ignored_expected;
+    phy[p].m.allow_timeout = 1;
+    log_start(p);
+    credit = xbar.cell_credit[p];
+    new_tlp = xbar.send(4'b0001 << p, 16);
+    waited = 0;
+    while (!(log_find(p, new_tlp, 1) >= 0 && phy[p].log[log_find(p, new_tlp, 1)].ended)) begin
+      core_wait(1);
+      waited++;
+      if (new_tlp.accept_cycle != 0 && xbar.cell_credit[p] != credit - 1) begin
+        fail($sformatf("R-4: port %0d: crossbar holds %0d cell credits after the new TLP 0, expected %0d: its credit came back with no ACK",
+                       p, xbar.cell_credit[p], credit - 1));
+        return;
+      end
+      if (waited > replay_timeout + 600) begin
+        fail($sformatf("R-4: port %0d: new TLP 0 not resent %0d core cycles after it was queued, as if the old ACK had released it",
+                       p, waited));
+        return;
+      end
+    end
+    index = log_find(p, new_tlp, 1);
+    if (log_find(p, new_tlp, 0) != 0 || phy[p].log[index].seq != 0)
+      fail($sformatf("R-4: port %0d: the new TLP was not sent first with seq 0", p));
+    delay = phy[p].log[index].sop_time - phy[p].log[0].sop_time;
+    core_wait(30);
+    if (xbar.cell_credit[p] != credit - 1)
+      fail($sformatf("R-4: port %0d: credit of the new TLP 0 came back with no ACK", p));
+    cfg_read(RegCount + 8'(4 * p), count_after);
+    if (count_after[31:24] != count_before[31:24] || phy[p].m.ignored_expected != ignored)
+      fail($sformatf("R-4: port %0d: ignored DLLPs went from %0d to %0d over the reset", p, count_before[31:24], count_after[31:24]));
+    send_dllp(p, 0, 0, 0);
+    phy[p].auto_ack = 1;
+    core_wait(40);
+    phy[p].m.allow_timeout = 0;
+    phy[p].log_on = 0;
+  endtask
+
+  task automatic models_r4();
+    realtime delay[Ports];
+    cfg_write(RegTimeout, 150);
+    r4_port(0, 1, delay[0]);
+    r4_port(2, 2, delay[2]);
+    cfg_write(RegTimeout, 2048);
+    note($sformatf("models: R-4 ports 0 and 2 (two ACKs on 2), ACK taken just before the reset pin fell, new TLP 0 resent by the timer after %0.1f and %0.1f ns",
+                   delay[0], delay[2]));
+  endtask
+
+  // P-3: a TLP accepted in each core cycle from just before the fall of the
+  // reset pin until well after the port is down in core_clk. Whether it was
+  // stored and flushed or left out of the mask, no beat of it may follow
+  // the fall of dl_reset. Odd delays add a second port to the mask, and
+  // every other pair of delays uses 8 cells, so that the TLP is still being
+  // written when the port goes down.
+  task automatic p3_port(int p, output int earliest, output int latest);
+    int partner = (p + 1) % Ports;
+    earliest = 1000;
+    latest = -1000;
+    for (int delay = 0; delay <= 15; delay++) begin
+      Tlp t;
+      Tlp marker;
+      bit [3:0] mask = 4'b0001 << p;
+      int length = (delay / 2) % 2 ? 128 : 16;
+      longint fall_cycle;
+      int accepted;
+      if (delay % 2)
+        mask[partner] = 1'b1;
+      wait_port_idle(p);
+      wait_port_credits(p);
+      log_start(p);
+      fork
+        begin
+          core_wait(3);
+          @(posedge pclk[p]);
+          #0.3;
+          pclk_rst_n[p] = 0;
+          phy[p].pin_reset_fall();
+          fall_cycle = core_cycles;
+          #6.0;
+          pclk_rst_n[p] = 1;
+          phy[p].pin_reset_rise();
+        end
+        begin
+          core_wait(delay);
+          t = xbar.send(mask, length);
+        end
+      join
+      wait_up(p);
+      marker = xbar.send(4'b0001 << p, 16);
+      wait_delivered(marker, p);
+      accepted = int'(t.accept_cycle - fall_cycle);
+      if (accepted < earliest)
+        earliest = accepted;
+      if (accepted > latest)
+        latest = accepted;
+      foreach (phy[p].log[i])
+        if (phy[p].log[i].t == t && phy[p].log[i].sop_time >= phy[p].up_time)
+          fail($sformatf("P-3: port %0d sent seq %0d, the TLP accepted %0d core cycles after its reset pin fell, %0.3f ns after dl_reset fell",
+                         p, phy[p].log[i].seq, accepted, phy[p].log[i].sop_time - phy[p].up_time));
+      if (mask[partner])
+        wait_delivered(t, partner);
+      wait_port_idle(p);
+      wait_port_credits(p, 1000);
+      phy[p].log_on = 0;
+    end
+  endtask
+
+  task automatic models_p3();
+    int earliest[Ports];
+    int latest[Ports];
+    p3_port(1, earliest[1], latest[1]);
+    p3_port(2, earliest[2], latest[2]);
+    note($sformatf("models: P-3 ports 1 and 2, TLPs accepted %0d to %0d cycles from the reset pin fall, none sent after dl_reset fell, credits back",
+                   earliest[1] < earliest[2] ? earliest[1] : earliest[2], latest[1] > latest[2] ? latest[1] : latest[2]));
+  endtask
+
+  // R-1: with a quota of 256, TLP 0 is held on the pins in its replay while
+  // an ACK of every TLP frees the ring, so that the new TLPs reuse the ring
+  // index of TLP 0. With head_cells above 1 the ACK also finds TLP 0 still
+  // being read from the store.
+  task automatic r1_port(int p, int head_cells, output int resent);
+    Tlp t0;
+    Tlp t;
+    Tlp first_new;
+    int count = 257 - head_cells;
+    int base;
+    int held;
+    int index;
+    int waited = 0;
+    resent = 0;
+    for (int q = 0; q < Ports; q++)
+      if (q != p)
+        cfg_write(RegQuota + 8'(4 * q), 85);
+    cfg_write(RegQuota + 8'(4 * p), 256);
+    settle_credits();
+    wait_port_idle(p);
+    phy[p].auto_ack = 0;
+    phy[p].m.allow_timeout = 1;
+    base = phy[p].m.next_ext;
+    log_start(p);
+    t0 = xbar.send(4'b0001 << p, 16 * head_cells);
+    for (int i = 1; i < count; i++)
+      t = xbar.send(4'b0001 << p, 16);
+    wait_sent(4000);
+    wait_delivered(t, p, 4000);
+
+    // hold TLP 0 after two beats of its replay, then acknowledge everything
+    while (!(phy[p].in_tlp && phy[p].cur == t0 && phy[p].cur_replay && phy[p].beat_index >= 2)) begin
+      @(posedge pclk[p]);
+      waited++;
+      if (waited > replay_timeout + 2000) begin
+        fail($sformatf("R-1: port %0d: no timeout replay of TLP 0", p));
+        return;
+      end
+    end
+    phy[p].ready_mode = ReadyLow;
+    send_dllp(p, 0, base + count - 1, 0);
+    for (int i = 0; i < count - 1; i++) begin
+      t = xbar.send(4'b0001 << p, 16);
+      if (i == 0)
+        first_new = t;
+    end
+    if (head_cells == 1)
+      wait_sent(3000);
+    else
+      core_wait(300);
+    phy[p].ready_mode = ReadyAlways;
+    phy[p].auto_ack = 1;
+    wait_sent(3000);
+    wait_delivered(t, p, 6000);
+
+    held = log_find(p, t0, 1);
+    index = held + 1;
+    while (index < phy[p].log.size() && phy[p].log[index].replay)
+      index++;
+    if (held < 0 || !phy[p].log[held].ended || index >= phy[p].log.size()) begin
+      fail($sformatf("R-1: port %0d: held replay of TLP 0 or the first new TLP missing from the log", p));
+      return;
+    end
+    if (phy[p].log[index].t != first_new || phy[p].log[index].seq != 12'(base + count))
+      fail($sformatf("R-1: port %0d: first new TLP after the held replay is id %0d seq %0d, expected id %0d seq %0d", p,
+                     phy[p].log[index].t.id, phy[p].log[index].seq, first_new.id, phy[p].m.seq_of(base + count)));
+    resent = index - held - 1;
+    core_wait(40);
+    phy[p].m.allow_timeout = 0;
+    phy[p].log_on = 0;
+  endtask
+
+  task automatic models_r1();
+    int resent[3];
+    cfg_write(RegTimeout, 1500);
+    r1_port(0, 1, resent[0]);
+    r1_port(3, 1, resent[1]);
+    r1_port(1, 12, resent[2]);
+    cfg_write(RegTimeout, 2048);
+    for (int q = 0; q < Ports; q++)
+      if (quota[q] > ResetQuota)
+        cfg_write(RegQuota + 8'(4 * q), ResetQuota);
+    for (int q = 0; q < Ports; q++)
+      cfg_write(RegQuota + 8'(4 * q), ResetQuota);
+    settle_credits();
+    note($sformatf("models: R-1 ports 0 and 3 (and 1 with a 12-cell TLP 0), quota 256, TLP 0 held in its replay, new TLPs from seq 256 on (%0d/%0d/%0d replays drained first)",
+                   resent[0], resent[1], resent[2]));
+  endtask
+
+  // R-2: the ACK of a replayed 12-cell TLP comes while the replay is held on
+  // the pins after its sop beat. The FIFO holds at most FIFO_DEPTH of its
+  // cells, so the rest are still in the store, and no credit may come back
+  // while tx_ready stays low. Once the last cell is in the FIFO the release
+  // may come before the eop beat. With the quota at 12 the next TLP waits for
+  // those very credits and reuses the cells while the replay drains. An
+  // early return is recorded and the case goes on, so that the data of the
+  // replay and of the next TLP are checked as well.
+  task automatic r2_port(int p, output int held_cycles, output string symptom);
+    Tlp t;
+    Tlp next;
+    TxRecord first;
+    int returns;
+    int index;
+    int waited = 0;
+    longint ack_cycle;
+    longint early_cycle = 0;
+    int early_beat = 0;
+    held_cycles = 0;
+    symptom = "";
+    wait_port_idle(p);
+    cfg_write(RegQuota + 8'(4 * p), 12);
+    settle_credits();
+    phy[p].auto_ack = 0;
+    phy[p].m.allow_timeout = 1;
+    log_start(p);
+    t = xbar.send(4'b0001 << p, 192);
+    while (!(phy[p].in_tlp && phy[p].cur == t && phy[p].cur_replay)) begin
+      @(posedge pclk[p]);
+      waited++;
+      if (waited > replay_timeout + 400) begin
+        fail($sformatf("R-2: port %0d: no timeout replay", p));
+        return;
+      end
+    end
+    phy[p].ready_mode = ReadyLow;
+    first = phy[p].log[0];
+    returns = xbar.cell_returns[p];
+    next = xbar.send(4'b0001 << p, 16);
+    send_dllp(p, 0, first.seq, 0);
+    ack_cycle = core_cycles;
+
+    // the replay stays held for 200 core cycles, then finishes
+    index = log_find(p, t, 1);
+    while (!phy[p].log[index].ended) begin
+      if (xbar.cell_returns[p] != returns && early_cycle == 0 && core_cycles - ack_cycle < 200) begin
+        early_cycle = core_cycles;
+        early_beat = phy[p].beat_index;
+      end
+      if (core_cycles - ack_cycle == 200)
+        phy[p].ready_mode = ReadyAlways;
+      core_wait(1);
+    end
+    held_cycles = int'(core_cycles - ack_cycle);
+    if (early_cycle != 0) begin
+      symptom = $sformatf("port %0d: cell credit back %0d core cycles after the ACK with beat %0d of the replayed 12-cell seq %0d held by tx_ready low",
+                          p, early_cycle - ack_cycle, early_beat, first.seq);
+    end
+    if (phy[p].log[index].lcrc != first.lcrc)
+      fail($sformatf("R-2: port %0d: replay LCRC %08h, first transmission %08h", p, phy[p].log[index].lcrc, first.lcrc));
+    phy[p].auto_ack = 1;
+    wait_delivered(next, p);
+    core_wait(40);
+    phy[p].m.allow_timeout = 0;
+    phy[p].log_on = 0;
+    cfg_write(RegQuota + 8'(4 * p), ResetQuota);
+    settle_credits();
+  endtask
+
+  task automatic models_r2();
+    int held[Ports];
+    string symptom[Ports];
+    cfg_write(RegTimeout, 100);
+    r2_port(1, held[1], symptom[1]);
+    r2_port(2, held[2], symptom[2]);
+    cfg_write(RegTimeout, 2048);
+    if (symptom[1] != "" && symptom[2] != "")
+      fail({"R-2: ", symptom[1], "; ", symptom[2]});
+    else if (symptom[1] != "" || symptom[2] != "")
+      fail({"R-2: ", symptom[1], symptom[2]});
+    note($sformatf("models: R-2 ports 1 and 2, ACK during a held 12-cell replay, no credit back while cells wait in the store (eop %0d and %0d cycles after the ACK)",
+                   held[1], held[2]));
+  endtask

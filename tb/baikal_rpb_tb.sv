@@ -518,6 +518,7 @@ module baikal_rpb_tb;
       "core_reset": run_core_reset();
       "port_reset": run_port_reset();
       "banks": run_banks();
+      "models": run_models();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

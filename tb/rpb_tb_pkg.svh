@@ -97,6 +97,7 @@ package rpb_tb;
     int cell_credit[Ports];
     int tlp_credit[Ports];
     int cfg_credit;
+    int cell_returns[Ports];
 
     // stop handshake and starting values
     bit stopping;
@@ -155,6 +156,7 @@ package rpb_tb;
       for (int p = 0; p < Ports; p++) begin
         cell_credit[p] = 0;
         tlp_credit[p] = 0;
+        cell_returns[p] = 0;
         reclaim_pending[p] = 0;
         reclaim_due[p] = 0;
         reclaimed[p] = 0;
@@ -326,6 +328,7 @@ package rpb_tb;
       case (kind)
         0: begin
           cell_credit[port] += count;
+          cell_returns[port] += count;
           if (cell_credit[port] > MaxIssued)
             fail($sformatf("port %0d: crossbar holds %0d cell credits, above 256", port, cell_credit[port]));
         end
@@ -587,6 +590,27 @@ package rpb_tb;
     int gap;
   } dllp_t;
 
+  // One transmission seen on a port, from its sop beat to its eop beat
+  class TxRecord;
+    Tlp t;
+    bit replay;
+    bit [11:0] seq;
+    realtime sop_time;
+    realtime eop_time;
+    bit [31:0] lcrc;
+    bit ended;
+
+    function new(Tlp t, bit replay, bit [11:0] seq, realtime sop_time);
+      this.t = t;
+      this.replay = replay;
+      this.seq = seq;
+      this.sop_time = sop_time;
+      eop_time = 0;
+      lcrc = 0;
+      ended = 0;
+    endfunction
+  endclass
+
   localparam int ReadyAlways = 0;
   localparam int ReadyRandom = 1;
   localparam int ReadyLow = 2;
@@ -699,6 +723,11 @@ package rpb_tb;
     realtime first_beat_time;
     int unsigned first_id;
 
+    // transmissions, kept while log_on is set
+    bit log_on;
+    TxRecord log[$];
+    realtime up_time;
+
     function new(int port);
       this.port = port;
       m = ports[port];
@@ -769,6 +798,8 @@ package rpb_tb;
       bubbles = 0;
       first_beat_time = 0;
       first_id = 0;
+      log_on = 0;
+      up_time = 0;
       o_ready = 0;
       o_dllp_valid = 0;
       o_dllp_nak = 0;
@@ -860,6 +891,7 @@ package rpb_tb;
         if (core_in_reset)
           fail($sformatf("%s: dl_reset fell while the core is in reset", name()));
         port_reset_active = 0;
+        up_time = edge_time;
         received_ext = -1;
         nak_due = 0;
         ack_waiting = 0;
@@ -928,6 +960,10 @@ package rpb_tb;
         end
         if (cur.id == strict_from)
           strict_on = 1;
+        if (log_on) begin
+          TxRecord record = new(cur, i_replay, i_seq, edge_time);
+          log.push_back(record);
+        end
       end else if (!in_tlp) begin
         fail($sformatf("%s: beat outside a TLP", name()));
         return;
@@ -958,6 +994,11 @@ package rpb_tb;
           fail($sformatf("%s: LCRC %08h of TLP seq %0d, expected %08h", name(), i_lcrc, cur_seq, ~crc));
         in_tlp = 0;
         cur.delivered[port] = 1;
+        if (log_on && log.size() > 0 && log[$].t == cur && !log[$].ended) begin
+          log[$].eop_time = edge_time;
+          log[$].lcrc = i_lcrc;
+          log[$].ended = 1;
+        end
         received(cur_seq);
         if (cur.id == strict_to)
           strict_on = 0;
