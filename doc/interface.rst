@@ -508,7 +508,7 @@ Requests that meet
      - The read goes first. The write waits in the enqueue queue.
    * - Free walk and allocator on the free map
      - Both take effect. A cell freed in a cycle can be allocated from the
-       second cycle after it.
+       third cycle after it.
    * - Configuration and data
      - Applied in the order accepted.
    * - Quota write and credit return

@@ -320,6 +320,8 @@ module baikal_rpb
   logic [511:0]      read_data;
   logic [2:0]        write_taken;
   logic [2:0][7:0]   write_rows;
+  logic              taken_valid;
+  cell_t             taken_cell;
 
   cell_allocator u_allocator (
     .clk         (core_clk),
@@ -329,6 +331,8 @@ module baikal_rpb
     .alloc_cell  (alloc_cell),
     .write_taken (write_taken),
     .write_rows  (write_rows),
+    .taken_valid (taken_valid),
+    .taken_cell  (taken_cell),
     .read_valid  (read_valid),
     .read_bank   (granted_cell[9:8]),
     .drop_valid  (drop_valid),
@@ -431,8 +435,8 @@ module baikal_rpb
     .last_due    (last_due),
     .last_cell   (alloc_cell),
     .last_bytes  (last_bytes),
-    .alloc_taken (write_taken),
-    .alloc_rows  (write_rows),
+    .taken_valid (taken_valid),
+    .taken_cell  (taken_cell),
     .read_valid  (read_valid),
     .read_cell   (granted_cell),
     .read_next   (meta_next),

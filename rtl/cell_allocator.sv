@@ -1,8 +1,9 @@
 // Free map and reference counts of the 768 cells. Each bank keeps one free row
 // as a registered candidate, because a find-first over a 256-bit bank map
 // takes most of a cycle. A write goes to a bank that is not read in the same
-// cycle, and the bank that gave its candidate finds its next one with that
-// candidate masked, so no cell is handed out twice.
+// cycle, picked from choices made ahead for every read bank, so the read
+// grant only steers a final mux. The map and count updates of a write and of
+// a reference drop are registered first and applied one cycle later.
 module cell_allocator
   import rpb_pkg::*;
 (
@@ -14,9 +15,13 @@ module cell_allocator
   input  logic [1:0] alloc_refs,
   output cell_t      alloc_cell,
 
-  // the same write per bank, for the bank and metadata decoders
+  // the same write per bank, for the bank decoders
   output logic [2:0]      write_taken,
   output logic [2:0][7:0] write_rows,
+
+  // the write of the cycle before, for the metadata ready bits
+  output logic       taken_valid,
+  output cell_t      taken_cell,
 
   // bank read granted in this cycle
   input  logic       read_valid,
@@ -52,46 +57,55 @@ module cell_allocator
     return result;
   endfunction
 
-  logic [2:0][255:0]     free_map;
-  logic [2:0][7:0]       cand_row;
-  logic [2:0]            cand_valid;
-  logic [1:0]            last_bank;
+  // rotate the preference so that writes spread over the banks
+  function automatic logic [1:0] pick_bank(input logic [2:0] eligible, input logic [1:0] last);
+    logic [1:0] bank;
+    bank = 2'd0;
+    case (last)
+      2'd0: begin
+        if (eligible[0]) bank = 2'd0;
+        if (eligible[2]) bank = 2'd2;
+        if (eligible[1]) bank = 2'd1;
+      end
+      2'd1: begin
+        if (eligible[1]) bank = 2'd1;
+        if (eligible[0]) bank = 2'd0;
+        if (eligible[2]) bank = 2'd2;
+      end
+      default: begin
+        if (eligible[2]) bank = 2'd2;
+        if (eligible[1]) bank = 2'd1;
+        if (eligible[0]) bank = 2'd0;
+      end
+    endcase
+    return bank;
+  endfunction
+
+  logic [2:0][255:0]      free_map;
+  logic [2:0][7:0]        cand_row;
+  logic [2:0]             cand_valid;
+  logic [1:0]             last_bank;
   logic [2:0][255:0][1:0] ref_count;
 
-  // write bank
-  logic [2:0] eligible;
-  logic [1:0] write_bank;
-  logic [2:0] bank_taken;
+  // write bank for each read bank, and for no read (index 3)
+  logic [3:0][2:0] eligible;
+  logic [3:0][1:0] choice;
+  cell_t [3:0]     choice_cell;
+  logic [1:0]      read_index;
+  logic [1:0]      write_bank;
+  logic [2:0]      bank_taken;
 
   always_comb begin
-    for (int bank = 0; bank < 3; bank++) begin
-      eligible[bank] = cand_valid[bank] && !(read_valid && read_bank == 2'(bank));
+    for (int index = 0; index < 4; index++) begin
+      eligible[index] = cand_valid & ~(3'b001 << index);
+      choice[index] = pick_bank(eligible[index], last_bank);
+      choice_cell[index] = {choice[index], cand_row[choice[index]]};
     end
   end
 
-  // rotate the preference so that writes spread over the banks
-  always_comb begin
-    write_bank = 2'd0;
-    case (last_bank)
-      2'd0: begin
-        if (eligible[0]) write_bank = 2'd0;
-        if (eligible[2]) write_bank = 2'd2;
-        if (eligible[1]) write_bank = 2'd1;
-      end
-      2'd1: begin
-        if (eligible[1]) write_bank = 2'd1;
-        if (eligible[0]) write_bank = 2'd0;
-        if (eligible[2]) write_bank = 2'd2;
-      end
-      default: begin
-        if (eligible[2]) write_bank = 2'd2;
-        if (eligible[1]) write_bank = 2'd1;
-        if (eligible[0]) write_bank = 2'd0;
-      end
-    endcase
-  end
-
-  assign alloc_cell = {write_bank, cand_row[write_bank]};
+  assign read_index = read_valid ? read_bank : 2'd3;
+  assign write_bank = choice[read_index];
+  assign alloc_cell = choice_cell[read_index];
 
   always_comb begin
     for (int bank = 0; bank < 3; bank++) begin
@@ -102,12 +116,52 @@ module cell_allocator
   assign write_taken = bank_taken;
   assign write_rows = cand_row;
 
-  // reference drop
-  logic [1:0] drop_count;
-  logic       drop_frees;
+  // write of the cycle before
+  logic [1:0] taken_refs;
 
-  assign drop_count = ref_count[drop_cell[9:8]][drop_cell[7:0]];
-  assign drop_frees = drop_valid && drop_count == 2'd0;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      taken_valid <= 1'b0;
+    end else begin
+      taken_valid <= alloc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_cell <= alloc_cell;
+    taken_refs <= alloc_refs;
+  end
+
+  // reference drop, count read in the cycle of the drop
+  // A drop of the cell dropped in the cycle before reads the count that is
+  // being written, so that value is forwarded.
+  logic       drop_held;
+  cell_t      held_cell;
+  logic [1:0] held_count;
+  logic [1:0] drop_count;
+  logic       held_frees;
+
+  always_comb begin
+    drop_count = ref_count[drop_cell[9:8]][drop_cell[7:0]];
+    if (drop_held && held_cell == drop_cell) begin
+      drop_count = held_count - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drop_held <= 1'b0;
+    end else begin
+      drop_held <= drop_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_cell <= drop_cell;
+    held_count <= drop_count;
+  end
+
+  assign held_frees = drop_held && held_count == 2'd0;
 
   // free map and candidates
   always_ff @(posedge clk) begin
@@ -122,13 +176,15 @@ module cell_allocator
         logic [255:0] freed;
         logic [255:0] others;
         logic [8:0]   found;
-        taken = bank_taken[bank] ? 256'(1) << cand_row[bank] : '0;
-        freed = (drop_frees && drop_cell[9:8] == 2'(bank)) ? 256'(1) << drop_cell[7:0] : '0;
+        taken = (taken_valid && taken_cell[9:8] == 2'(bank)) ? 256'(1) << taken_cell[7:0] : '0;
+        freed = (held_frees && held_cell[9:8] == 2'(bank)) ? 256'(1) << held_cell[7:0] : '0;
         free_map[bank] <= (free_map[bank] & ~taken) | freed;
 
-        // A freed cell is not in this map yet, so it becomes a candidate one
-        // cycle later. The quota rules leave enough margin for that.
-        others = free_map[bank];
+        // The cell taken in the cycle before is still in the map, so it is
+        // masked here along with the candidate. A freed cell is not in the
+        // map yet and becomes a candidate one cycle later, which the quota
+        // rules leave margin for.
+        others = free_map[bank] & ~taken;
         if (cand_valid[bank]) begin
           others[cand_row[bank]] = 1'b0;
         end
@@ -146,13 +202,11 @@ module cell_allocator
 
   // reference counts
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 3; bank++) begin
-      if (bank_taken[bank]) begin
-        ref_count[bank][cand_row[bank]] <= alloc_refs;
-      end
+    if (taken_valid) begin
+      ref_count[taken_cell[9:8]][taken_cell[7:0]] <= taken_refs;
     end
-    if (drop_valid && !drop_frees) begin
-      ref_count[drop_cell[9:8]][drop_cell[7:0]] <= drop_count - 2'd1;
+    if (drop_held && !held_frees) begin
+      ref_count[held_cell[9:8]][held_cell[7:0]] <= held_count - 2'd1;
     end
   end
 
@@ -161,7 +215,7 @@ module cell_allocator
     if (reset) begin
       free_count <= 10'd768;
     end else begin
-      free_count <= free_count + 10'(drop_frees) - 10'(alloc_valid);
+      free_count <= free_count + 10'(held_frees) - 10'(alloc_valid);
     end
   end
 
@@ -169,13 +223,15 @@ module cell_allocator
   // the one being read always has a candidate.
   always_ff @(posedge clk) begin
     if (!reset && alloc_valid) begin
-      assert (eligible != 3'b000);
+      assert (eligible[read_index] != 3'b000);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset && drop_valid) begin
       assert (!free_map[drop_cell[9:8]][drop_cell[7:0]]);
+      assert (!(held_frees && held_cell == drop_cell));
+      assert (!(taken_valid && taken_cell == drop_cell));
     end
   end
 

@@ -19,9 +19,9 @@ module cell_metadata
   input  cell_t           last_cell,
   input  logic [5:0]      last_bytes,
 
-  // allocation, one-hot bank and the row of each bank
-  input  logic [2:0]      alloc_taken,
-  input  logic [2:0][7:0] alloc_rows,
+  // cell allocated in the cycle before
+  input  logic            taken_valid,
+  input  cell_t           taken_cell,
 
   // copy A read, in the cycle of the granted cell read
   input  logic            read_valid,
@@ -106,7 +106,7 @@ module cell_metadata
       for (int bank = 0; bank < 3; bank++) begin
         logic [255:0] cleared;
         logic [255:0] written;
-        cleared = alloc_taken[bank] ? 256'(1) << alloc_rows[bank] : '0;
+        cleared = (taken_valid && taken_cell[9:8] == 2'(bank)) ? 256'(1) << taken_cell[7:0] : '0;
         written = (write_valid && write_cell[9:8] == 2'(bank)) ? 256'(1) << write_cell[7:0] : '0;
         ready[bank] <= (ready[bank] & ~cleared) | written;
       end
@@ -114,19 +114,29 @@ module cell_metadata
   end
 
   // copy A read
-  logic       read_ready;
-  logic [1:0] read_bank;
-  logic       read_macro;
+  // The ready bit is looked up in the cycle after the read, from registered
+  // copies of the read cell and of that cycle's write, because the granted
+  // cell arrives late. A bit set by that same write does not count, since
+  // the macro returned the old entry.
+  logic  read_held;
+  cell_t held_cell;
+  logic  held_write;
+  cell_t held_write_cell;
 
   assign a_read_en = {read_valid && read_cell[7], read_valid && !read_cell[7]};
   assign a_read_addr = read_cell[6:0];
 
   always_ff @(posedge clk) begin
-    read_ready <= read_valid && ready[read_cell[9:8]][read_cell[7:0]];
-    read_bank <= read_cell[9:8];
-    read_macro <= read_cell[7];
-    read_next <= a_read_data[read_macro][21*read_bank +: 10];
-    read_ok <= read_ready;
+    read_held <= read_valid;
+    held_cell <= read_cell;
+    held_write <= write_valid;
+    held_write_cell <= write_cell;
+  end
+
+  always_ff @(posedge clk) begin
+    read_next <= a_read_data[held_cell[7]][21*held_cell[9:8] +: 10];
+    read_ok <= read_held && ready[held_cell[9:8]][held_cell[7:0]]
+            && !(held_write && held_write_cell == held_cell);
   end
 
   always_ff @(posedge clk) begin

@@ -176,8 +176,7 @@ module tx_fifo
   logic     wr_lap_next;
   logic     write;
 
-  assign wr_ready = !core_reset && !port_down && rd_gray_sync != wr_full_gray;
-  assign write = wr_valid && wr_ready;
+  assign write = wr_valid && wr_ready && !port_down && !core_reset;
   assign wr_wrap = wr_index == index_t'(DEPTH - 1);
   assign wr_index_next = wr_wrap ? index_t'(0) : wr_index + 1'b1;
   assign wr_lap_next = wr_lap ^ wr_wrap;
@@ -193,6 +192,30 @@ module tx_fifo
       wr_lap <= wr_lap_next;
       wr_gray <= gray_code(wr_lap_next, wr_index_next);
       wr_full_gray <= gray_code(!wr_lap_next, wr_index_next);
+    end
+  end
+
+  // room for a cell
+  // Registered so that the sequencer's read request starts from a flop. The
+  // read pointer is then one cycle older, which only delays the refill of a
+  // full FIFO by a cycle. A port that is down is kept out by the write itself.
+  pointer_t full_gray_next;
+
+  always_comb begin
+    if (clearing) begin
+      full_gray_next = ClearedFullCode;
+    end else if (write) begin
+      full_gray_next = gray_code(!wr_lap_next, wr_index_next);
+    end else begin
+      full_gray_next = wr_full_gray;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      wr_ready <= 1'b0;
+    end else begin
+      wr_ready <= rd_gray_sync != full_gray_next;
     end
   end
 

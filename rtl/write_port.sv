@@ -166,7 +166,16 @@ module write_port
   end
 
   // credits of ports that are down
-  assign drop_tlp_credit = head ? head_drop : 4'b0000;
-  assign drop_cell_credit = head ? head_drop : body ? body_drop : 4'b0000;
+  // Registered, because the port-down levels come from the port slices on
+  // the far side of the block and the credit counters have a long add.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drop_tlp_credit <= 4'b0000;
+      drop_cell_credit <= 4'b0000;
+    end else begin
+      drop_tlp_credit <= head ? head_drop : 4'b0000;
+      drop_cell_credit <= head ? head_drop : body ? body_drop : 4'b0000;
+    end
+  end
 
 endmodule
