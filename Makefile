@@ -2,30 +2,33 @@
 SHELL := /bin/bash
 CONFIG := signoff/baikal_rpb.toml
 THREADS ?= 8
+export PYTHON_EXE ?= /opt/eda/bin/python3
+export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all ci bench lint signoff signoff-early check-floorplan
+.PHONY: all ci bench lint signoff signoff-early
 
 all: ci
 
 -include model/model.mk
--include flow/flow.mk
+include flow/flow.mk
 
 # RTL lint
 lint:
 	mkdir -p build/lint
-	verilator --lint-only -Wall -Wno-fatal --top-module baikal_rpb $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))') sim/*.sv 2>&1 | tee build/lint/lint.log
+	verilator --lint-only -Wall -Wno-fatal --top-module baikal_rpb $(RTL_FILES) sim/*.sv 2>&1 | tee build/lint/lint.log
 
-# Testbench through the sign-off command
+# Bench, coverage and mutants on the RTL
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(THREADS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(THREADS)
 
 # Constraints and taps on the placed database
-signoff-early: place
-	signoff run $(CONFIG) --early build/flow/results/3_place.odb --out build/signoff/early -j $(THREADS)
+signoff-early: $(RESULTS)/3_1_global_place.odb
+	signoff run $(CONFIG) --early $(RESULTS)/3_1_global_place.odb --out build/signoff/early -j $(THREADS)
 
-# Whole sign-off on the routed design
-signoff:
+# Whole sign-off; the flow ends at global route, so most layout checks are open
+signoff: groute
 	signoff run $(CONFIG) -j $(THREADS)
 
-# Continuous integration: bench, flow through global placement, early sign-off and the floorplan check
-ci: bench signoff-early check-floorplan
+# Continuous integration: the RTL checks, the flow through global placement
+# with the floorplan check, early sign-off, and the check's own bad inputs
+ci: bench flow-ci signoff-early check-floorplan-cases

@@ -1,0 +1,41 @@
+# Baikal-RPB scan shift mode (ps, fF)
+
+# Clock
+# The tester clock is muxed ahead of the block onto every clock input, so it
+# is one clock on five pins and arrives in phase.
+create_clock -name test_clk -period 10000 [get_ports {core_clk pclk0 pclk1 pclk2 pclk3}]
+set_clock_uncertainty -setup 30 [get_clocks test_clk]
+set_clock_uncertainty -hold 8 [get_clocks test_clk]
+
+# Scan enable is held high while shifting
+set_case_analysis 1 [get_ports scan_en]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM views are typical only, so they get twice the OCV of the kit's
+# cells. Their setup and hold checks both grow by 10%, which is why the early
+# check derate is above one.
+foreach master {fakeram7_256x256 fakeram7_256x32 fakeregfile_128x64} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$master]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$master]
+    set_timing_derate -early 1.10 -cell_check [get_lib_cells */$master]
+    set_timing_derate -late 1.10 -cell_check [get_lib_cells */$master]
+}
+
+# Neighbour drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Every port, 30% of the period outside
+set outside [at_mean_arrival test_clk]
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 3000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 3000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

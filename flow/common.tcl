@@ -1,0 +1,88 @@
+# Libraries, corners, wire models and constraints for the stages after synthesis
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir $::env(FLOW_BUILD)
+set results_dir $build_dir/results
+set project_dir $::env(PROJECT_ROOT)
+set_thread_count $::env(NUM_CORES)
+
+source $platform_dir/liberty_suppressions.tcl
+
+# Liberty by corner
+# The SRAMs ship one typical view, so both corners load it and the SDC
+# derates it.
+define_corners slow fast
+foreach corner {slow fast} tag {SS FF} {
+    foreach vt {LVT SLVT} {
+        foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*]] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    foreach master {fakeram7_256x256 fakeregfile_128x64 fakeram7_256x32} {
+        read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
+    }
+}
+
+# Wire models and the functional constraints, once the design is loaded
+proc read_constraints {} {
+    global platform_dir project_dir
+    source $platform_dir/setRC.tcl
+
+    # The platform gives M8 and M9 no resistance, which stops the grid
+    # analysis. These are the extraction rules' figures.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+
+    # A name that matches nothing is only a warning in the timer, so any
+    # warning while the SDC is read stops the stage.
+    utl::teeStringBegin
+    read_sdc $project_dir/constraints/func.sdc
+    set messages [utl::teeStringEnd]
+    if {[regexp {WARNING STA-\d+} $messages]} {
+        error "constraints: warnings while reading func.sdc"
+    }
+}
+
+# Unconstrained endpoints, missing port delays, unclocked registers, loops
+proc check_constraints {} {
+    sta::redirect_string_begin
+    check_setup -verbose
+    set report [string trim [sta::redirect_string_end]]
+    if {$report ne ""} {
+        puts $report
+        error "constraints: check_setup is not clean"
+    }
+}
+
+# Setup slack by clock at the slow corner, and the worst path of each
+proc write_timing_report {stage} {
+    global build_dir
+    set file $build_dir/reports/$stage.rpt
+    set report [open $file w]
+    puts $report "$stage"
+    puts $report [format "%-10s %10s %12s %10s" clock "WNS (ps)" "TNS (ps)" failing]
+    foreach clock [concat core_clk pclk0 pclk1 pclk2 pclk3] {
+        set worst 1e30
+        set total 0.0
+        set failing 0
+        foreach pin [all_registers -clock $clock -data_pins] {
+            set slack [get_property $pin slack_max]
+            if {$slack eq "" || $slack > 1e29} {
+                continue
+            }
+            set worst [expr {min($worst, $slack)}]
+            if {$slack < 0} {
+                set total [expr {$total + $slack}]
+                incr failing
+            }
+        }
+        puts $report [format "%-10s %10.1f %12.1f %10d" $clock $worst $total $failing]
+        puts [format "Timing %s: %-10s WNS %8.1f ps, TNS %10.1f ps, %d failing" $stage $clock $worst $total $failing]
+    }
+    close $report
+    report_design_area >> $file
+    foreach clock [concat core_clk pclk0 pclk1 pclk2 pclk3] {
+        report_checks -path_delay max -path_group $clock -group_path_count 1 \
+            -fields {fanout cap slew} -digits 1 >> $file
+    }
+}

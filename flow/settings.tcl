@@ -1,0 +1,38 @@
+# Flow settings by stage, read by the stages and by the floorplan check
+
+# Floorplan
+set core_utilization 0.52
+set core_aspect 1.8
+set core_margin 2.16
+set scan_flop_master SDFHx1_ASAP7_75t_L
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Macros
+set macro_halo 2.0
+set west_strip 30.0
+set channel_width 22.0
+set column_gap 4.0
+set min_channel 20.0
+set min_band 8.0
+set short_row 14.0
+set bank_orientation MY
+set metadata_orientation R0
+set ring_orientation MY
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Scan
+set scan_chains 16
+set synchronizer_modules {sync_cell reset_sync}
+
+# Placement
+set place_density 0.60
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}
+
+# Routing
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set supply_pin_layer M9
