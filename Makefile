@@ -21,14 +21,15 @@ lint:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(THREADS)
 
-# Constraints and taps on the placed database
-signoff-early: $(RESULTS)/3_1_global_place.odb
-	signoff run $(CONFIG) --early $(RESULTS)/3_1_global_place.odb --out build/signoff/early -j $(THREADS)
+# Constraints and taps on the legal placement
+signoff-early: $(CI_PLACED_DB)
+	signoff run $(CONFIG) --early $(CI_PLACED_DB) --out build/signoff/early -j $(THREADS)
 
 # Whole sign-off; the flow ends at global route, so most layout checks are open
 signoff: groute
 	signoff run $(CONFIG) -j $(THREADS)
 
 # Continuous integration: the RTL checks, the flow through global placement
-# with the floorplan check, early sign-off, and the check's own bad inputs
+# and legalization with the floorplan check, early sign-off, and the check's
+# own bad inputs
 ci: bench flow-ci signoff-early check-floorplan-cases

@@ -88,27 +88,31 @@ $(eval $(call stage_rule,2_4_taps,$(RESULTS)/2_3_pins.odb,taps))
 $(eval $(call stage_rule,2_5_pdn,$(RESULTS)/2_4_taps.odb,pdn))
 $(eval $(call stage_rule,2_6_scan,$(RESULTS)/2_5_pdn.odb,scan_swap))
 $(eval $(call stage_rule,3_1_global_place,$(RESULTS)/2_6_scan.odb,global_place))
-$(eval $(call stage_rule,3_2_repair,$(RESULTS)/3_1_global_place.odb,repair))
-$(eval $(call stage_rule,3_3_detail_place,$(RESULTS)/3_2_repair.odb,detail_place))
-$(eval $(call stage_rule,4_global_route,$(RESULTS)/3_3_detail_place.odb,global_route))
+$(eval $(call stage_rule,3_2_legalize,$(RESULTS)/3_1_global_place.odb,legalize))
+$(eval $(call stage_rule,3_3_repair,$(RESULTS)/3_2_legalize.odb,repair))
+$(eval $(call stage_rule,3_4_detail_place,$(RESULTS)/3_3_repair.odb,detail_place))
+$(eval $(call stage_rule,4_global_route,$(RESULTS)/3_4_detail_place.odb,global_route))
 
 # Layout picture and M6 congestion over the banks
 $(FLOW_BUILD)/reports/4_layout.png: $(RESULTS)/4_global_route.odb $(FLOW_DIR)/images.py
 	$(PYTHON_EXE) $(FLOW_DIR)/images.py $(FLOW_BUILD) $(FLOW_HOME)/platforms/asap7
 
 floorplan: $(RESULTS)/2_6_scan.odb
-place: $(RESULTS)/3_3_detail_place.odb
+place: $(RESULTS)/3_4_detail_place.odb
 groute: $(RESULTS)/4_global_route.odb $(FLOW_BUILD)/reports/4_layout.png
+
+# The legal placement that CI judges, here and in the early sign-off run
+CI_PLACED_DB := $(RESULTS)/3_2_legalize.odb
 
 # Floorplan and scan targets on a placed database
 CHECK_FLOORPLAN := env SYNTH_NETLIST=$(SYNTH_NETLIST) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-FLOORPLAN_DB ?= $(RESULTS)/3_1_global_place.odb
+FLOORPLAN_DB ?= $(CI_PLACED_DB)
 
 check-floorplan: $(FLOORPLAN_DB)
 	FLOORPLAN_DB=$(FLOORPLAN_DB) $(CHECK_FLOORPLAN)
 
 # Each bad input in tests/cases must make the check fail on its own item
-check-floorplan-cases: $(RESULTS)/3_1_global_place.odb
+check-floorplan-cases: $(CI_PLACED_DB)
 	FLOORPLAN_DB=$< FLOORPLAN_PATCH=tests/cases/floorplan_bank_r0.def \
 		$(CHECK_FLOORPLAN) > $(FLOW_BUILD)/logs/floorplan_bank_r0.log 2>&1; \
 		test $$? -ne 0 && grep '^FAIL orientation' $(FLOW_BUILD)/logs/floorplan_bank_r0.log
@@ -116,6 +120,7 @@ check-floorplan-cases: $(RESULTS)/3_1_global_place.odb
 		$(CHECK_FLOORPLAN) > $(FLOW_BUILD)/logs/floorplan_wide_channel.log 2>&1; \
 		test $$? -ne 0 && grep '^FAIL positions' $(FLOW_BUILD)/logs/floorplan_wide_channel.log
 
-# What CI runs: the flow through global placement, then the floorplan check
-flow-ci: $(RESULTS)/3_1_global_place.odb
+# What CI runs: the flow through global placement and legalization, then the
+# floorplan check
+flow-ci: $(CI_PLACED_DB)
 	FLOORPLAN_DB=$< $(CHECK_FLOORPLAN)

@@ -2,7 +2,7 @@
 
 source $::env(PROJECT_ROOT)/flow/settings.tcl
 source $::env(PROJECT_ROOT)/flow/common.tcl
-read_db $results_dir/3_3_detail_place.odb
+read_db $results_dir/3_4_detail_place.odb
 read_constraints
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

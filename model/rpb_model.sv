@@ -197,9 +197,11 @@ package rpb_model;
     function void register(Tlp t);
       if (core_resetting)
         return;
+      // After a core reset the port counts as down until dl_reset falls, so a
+      // TLP accepted before that may be dropped with its credits returned.
       queue.push_back(t);
-      must.push_back(!resetting);
-      if (!resetting)
+      must.push_back(!resetting && up);
+      if (!resetting && up)
         hold(t, port);
     endfunction
 

@@ -2,7 +2,7 @@
 #
 #   openroad -no_init -exit scripts/check_floorplan.tcl
 #
-# FLOORPLAN_DB (default build/flow/results/3_1_global_place.odb), FLOORPLAN_SETTINGS
+# FLOORPLAN_DB (default build/flow/results/3_2_legalize.odb), FLOORPLAN_SETTINGS
 # (default flow/settings.tcl), SYNTH_NETLIST (default the flow's synthesized
 # netlist) and FLOORPLAN_PATCH (a DEF of components laid over the database
 # with read_def -incremental, for the cases in tests/cases) may be set.
@@ -13,7 +13,7 @@ proc env_or {name default} {
     }
     return $default
 }
-set db_file [env_or FLOORPLAN_DB build/flow/results/3_1_global_place.odb]
+set db_file [env_or FLOORPLAN_DB build/flow/results/3_2_legalize.odb]
 set settings_file [env_or FLOORPLAN_SETTINGS flow/settings.tcl]
 set netlist_file [env_or SYNTH_NETLIST build/flow/results/1_synth.v]
 set patch_file [env_or FLOORPLAN_PATCH ""]
@@ -404,7 +404,7 @@ foreach inst [$block getInsts] {
         set clock [source_port [$inst findITerm CLK]]
         incr domain($clock)
         set si_net [[$inst findITerm SI] getNet]
-        if {$si_net ne "NULL" && [$si_net getSigType] eq "GROUND"} {
+        if {$si_net eq "NULL" || [$si_net getSigType] in {POWER GROUND}} {
             incr tied
         } else {
             incr stitched
@@ -430,7 +430,7 @@ foreach clock [lsort [array names domain]] {
     lappend counts "[expr {$clock eq "" ? "no clock" : $clock}] $domain($clock)"
 }
 if {$stitched == 0} {
-    puts "NOTE scan_chains: not stitched yet (SI tied low), so the 16 chains are not judged; scan flops per clock: [join $counts ", "]"
+    puts "NOTE scan_chains: not stitched yet (SI tied low or open), so the 16 chains are not judged; scan flops per clock: [join $counts ", "]"
 } else {
     set chains 0
     foreach bterm [$block getBTerms] {
@@ -443,7 +443,7 @@ if {$stitched == 0} {
         }
     }
     result [expr {$chains == $scan_chains && $tied == 0}] scan_chains \
-        "$chains chains start at scan_in, $tied SI pins still tied, planned $scan_chains; scan flops per clock: [join $counts ", "]"
+        "$chains chains start at scan_in, $tied SI pins still open or tied, planned $scan_chains; scan flops per clock: [join $counts ", "]"
 }
 
 # Routing layers

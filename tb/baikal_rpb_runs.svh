@@ -878,6 +878,45 @@
     core_wait(50);
     core_reset_once(3, 0);
     core_wait(600);
+
+    // the reset against every cell of a write
+    drain();
+    settle_credits();
+    for (int phase = -3; phase <= 9; phase++)
+      reset_meets_cells(phase);
+  endtask
+
+  // Six 8-cell TLPs go out on consecutive cycles, and the core reset takes
+  // effect while the block holds cell number phase of the first one (a
+  // negative phase lands before its head). Every port then gets traffic, and
+  // the store and the credits must be back to their idle values.
+  task automatic reset_meets_cells(int phase);
+    bit [3:0] masks[6] = '{4'b0001, 4'b0110, 4'b1000, 4'b1111, 4'b0101, 4'b1010};
+    int head_delay = phase < 2 ? 2 - phase : 0;
+    int reset_delay = phase > 2 ? phase - 2 : 0;
+    xbar.keep_sending = 0;
+    fork
+      begin
+        core_wait(head_delay);
+        foreach (masks[i])
+          void'(xbar.send(masks[i], 128));
+      end
+      begin
+        core_wait(reset_delay);
+        core_reset_pulse(3 + (phase + 3) % 3);
+      end
+    join
+    wait_links_up(600);
+
+    // fresh traffic after the reset
+    for (int p = 0; p < Ports; p++)
+      void'(xbar.send(4'b0001 << p, $urandom_range(1, 80)));
+    void'(xbar.send(4'b1111, 100));
+    wait_sent();
+    drain();
+    settle_credits();
+    check_store_idle();
+    note($sformatf("core_reset: reset at cell %0d of a write left the store and the credits idle", phase));
   endtask
 
   // Each pclkN_rst_n alone in mid-traffic
