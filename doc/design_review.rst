@@ -70,10 +70,10 @@ Findings of the architecture review
 |     |          | applied or lost depending on which |                                    |                    |
 |     |          | synchronizer won.                  |                                    |                    |
 +-----+----------+------------------------------------+------------------------------------+--------------------+
-| R8  | serious  | Only M6 crosses a fakeram from     | All banks mirrored with pins east  | first global route |
-|     |          | west to east. With the read mux    | and an AND-OR read mux with one    | (congestion and M6 |
-|     |          | east of bank 2, 1,536 nets crossed | stage per bank channel, so no      | use over the       |
-|     |          | bank 2.                            | macro row carries more than 512    | banks)             |
+| R8  | serious  | Only M6 crosses a fakeram from     | All banks mirrored with pins east  | run ci-3, global   |
+|     |          | west to east. With the read mux    | and an AND-OR read mux with one    | route (congestion  |
+|     |          | east of bank 2, 1,536 nets crossed | stage per bank channel, so no      | and M6 use over    |
+|     |          | bank 2.                            | macro row carries more than 512    | the banks)         |
 |     |          |                                    | bus nets (about 40% of its M6      |                    |
 |     |          |                                    | tracks).                           |                    |
 +-----+----------+------------------------------------+------------------------------------+--------------------+

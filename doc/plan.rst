@@ -446,12 +446,15 @@ Unit                                                         Cells (planned)
 Total, of which about 23,000 flops                           about 53,700
 ===========================================================  ===============
 
-Each FIFO entry adds about 3,900 cells over the four ports. The first
-synthesis counts the cells at depth 8, and ``FIFO_DEPTH`` is then set to the
-value from 6 to 12 whose count comes nearest 50,000. With the planned 53,700
-that would be 7 (about 49,800). Below 6 a port cannot hold full rate,
-because about three entries are in flight around the refill loop and the
-arbiter can delay a port by up to three more cycles.
+The first synthesis counted 119,806 cells at depth 8 (``runs/synthesis.rst``
+gives the table per unit). The allocator, the sequencers and the transmit
+ports came out two to four times their estimates, and each FIFO entry costs
+about 7,500 cells over the four ports instead of 3,900. No allowed depth comes
+near 50,000 cells, so ``FIFO_DEPTH`` is 6, the smallest value at which a port
+holds full rate. The netlist of the CI run at commit 6709fe4 has 89,512 cells
+at depth 6. Below 6 a port cannot hold full rate, because about three
+entries are in flight around the refill loop and the arbiter can delay a port
+by up to three more cycles.
 
 Outline
 ~~~~~~~
@@ -468,9 +471,12 @@ Macro                   Count  Size (um)     Area (um2)
 ``fakeram7_256x32``     4      8.36 x 42.0   351 each
 ======================  =====  ============  ==========
 
-At 52% the core is about 58,400 um2, which at 1.8 to 1 is about 324 um wide
-and 180 um tall. Two bank macros stacked take 168 um of the 180, which sets
-the height. The outline is recomputed from the first synthesis.
+At 52% the core would be about 58,400 um2, which at 1.8 to 1 is about 324 um
+wide and 180 um tall. The floorplan stage recomputes the outline from the
+synthesized netlist, counting every flop as ``SDFHx1``: with the netlist of
+the first placement (25,968 flops, 71,809 other cells) the core is
+354.5 x 198.7 um at 52.0%. The two bank macros stacked take 168 um of that
+height, and the band between them is a placement blockage.
 
 Read bandwidth and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -683,9 +689,11 @@ Run             Contents
                 continue, with the read slot loss held to one in 17.
 ==============  ==============================================================
 
-Up to three more runs replay counterexamples of the protocol models, which
-keeps the bench within 12 runs. The credit ledger and the port streams are
-checked in every cycle of every run.
+The tenth run, ``models``, replays the counterexamples of the protocol
+models (R-1 to R-5 and P-3; P-1 and P-2 are covered by ``banks`` and
+``metadata``). The credit ledger and the port streams are checked in every
+cycle of every run. All ten runs pass, and the measured cut-through latency is
+7,773 ps.
 
 The protocol models are two Murphi models, one of the replay messages and one
 of the buffer pipeline cycle by cycle. ``make model`` runs them with rumur

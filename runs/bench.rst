@@ -1,0 +1,53 @@
+Testbench and mutants on the RTL
+================================
+
+The self-checking testbench runs nine cases on the RTL through
+``signoff run signoff/baikal_rpb.toml --only design,bench``. The first full
+pass, at ``FIFO_DEPTH`` 8, stopped every run at power-on:
+
+::
+
+   BENCH FAIL at 22.332 ns: port 1: dllp_ready while dl_reset is high
+
+``dllp_ready`` came straight from the hold logic, while ``dl_reset`` was
+registered, so the DLLP input opened one port cycle before the link came up.
+``dllp_ready`` is now a register that changes on the same edge as
+``dl_reset``, and a DLLP is taken only while it is high.
+
+The mutant check then stopped before its draw, because the bench failed on
+the RTL as Yosys reads it:
+
+::
+
+   with no mutant on, run test=workload of baikal_rpb_tb does not pass on the
+   RTL as Yosys reads it: BENCH FAIL at 51.180 ns: port 0: data of TLP id 3
+   seq 0 beat 12 is 8dce9c7a..., expected c749ee2d...
+
+Comparing the two simulations cycle by cycle showed the metadata writes of
+bank 1 and bank 2 cells as zero in the Yosys view. ``cell_metadata`` wrote its
+lane with a part-select at a variable offset on the left side, which Yosys
+turns into a shift by a negative amount that reads back as zero. The lane is
+now chosen with constant slices. The same fault would have reached the
+synthesized netlist.
+
+The first mutant draw left nine survivors, most of them in one sequencer
+instance that only some cases reached. Every replay case now runs on all four
+ports, and the bench adds the ignored-DLLP saturation, replays of cells held
+over every bank and row, and a port reset against a TLP still in the enqueue
+queue.
+
+======================  ============  ============  =====================
+Item                    Before        After         Bar
+======================  ============  ============  =====================
+bench runs passing      0 of 9        9 of 9        9 of 9
+mutants, all modules    21 of 30      26 of 30      26 of 30
+mutants, control        15 of 20      18 of 20      14 of 20
+coverage, lines         not run       above 90%     90%
+bench simulation time   4.8 s         10.3 s        40 s
+======================  ============  ============  =====================
+
+Four survivors of the all-module draw stay. Two change only a field of copy B
+or a path that a one-cell TLP never takes, so no pin shows them. Two need a
+port reset in the one core cycle between a one-cell TLP's enqueue and its move
+into the ring, which the port reset sweep reaches on ports 1 to 3 but not on
+port 0's clock phase.

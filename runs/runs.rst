@@ -1,0 +1,41 @@
+Run table
+=========
+
+Each run is named once here and in the records beside this file. WNS and TNS
+are core_clk setup at the slow corner with ideal clocks, the worst clock of
+the block. Hold, overflow and DRC are not measured before the clock tree and
+detailed routing, so they are blank.
+
+=========  ========  ======  ===================  ==========  ==========  ====  ========  ===  =========  ===============
+Run        Commit    Depth   Stage reached        WNS (ps)    TNS (ns)    Hold  Overflow  DRC  Cells      Core (um)
+=========  ========  ======  ===================  ==========  ==========  ====  ========  ===  =========  ===============
+place-1    (a)       8       repair               -235.5      -640.6                           119,806    353.8 x 196.6
+place-2    (b)       8       repair               +0.5        0                                97,791     354.5 x 198.7
+ci-1       6709fe4   6       global placement     -181.9      -67.6                            89,512     346.0 x 192.2
+ci-2       bab0625   6       legalization         -185.0      -72.3                            89,512     346.0 x 192.2
+ci-3       (c)       6       global route         -164.5      -41.5             0                89,512     346.0 x 192.2
+=========  ========  ======  ===================  ==========  ==========  ====  ========  ===  =========  ===============
+
+(a) The RTL of commit 183cd02 with ``FIFO_DEPTH`` 8, before the flow
+scripts were committed. Detailed placement stopped with ``DPL-0033``.
+
+(b) The RTL of commit 6b043a3 as it stood while being written, with
+``FIFO_DEPTH`` 8. Legalization stopped with ``PSM-0069`` (scan inputs tied
+to VSS while the supply grid was checked).
+
+(c) Commit bab0625 with the supply grid check taken out of detailed
+placement, which the next commit makes. It continued the stages of ``ci-1``
+and ``ci-2``, whose inputs are the same. Repair gave -8.3 ps on 2 endpoints
+and 34,962 um2 of cells (53% utilization); detailed placement -5.0 ps on
+2 endpoints; global route, with its own parasitic estimate, -164.5 ps on 653
+endpoints and no overflow.
+
+``ci-1`` ended in a failed early sign-off (11 cells of the unlegalized
+placement over 30 um from a tap, on the blocked bank bands). ``ci-2`` is the
+CI path as committed: legalization, the floorplan check with its two bad
+inputs, and early sign-off, which passed (placement taps, sdc, constrained,
+exceptions).
+
+Records: ``bench.rst`` (bench, coverage and mutants), ``synthesis.rst``
+(first synthesis and the FIFO depth), ``placement.rst`` (placed timing and
+the core_clk paths).
