@@ -32,9 +32,10 @@ Clocks, resets and test pins
    * - ``core_rst_n``
      - in
      - 1
-     - Core reset, asynchronous at the pin. Synchronized inside, so it acts on
-       the core logic from the second ``core_clk`` edge after it falls and is
-       released two edges after it rises.
+     - Core reset, asynchronous at the pin. A two-flop synchronizer asserts
+       the internal reset at the second ``core_clk`` edge after the pin
+       falls, so registers take their reset values at the third edge, and
+       releases it two edges after the pin rises.
    * - ``pclk0`` .. ``pclk3``
      - in
      - 1 each
