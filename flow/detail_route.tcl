@@ -5,10 +5,16 @@ source $::env(PROJECT_ROOT)/flow/common.tcl
 read_db $results_dir/5_1_global_route.odb
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+# The first round alone takes about 56 minutes at 12 threads and leaves about
+# 60,000 markers, so the rounds are capped and the database is written with
+# whatever markers remain; the routing check then reports them. The marker
+# report is written after every round, so a stopped run can still be read.
+set droute_rounds 4
 detailed_route \
     -output_drc $build_dir/reports/5_2_route_drc.rpt \
     -output_maze $build_dir/logs/5_2_maze.log \
-    -drc_report_iter_step 10 \
+    -drc_report_iter_step 1 \
+    -droute_end_iter $droute_rounds \
     -verbose 1
 
 # The kit has no antenna diode, so a violation is written down here and
