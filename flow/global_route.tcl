@@ -10,8 +10,14 @@ read_constraints
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # With a quarter of each layer held back, the route still overflowed after
-# 29 extra rounds (75 minutes); with 15% it routed clean in under 10.
-set_global_routing_layer_adjustment [join $signal_layers -] 0.15
+# 29 extra rounds (75 minutes); with 15% it routed clean in under 10, but
+# the detailed route then met most of its markers as end-of-line keep-out
+# on M2, where the cells' pin vias need the tracks that the global route
+# counts as free. Holding back 60% of M2 and 40% of M3 moves almost half of
+# the M2 demand to M4 and M5, still without overflow (runs/route.rst).
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.15
 
 # Route
 # An overflow is written down, not fatal, so the database and the
