@@ -19,6 +19,9 @@ ci-3     (c)      6      global route        -164.5    -41.5            0       
 dev      (d)      6      global route        -276.8    -18.7     -7.3   0                     89,512   346.0 x 192.2
 route-1  (e)      6      detailed route (1)  -270.1    -35.1     -5.0   0         69,578      90,149   346.5 x 192.2
 route-2  (f)      6      detailed route (1)  -243.1    -40.5     -16.2  0         59,866      90,149   346.5 x 192.2
+route-3  (g)      6      detailed route (3)  -243.1    -40.5     -16.2  0         10,539      90,149   346.5 x 192.2
+groute-r (h)      6      global route        -253.5    -21.9     -16.2  0                     90,149   346.5 x 192.2
+route-4  (i)      6      ROUTE4_STAGE        -388.4    -101.4    -17.4  0         ROUTE4_DRC  90,149   346.5 x 192.2
 =======  =======  =====  ==================  ========  ========  =====  ========  ==========  =======  =============
 
 (a) The RTL of commit 183cd02 with ``FIFO_DEPTH`` 8, before the flow
@@ -50,6 +53,19 @@ rule at double spacing and default width. Its global route took 8 min 53 s
 with no overflow. Timing is at global route, with global-route RC. Its
 detailed routing was stopped early in its second round for lack of time.
 
+(g) ``route-2``'s global route with the detailed route of commit 956cd8a
+(four rounds at most). The stage limit of three hours ended it early in
+its fourth round (``route.rst``); DRC is the count after the third.
+
+(h) ``route-2``'s global route followed by ``repair_design`` and
+``repair_timing`` on global-route parasitics, on three threads, stopped
+after 42 minutes of ``repair_timing``; not a committed stage
+(``route.rst``).
+
+(i) Commit 62a8e57: global route with 60% of M2 and 40% of M3 held back,
+then one round of detailed routing (``route.rst``). Timing is at global
+route.
+
 ``ci-1`` ended in a failed early sign-off (11 cells of the unlegalized
 placement over 30 um from a tap, on the blocked bank bands). ``ci-2`` is the
 CI path as committed: legalization, the floorplan check with its two bad
@@ -59,4 +75,5 @@ exceptions).
 Records: ``bench.rst`` (bench, coverage and mutants), ``synthesis.rst``
 (first synthesis and the FIFO depth), ``placement.rst`` (placed timing and
 the core_clk paths), ``clock_tree.rst`` (trees, SRAM feeds, scan order,
-global route), ``signoff.rst`` (the first whole sign-off run).
+global route), ``route.rst`` (detailed route, the global-route trials and the first
+full pass), ``signoff.rst`` (the first whole sign-off run).

@@ -1,0 +1,151 @@
+Detailed route, global-route trials and the first full pass
+============================================================
+
+``route-3`` continued ``route-2`` from its global route (the same database
+and guides; commit 76a2578 for every stage up to global route) with the
+detailed route of commit 956cd8a, which capped the router at four rounds
+and wrote the marker report after each round from the second on. It was
+ended by the flow's three-hour stage limit early in its fourth round, so
+it has no routed database. ``route-4`` and ``groute-r`` were trials at
+global route on the same tree-stage database, run beside it on three
+threads. ``route-4``'s global route was then taken into the stage (commit
+62a8e57), and its detailed route runs one round.
+
+route-3: rounds of detailed routing
+----------------------------------
+
+Pin access took 9 min 21 s. The first round repeated ``route-2`` to the
+marker (59,866) at the same pinned thread count (12), as expected. The
+next rounds:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 59866.
+   [INFO DRT-0199]   Number of violations = 12512.
+   [INFO DRT-0199]   Number of violations = 10539.
+
+The fourth round had reached half of the block with 6,569 markers when the
+stage limit ended it:
+
+::
+
+       Completing 50% with 6569 violations.
+       elapsed time = 00:14:13, memory = 18016.16 (MB).
+   Command exited with non-zero status 124
+   5_2_detail_route 10802.55 s 21397836 KB
+   make: *** [flow/flow.mk:104: build/flow/results/5_2_detail_route.odb] Error 1
+
+Status 124 is the exit of ``timeout`` at the stage limit (``STAGE_TIMEOUT``,
+three hours).
+
+=====  ===============  ==========  ==============================================
+Round  Markers          Time        Largest kinds after the round
+=====  ===============  ==========  ==============================================
+0      59,866           50 min 43   M2 end-of-line keep-out 19,692, M2 shorts 7,911
+1      12,512           58 min 07   M2 end-of-line keep-out 4,446, M2 end of line 986
+2      10,539           45 min 49   M2 end-of-line keep-out 3,501, M4 891
+3      6,569 at half    stopped     the stage limit of three hours
+=====  ===============  ==========  ==============================================
+
+Where the markers are
+~~~~~~~~~~~~~~~~~~~~~
+
+The report after round 1 (12,512 markers) was read by
+``scripts/marker_map.py``, which counts them by kind and by 10 um column
+and draws their density (``doc/images/route3_markers_round1.png``, 2 um
+bins, red up to 20 and black from 40). Most of them lie in three places:
+
+- the west strip, within 10 um of the crossbar pins (2,046), mostly in its
+  lower half, beside the pins of the 512-bit write channel;
+- the three bank channels east of each SRAM column (x = 70 to 90 um:
+  1,322; 120 to 140 um: 2,751; 180 to 200 um: 1,665), where the SRAM data
+  pins and the logic that they serve share a channel of 22 um;
+- the east region, spread thinly and evenly (about 300 a 10 um column).
+
+.. image:: ../doc/images/route3_markers_round1.png
+
+A count of cell area in 5 um bins from the global-route DEF (a one-off
+script, not kept) gave at most 74% and mostly 50 to 70%, so no bin is
+over-full; the markers gather at the crossbar and SRAM pin edges rather
+than where the cell area is highest.
+
+Diagnosis
+~~~~~~~~~
+
+Most markers are the end-of-line keep-out of M2, M3 and M4 (the kit's
+``LEF58_EOLKEEPOUT``), then shorts on M2. The global route held back 15%
+of each layer and left M2 at 33% average use. The likely cause is that it
+counts as free the M2 tracks that the cells' M1 pins need for their vias,
+so where pins are dense the detailed router meets more M2 wires than it
+has room for; this is inferred from the kinds and places of the markers,
+not measured. The rounds
+after the first remove about four in five markers in round 1 and few in
+round 2, at 46 to 58 minutes a round, so at this rate the routed database
+cannot be brought to zero markers in one session's time.
+
+route-4: global-route adjustment by layer
+-----------------------------------------
+
+The same global route with M2 held back by 60% and M3 by 40%, other layers
+by 15% (the stage as committed holds back 15% everywhere):
+
+::
+
+   M2              616569        268124           43.49%             0 /  0 /  0
+   M3             1333612        513093           38.47%             0 /  0 /  0
+   M4             1490805        539647           36.20%             0 /  0 /  0
+   M5             1718189        316363           18.41%             0 /  0 /  0
+   M6             1393277        443695           31.85%             0 /  0 /  0
+   M7             1368498         42502            3.11%             0 /  0 /  0
+   [INFO GRT-0303] Global routing runtime = 00:25:13
+
+=======================  ===============  ===============
+Figure                   15% everywhere   M2 60%, M3 40%
+=======================  ===============  ===============
+M2 demand (gcell edges)  480,931          268,124
+M3 demand                615,258          513,093
+M4 demand                388,963          539,647
+Overflow                 0                0
+Wire length              1,421,068 um     1,447,977 um
+Run time                 about 9 min      25 min 13 s (3 threads)
+core_clk WNS (SS)        -243.1 ps        -388.4 ps
+core_clk failing         903              964
+Hold WNS (FF)            -16.2 ps         -17.4 ps
+=======================  ===============  ===============
+
+The route moves almost half of the M2 demand up to M4 and M5 without
+overflow, for 2% more wire, which is what the end-of-line markers call
+for. It costs 145 ps of core_clk slack at global-route RC, from longer
+detours and more vias on the worst paths. After ``route-3`` was stopped,
+this adjustment was committed as the stage (62a8e57) and the trial's
+database, guides and reports, made by the same commands on three threads
+in place of eight, were taken as the stage's results, so that the
+detailed route could start at once. A clean build recomputes them on
+eight threads.
+
+groute-r: repair at global route
+--------------------------------
+
+The committed global route, followed by ``repair_design`` and
+``repair_timing -setup -max_passes 20 -skip_gate_cloning`` on global-route
+parasitics, on three threads:
+
+::
+
+   [INFO RSZ-0034] Found 71 slew violations.
+   [INFO RSZ-0036] Found 1 capacitance violations.
+   [INFO RSZ-0039] Resized 6 instances.
+   [INFO RSZ-0038] Inserted 113 buffers in 71 nets.
+   Timing 5_1_after_design: core_clk   WNS   -477.7 ps, TNS   -81110.8 ps, 1056 failing
+   [INFO RSZ-0094] Found 1073 endpoints with setup violations.
+        850* |     183 |     301 |      252 |      0 |    44 |    +0.0% | -253.522 |    -9023.6 |   -21864.4 |   1073 | u_allocator/write_rows\[9\]$_SDFFE_PP0P_/D
+
+``repair_design`` took 13 min 49 s on three threads and finished; the
+earlier trial in the stage had been stopped after 13 minutes. Its buffers
+made core_clk worse by 235 ps, and ``repair_timing`` then won that back
+to -253.5 ps in 850 moves over 42 minutes without moving the worst
+endpoint, and was stopped. Total negative slack fell from -81.1 ns to
+-21.9 ns. The worst endpoint stays the allocator's candidate row, behind
+the decode of the registered taken cell into a 256-bit mask and the
+find-first over the free map (``placement.rst``): repair cannot shorten
+it, and the cause is the logic depth of one cycle.
