@@ -149,3 +149,27 @@ endpoint, and was stopped. Total negative slack fell from -81.1 ns to
 the decode of the registered taken cell into a 256-bit mask and the
 find-first over the free map (``placement.rst``): repair cannot shorten
 it, and the cause is the logic depth of one cycle.
+
+route-4: detailed route on the new guides
+-----------------------------------------
+
+The first round on ``route-4``'s guides took 38 min 41 s at 12 threads
+(50 min 43 s for ``route-3``) and left 41,926 markers (59,866). End-of-line
+keep-out on M2 fell from 19,692 to 13,839 and shorts on M2 from 7,911 to
+3,611, while M4 took more (keep-out 2,165 to 1,549, spacing 962 to 1,070,
+shorts 851 to 975):
+
+::
+
+   [INFO DRT-0199]   Number of violations = 41926.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0   1942      0    292      0    333      0     58      0     26      0      5
+   Metal Spacing      150   1119      0    923      0   1070      0    258      0     76      0     10
+   Recheck             13   5183      0   3769      0   1540      0    579      0    169      0     41
+   Short                0   3611     90    998     16    975     68    294     28    165      1     13
+   eolKeepOut           0  13839      0    990      0   1549      0    252      0     82      0     15
+   [INFO DRT-0267] cpu time = 07:16:15, elapsed time = 00:38:41, memory = 18190.91 (MB), peak = 19778.74 (MB)
+
+With ``-droute_end_iter 1`` the router went on into a second round
+(``Start 1st optimization iteration``), so the cap counts the rounds after
+the first.
