@@ -21,7 +21,7 @@ route-1  (e)      6      detailed route (1)  -270.1    -35.1     -5.0   0       
 route-2  (f)      6      detailed route (1)  -243.1    -40.5     -16.2  0         59,866      90,149   346.5 x 192.2
 route-3  (g)      6      detailed route (3)  -243.1    -40.5     -16.2  0         10,539      90,149   346.5 x 192.2
 groute-r (h)      6      global route        -253.5    -21.9     -16.2  0                     90,149   346.5 x 192.2
-route-4  (i)      6      detailed route (0)  -388.4    -101.4    -17.4  0         41,926      90,149   346.5 x 192.2
+route-4  (i)      6      detailed route (1)  -388.4    -101.4    -17.4  0         41,926      90,149   346.5 x 192.2
 =======  =======  =====  ==================  ========  ========  =====  ========  ==========  =======  =============
 
 (a) The RTL of commit 183cd02 with ``FIFO_DEPTH`` 8, before the flow
