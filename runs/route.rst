@@ -172,4 +172,38 @@ shorts 851 to 975):
 
 With ``-droute_end_iter 1`` the router went on into a second round
 (``Start 1st optimization iteration``), so the cap counts the rounds after
-the first.
+the first. The second round took 53 min 56 s and left 5,732 markers, the
+stage 1 h 43 min 42 s in all (pin access, two rounds and the antenna
+check, which found no violation):
+
+::
+
+   [INFO DRT-0199]   Number of violations = 5732.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    174      0     90      0     17      0      3      0
+   EOL                  0    464      0     52      0     86      0     15      0      3      0      1
+   Metal Spacing       45    107      0    365      0    119      0     34      0      3      0      1
+   Recheck              5    405      0    248      0     23      0      3      0      0      0      0
+   Short                0    254      4     72      0     72      0      1      0      4      0      0
+   eolKeepOut           0   2409      0    204      0    380      0     54      0     12      0      3
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+=====  ==================  ==================
+Round  route-3 (markers)   route-4 (markers)
+=====  ==================  ==================
+0      59,866 (50 min)     41,926 (39 min)
+1      12,512 (58 min)     5,732 (54 min)
+2      10,539 (46 min)     not run
+=====  ==================  ==================
+
+The markers left sit where those of ``route-3`` did
+(``doc/images/route4_markers.png``, drawn from the final report by
+``scripts/marker_map.py``): 559 within 10 um of the crossbar pins, 485,
+953 and 651 in the three bank channels, and 150 to 260 a 10 um column
+over the east region. Wire length is 1,210,886 um with 1,251,713 vias.
+
+.. image:: ../doc/images/route4_markers.png
+
+This routed database, with its 5,732 markers, is the one that the final
+stage, the GDS and the whole sign-off run take (``signoff.rst``).

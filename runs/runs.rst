@@ -21,7 +21,7 @@ route-1  (e)      6      detailed route (1)  -270.1    -35.1     -5.0   0       
 route-2  (f)      6      detailed route (1)  -243.1    -40.5     -16.2  0         59,866      90,149   346.5 x 192.2
 route-3  (g)      6      detailed route (3)  -243.1    -40.5     -16.2  0         10,539      90,149   346.5 x 192.2
 groute-r (h)      6      global route        -253.5    -21.9     -16.2  0                     90,149   346.5 x 192.2
-route-4  (i)      6      detailed route (1)  -388.4    -101.4    -17.4  0         41,926      90,149   346.5 x 192.2
+route-4  (i)      6      detailed route (2)  -388.4    -101.4    -17.4  0         5,732       90,149   346.5 x 192.2
 =======  =======  =====  ==================  ========  ========  =====  ========  ==========  =======  =============
 
 (a) The RTL of commit 183cd02 with ``FIFO_DEPTH`` 8, before the flow
@@ -63,8 +63,9 @@ after 42 minutes of ``repair_timing``; not a committed stage
 (``route.rst``).
 
 (i) Commit 62a8e57: global route with 60% of M2 and 40% of M3 held back,
-then detailed routing (``route.rst``); DRC is the count after its first
-round, while the second runs. Timing is at global route.
+then two rounds of detailed routing (``route.rst``), fill, the final
+database and the GDS. Timing in this table is at global route; the
+sign-off figures are in ``signoff.rst``.
 
 ``ci-1`` ended in a failed early sign-off (11 cells of the unlegalized
 placement over 30 um from a tap, on the blocked bank bands). ``ci-2`` is the
