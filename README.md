@@ -2,7 +2,7 @@
 
 Baikal-RPB is the zero-copy transmit buffer and replay engine of one PCIe switch station, in ASAP7. TLPs arrive from the switch crossbar on a 512-bit write channel in `core_clk` (1.0625 GHz) and are stored once, as linked 64-byte cells, in three banks of two 256x256 SRAMs. Four x4 ports, each in its own asynchronous 1.0 GHz `pclkN`, read them out through per-port FIFOs, add sequence numbers and LCRC, and replay them on NAK or timeout. A TLP stays in place until its port acknowledges it, so a replay is a second read, not a copy.
 
-The block is not signed off. The first full pass has taken the frozen RTL through clock trees, global route and detailed routing. Run `route-3` routed on the guides of `route-2` for three rounds (59,866, 12,512 and 10,539 router markers) and was ended by the flow's three-hour stage limit in its fourth. The markers gather at the crossbar pins and in the bank channels, and are mostly end-of-line keep-out on M2; run `route-4` holds back 60% of M2 and 40% of M3 at global route, which cut the first round's markers to 41,926 and its time from 51 to 39 minutes. Its routed database, the GDS and the whole sign-off run come next; until they exist every check that needs them stands in `signoff/pending`. Setup at core_clk is the largest known miss: the allocator's candidate path, -243.1 ps at global route, which repair at global route does not move.
+The block is not signed off. The first full pass has taken the frozen RTL through clock trees, global route and detailed routing. Run `route-3` routed on the guides of `route-2` for three rounds (59,866, 12,512 and 10,539 router markers) and was ended by the flow's three-hour stage limit in its fourth. The markers gather at the crossbar pins and in the bank channels, and are mostly end-of-line keep-out on M2; run `route-4` holds back 60% of M2 and 40% of M3 at global route, which cut the first round's markers to 41,926 and its time from 51 to 39 minutes, and the second round's to 5,732, with no antenna violation. The final database, the GDS and the whole sign-off run on it come next; until they exist every check that needs them stands in `signoff/pending`. Setup at core_clk is the largest known miss: the allocator's candidate path, -243.1 ps at global route, which repair at global route does not move.
 
 ![Placement after global route, run ci-3: the six bank SRAMs in three mirrored columns with their pins (orange) facing east, the blocked bands between their halves (pink), the metadata and ring columns, and the four port slices in the east region](doc/images/layout.png)
 
@@ -29,7 +29,7 @@ The RTL is frozen at commit 363e8c9. Figures come from the runs named in `runs/r
 | global-route overflow | none | 0 (60% of M2, 40% of M3 and 15% of M4 to M7 held back) | `route-4` |
 | core_clk setup at global route, M2 and M3 held back (SS) | 0 | -388.4 ps on 964 endpoints | `route-4` |
 | core_clk setup after repair at global route (SS, trial) | 0 | -253.5 ps on 1,073 endpoints, stopped after 42 minutes | `groute-r` |
-| detailed-route markers | none | 59,866, 12,512 and 10,539 after rounds 1 to 3, ended by the stage limit; 41,926 after the first round on the new guides | `route-3`, `route-4` |
+| detailed-route markers | none | 59,866, 12,512 and 10,539 after rounds 1 to 3, ended by the stage limit; 41,926 and 5,732 after rounds 1 and 2 on the new guides | `route-3`, `route-4` |
 | insertion delay, core_clk at SS | at most 350 ps | 378.1 ps latest register (placement estimate) | `dev` |
 | skew within a domain | at most 80 ps | core_clk 70.1 ps at FF, 85.0 ps at SS; ports at most 14.9 ps | `dev` |
 | SRAM clock pins against the register mean (FF) | within 15 ps of plan (0) | 16 of 18 within 10 ps, two within 27 ps (placement estimate) | `route-1` |
@@ -59,7 +59,7 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Detailed routing: `route-3` ran three rounds on the guides of `route-2` (59,866, 12,512, 10,539 markers, 46 to 58 minutes a round) and was ended by the three-hour stage limit in its fourth, so it left no database. `runs/route.rst` maps its markers: the crossbar pin strip, the three bank channels and a thin even spread over the east region, mostly end-of-line keep-out and shorts on M2. `route-4` holds back more of M2 and M3 at global route and left 41,926 markers after its first round, in 39 minutes; its routed database, fill, the final database, the GDS and the whole sign-off run come next, and every check that needs them stands in `signoff/pending`.
+- Detailed routing: `route-3` ran three rounds on the guides of `route-2` (59,866, 12,512, 10,539 markers, 46 to 58 minutes a round) and was ended by the three-hour stage limit in its fourth, so it left no database. `runs/route.rst` maps its markers: the crossbar pin strip, the three bank channels and a thin even spread over the east region, mostly end-of-line keep-out and shorts on M2. `route-4` holds back more of M2 and M3 at global route and left 41,926 markers after its first round (39 minutes) and 5,732 after its second (54 minutes), where the stage stops; fill, the final database, the GDS and the whole sign-off run on it come next, and every check that needs them stands in `signoff/pending`.
 - Setup: core_clk -243.1 ps on 903 endpoints at global route (`route-2`), -388.4 ps with M2 and M3 held back (`route-4`). A trial of repair at global route (`groute-r`) finished `repair_design` in 14 minutes but left `repair_timing` at -253.5 ps after 42 minutes, without moving the worst endpoint, so the stage only routes. The worst path runs from the allocator's registered take into its candidate find-first, with 65 ps of clock skew against it (launch 343.7 ps, capture 279.0 ps at SS).
 - Clock tree: core_clk insertion (378.1 ps) and skew (85.0 ps) at SS are over their limits on the trial tree; the port trees meet them.
 - Electrical: without repair after global route, some long wires keep slews above 200 ps.
