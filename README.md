@@ -4,6 +4,8 @@ Baikal-RPB is the zero-copy transmit buffer and replay engine of one PCIe switch
 
 The block is not signed off. The first full pass has taken the frozen RTL through clock trees, global route and detailed routing. Run `route-3` routed on the guides of `route-2` for three rounds (59,866, 12,512 and 10,539 router markers) and was ended by the flow's three-hour stage limit in its fourth. The markers gather at the crossbar pins and in the bank channels, and are mostly end-of-line keep-out on M2; run `route-4` holds back 60% of M2 and 40% of M3 at global route, which cut the first round's markers to 41,926 and its time from 51 to 39 minutes, and the second round's to 5,732, with no antenna violation. The final database, the GDS and the whole sign-off run on it come next; until they exist every check that needs them stands in `signoff/pending`. Setup at core_clk is the largest known miss: the allocator's candidate path, -243.1 ps at global route, which repair at global route does not move.
 
+![Routed layout of run route-4 from its GDS, M2 to M9 and the cell outlines, drawn by flow/layout_image.py: the three bank columns with the metadata and ring SRAMs east of them, and the port slices in the east region](doc/images/layout_routed.png)
+
 ![Placement after global route, run ci-3: the six bank SRAMs in three mirrored columns with their pins (orange) facing east, the blocked bands between their halves (pink), the metadata and ring columns, and the four port slices in the east region](doc/images/layout.png)
 
 ## Targets and results
