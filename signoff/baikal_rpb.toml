@@ -36,6 +36,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and chains are stitched after global placement"
 
+# Registers that synthesis merged
+[[retimed]]
+registers = ["drop_cell[8]", "u_free_walk.read_bank[1]", "u_free_walk.read_macro"]
+reason = "the free walk registers the bank and macro of its current cell twice, in read_bank and read_macro and in drop_cell, and synthesis keeps one register of each equal pair"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"

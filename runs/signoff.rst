@@ -1,0 +1,134 @@
+The first whole sign-off run
+============================
+
+``make signoff RECORD=--record`` ran on the routed database of ``route-4``:
+the flow of commit 62a8e57 up to global route and detailed route (two
+rounds, 5,732 router markers, ``route.rst``), then the final stage (fill,
+final database, netlist, DEF and extracted timing, 5 min 9 s), the GDS
+(33 s) and the layout picture, then ``signoff run signoff/baikal_rpb.toml
+-j 8 --record`` with both modes (``func`` and ``shift``) at the one level,
+and then the project's own scripts. The command took 68 minutes and wrote
+its figures to ``runs/signoff.csv``. Its verdict:
+
+::
+
+   SIGNOFF FAIL baikal_rpb (not signed off): 10 passed; failed: gatesim, equiv, structure,
+   crossings, placement, macros, grid, antenna, power, corners, parasitics, record; open: rtl,
+   routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Every check in the failed list failed on one item only, ``pending/*``: the
+pending list still held a row, written before any final database
+existed, for a check that now passes (``nothing fails under the pending
+row baikal_rpb:gatesim: remove the row``). Those rows are removed, so on
+this database gatesim, equiv, structure, crossings, placement, macros,
+grid, antenna, power, corners, parasitics and record pass their own
+items. The command has not been run again since.
+
+What passed
+-----------
+
+lock, design, bench (17 items), coverage, mutants, size, sdc,
+constrained, exceptions and goals passed outright. The gate-level
+simulation of the final netlist, the equivalence of the final netlist
+with the synthesized one (with ``scan_en`` held at 0), the crossings check
+on the final netlist, placement, macros, the supply grid, the antenna
+check (the kit has no antenna rules), power, corners and parasitics
+passed every item but the stale pending row.
+
+What is open
+------------
+
+Each stands in ``signoff/pending`` with its figure.
+
+===========  ==================================================================  =======================================================
+Check        Figure                                                              Cause
+===========  ==================================================================  =======================================================
+routing      4,960 rule markers, 381 shorts (2,412 M2 end-of-line keep-out)       detailed route stops after two rounds
+drc          195 markers in 10 rules on 144 of 720 windows                       the same places as the router's markers
+lvs          278 shorts                                                           the routing shorts
+slack        func setup -314.9 ps at SS on 570 endpoints; hold -10.2 ps at FF     the allocator's candidate path; no hold repair after
+             on 24; shift hold -180.5 ps on 87, output hold -70.9 ps on 771       routing; shift times every crossing on one test clock
+clocks       core_clk port skew 62.5 ps (limit 47.05); clock slew 104.5 ps at    the write channel's input registers on the tree's
+             TT (limit 60) on 39 pins                                             long branches; not diagnosed
+electrical   417 slews over 320 ps at SS (worst 771 ps), 2 loads over 23.04 fF   no repair_design after global route
+ir           5.45% on VDD, 5.12% on VSS (limit 3%) at u_meta_a0                   not diagnosed
+rtl          43 registers and 16 macro inputs differ                             three registers merged by synthesis, now [[retimed]]
+===========  ==================================================================  =======================================================
+
+The tool's lines for the largest:
+
+::
+
+   fail setup/func/SS: -0.31491 ns (at least 0), u_allocator/taken_cell[3]$_DFF_P_/QN to
+        u_allocator/write_rows[8]$_SDFFE_PP0P_/D; 570 of 45510 endpoints miss, by 77.81 ns in all
+   fail hold/func/FF: -0.010176 ns (at least 0), u_fifo0/cell_data[2867]$_DFF_P_/QN to
+        u_bank_arbiter/read_data[360]$_DFF_P_/SI; 24 of 45441 endpoints miss, by 0.1034 ns in all
+   fail hold/shift/SS: -0.18049 ns (at least 0), u_port1/retrain_seen$_DFF_P_/QN to
+        u_port1/u_retrain_seen_sync/stage1$_DFF_P_/D; 87 of 45510 endpoints miss, by 9.085 ns in all
+   fail output_hold/shift/SS: -0.070869 ns (at least 0), u_port1/tx_data[77]$_DFFE_PP_/QN to
+        port1_tx_data[77]; 771 of 838 endpoints miss, by 37.79 ns in all
+   fail port_skew/func/SS/core_clk: 0.062537 ns (at most 0.04705), u_write_port.write_data[490]$_DFF_P_/CLK
+        at 0.343, mean 0.2805; 256 of 615 port registers over
+   fail drop/VDD: 5.4536 % (at most 3), 38.2 mV at u_meta_a0/u_macro (202.252, 176.784)
+   fail registers: 43 of 21707 registers' next states differ from the RTL: u_allocator.staged_cell[8], ...
+   note: 3 registers of the RTL have no partner: drop_cell[8], u_free_walk.read_bank[1], u_free_walk.read_macro
+
+Diagnosis and what follows
+--------------------------
+
+- Setup. The worst path is the one that every run since ``ci-3`` has
+  named: the allocator's registered taken cell, decoded into a 256-bit
+  mask, masks the free map ahead of a find-first whose result is the next
+  candidate row. The flow's own extracted report gave -314.9 ps on the
+  same database (``Timing 6_final``), against -388.4 ps at global route;
+  repair at global route left it at -253.5 ps (``route.rst``). The cause is
+  the depth of one cycle, so the fix is in the RTL (for instance a
+  registered one-hot copy of the candidate, which takes the decode out of
+  the path) and needs a change after the freeze, with this report as its
+  reason. It has not been made.
+- Hold. 24 endpoints at FF miss by up to 10.2 ps after routing, where no
+  hold repair runs; a hold ECO on the routed database is the fix. In
+  shift mode one test clock drives all five clock pins, so the crossings
+  into the synchronizers and the port outputs are timed as one clock. The
+  synchronizers are not on any chain and the port outputs are not read
+  while shifting, but an exception inside one clock needs a proof or an
+  assertion, which does not exist yet, so they stand as misses.
+- Routing, DRC and LVS. All three follow from the router's 5,732 markers
+  after its two rounds; the DRC and LVS markers lie where the router's do.
+- Clocks. The write channel's 615 input registers sit in the west strip,
+  far from where core_clk enters on the north edge; 256 of them are
+  clocked over 47 ps from their mean. The cause is likely the tree's
+  branches into the strip; not yet diagnosed.
+- Electrical. Long wires after the per-layer global route keep slews up
+  to 771 ps; repair_design at global route, which finished in 14 minutes
+  in ``groute-r``, is the fix.
+- IR drop. Worst at a metadata SRAM near the north edge; not diagnosed.
+- rtl. Synthesis merged three registers of the free walk with equal ones
+  (``read_bank`` and ``read_macro`` copy bits of ``drop_cell``); they are
+  listed under ``[[retimed]]`` with that reason, and the check has not
+  been run again.
+
+Own scripts on the final database
+---------------------------------
+
+Run by ``make signoff`` after the command, on ``final.odb`` and
+``final.v``:
+
+::
+
+   check_reset_x: 63 items, 0 failed
+   PASS final: 38.3% (16636 um2 of standard cells with taps, without fillers and decaps, over 43477 um2
+        of the 66615 um2 core outside the SRAMs and their 2 um halos), bar 60%, build/flow/results/final.odb
+   PASS hold_area: 3.04% of the standard-cell area (6841 hold buffers, 498.7 of 16381 um2, taps, fillers
+        and decaps left out), limit 10%, masters BUFx2_ASAP7_75t_L, build/flow/results/final.odb
+   PASS vt_mix: SLVT 15.3% of 100393 standard cells, limit 25%; LVT 85023 (84.7%, 14216 um2),
+        SLVT 15370 (15.3%, 2164 um2); 171025 taps, fillers and decaps left out of both counts
+   PASS west: 592 pins in 19 rows match doc/pin_order.rst
+   PASS east: 840 pins in 80 rows match doc/pin_order.rst
+
+The hold-buffer area is within its limit, but hold is not clean at FF
+(above), so that target is not met.
+
+The scan shift simulation of ``final.v`` and the clock report on
+``final.odb`` follow in the same make run; their results are in the next
+section once they end.

@@ -2,7 +2,7 @@
 
 Baikal-RPB is the zero-copy transmit buffer and replay engine of one PCIe switch station, in ASAP7. TLPs arrive from the switch crossbar on a 512-bit write channel in `core_clk` (1.0625 GHz) and are stored once, as linked 64-byte cells, in three banks of two 256x256 SRAMs. Four x4 ports, each in its own asynchronous 1.0 GHz `pclkN`, read them out through per-port FIFOs, add sequence numbers and LCRC, and replay them on NAK or timeout. A TLP stays in place until its port acknowledges it, so a replay is a second read, not a copy.
 
-The block is not signed off. The first full pass has taken the frozen RTL through clock trees, global route and detailed routing. Run `route-3` routed on the guides of `route-2` for three rounds (59,866, 12,512 and 10,539 router markers) and was ended by the flow's three-hour stage limit in its fourth. The markers gather at the crossbar pins and in the bank channels, and are mostly end-of-line keep-out on M2; run `route-4` holds back 60% of M2 and 40% of M3 at global route, which cut the first round's markers to 41,926 and its time from 51 to 39 minutes, and the second round's to 5,732, with no antenna violation. The final database, the GDS and the whole sign-off run on it come next; until they exist every check that needs them stands in `signoff/pending`. Setup at core_clk is the largest known miss: the allocator's candidate path, -243.1 ps at global route, which repair at global route does not move.
+The block is not signed off. The first full pass is done: the frozen RTL has been taken through scan stitching, clock trees, global and detailed routing, fill, the final database and a GDS (run `route-4`, the flow of commit 62a8e57), and `signoff run` has judged it in both modes (`runs/signoff.rst`, figures in `runs/signoff.csv`). Its detailed route stops after two rounds with 5,732 router markers, so routing, DRC and LVS are open; core_clk misses setup by 314.9 ps on the allocator's candidate path, hold misses by 10.2 ps at FF after routing, and clock port skew, slews and IR drop are over their limits. Every miss stands in `signoff/pending` with its figure and cause.
 
 ![Routed layout of run route-4 from its GDS, M2 to M9 and the cell outlines, drawn by flow/layout_image.py: the three bank columns with the metadata and ring SRAMs east of them, and the port slices in the east region](doc/images/layout_routed.png)
 
@@ -35,10 +35,18 @@ The RTL is frozen at commit 363e8c9. Figures come from the runs named in `runs/r
 | insertion delay, core_clk at SS | at most 350 ps | 378.1 ps latest register (placement estimate) | `dev` |
 | skew within a domain | at most 80 ps | core_clk 70.1 ps at FF, 85.0 ps at SS; ports at most 14.9 ps | `dev` |
 | SRAM clock pins against the register mean (FF) | within 15 ps of plan (0) | 16 of 18 within 10 ps, two within 27 ps (placement estimate) | `route-1` |
-| hold-buffer area after the tree (own check) | at most 10% of standard-cell area | 3.04% (6,841 buffers, 498.7 of 16,381 um2) | `route-1` |
-| Vt mix after the tree (own check) | at most 25% SLVT | 15.3% of 100,393 cells | `route-1` |
-| IR drop | at most 3% | not measured: no final database | |
-| sign-off | SIGNOFF PASS | not run: no final database | |
+| hold-buffer area (own check) | at most 10% of standard-cell area, hold clean at SS and FF | 3.04% (6,841 buffers, 498.7 of 16,381 um2); hold not clean at FF | `route-4` final |
+| Vt mix (own check) | at most 25% SLVT | 15.3% of 100,393 cells | `route-4` final |
+| setup, signoff, func (SS) | 0 | -314.9 ps on 570 endpoints; -98.8 ps at TT | signoff run on `route-4` |
+| hold, signoff, func (FF) | 0 | -10.2 ps on 24 endpoints | signoff run on `route-4` |
+| hold, signoff, shift (SS) | 0 | -180.5 ps on 87 endpoints, output hold -70.9 ps on 771 outputs | signoff run on `route-4` |
+| routing (signoff) | no marker | 4,960 rule markers, 381 shorts | signoff run on `route-4` |
+| DRC (signoff, 144 of 720 windows) | none | 195 markers in 10 rules | signoff run on `route-4` |
+| LVS (signoff, traced) | no short or open | 278 shorts | signoff run on `route-4` |
+| core_clk port skew (signoff, SS) | at most 47.05 ps | 62.5 ps on 256 of 615 input registers | signoff run on `route-4` |
+| slew (signoff, SS) | at most 320 ps | 417 pins over, worst 771 ps | signoff run on `route-4` |
+| IR drop | at most 3% | 5.45% VDD, 5.12% VSS (static) | signoff run on `route-4` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 8 checks open, 12 more failed only on stale pending rows, since removed | signoff run on `route-4` |
 
 ## Skew schedule
 
@@ -55,17 +63,20 @@ Closed:
 - Specification (`doc/plan.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`), protocol models (`doc/protocol_models.rst`).
 - RTL of every unit, frozen at 363e8c9. The last changes before the freeze split the reference-count read of a drop over two cycles (the worst path at global route in run `ci-3`), reset the beat flags of `tx_port`, and wrote variable selects in forms that Icarus reads.
 - Testbench: ten runs pass, coverage (100% of lines, 99.8% of branches) and mutants (26 of 30, 18 of 20) meet their bars, all in CI.
-- The clock-domain crossings are listed under `[[crossing]]`; signoff's crossings check passes all six items on the scan-swapped netlist of the RTL before the freeze.
-- Flow in our own Tcl stages through global route: scan stitching by location into 16 chains (12 in core_clk, one per port clock), clock trees with the SRAM clock pins hung afterwards, chains reordered along the clock leaves, setup and hold repair at both corners, global route on M2 to M7. The detailed route, fill, final and GDS stages are written; the GDS merge and fill were tried on a filled copy of a post-tree database.
-- Own scripts, each seen to fail on its bad input in `tests/cases/`: four-state reset check, utilization, hold-buffer area, Vt mix, pin order (all in CI), scan shift simulation and clock report (in `make signoff`).
+- The clock-domain crossings are listed under `[[crossing]]`; signoff's crossings check passes them on the final netlist of `route-4`.
+- Flow in our own Tcl stages to GDS: scan stitching by location into 16 chains (12 in core_clk, one per port clock), clock trees with the SRAM clock pins hung afterwards, chains reordered along the clock leaves, setup and hold repair at both corners, global route on M2 to M7 with 60% of M2 and 40% of M3 held back, detailed route (two rounds), fill, final database with extracted timing, and the GDS.
+- Own scripts, each seen to fail on its bad input in `tests/cases/`: four-state reset check, utilization, hold-buffer area, Vt mix, pin order (all in CI), scan shift simulation and clock report (in `make signoff`). On the final database of `route-4` the reset check, utilization (38.3%), hold-buffer area (3.04%), Vt mix (15.3% SLVT) and pin order pass.
+- Whole sign-off run on the routed design of `route-4`, recorded in `runs/signoff.csv`: gatesim, equiv, structure, crossings, placement, macros, grid, antenna, power, corners and parasitics pass every item of their own.
 
-Open (each stands in `signoff/pending` with its figure):
+Open (each stands in `signoff/pending` with its figure; `runs/signoff.rst` gives the tool's lines and causes):
 
-- Detailed routing: `route-3` ran three rounds on the guides of `route-2` (59,866, 12,512, 10,539 markers, 46 to 58 minutes a round) and was ended by the three-hour stage limit in its fourth, so it left no database. `runs/route.rst` maps its markers: the crossbar pin strip, the three bank channels and a thin even spread over the east region, mostly end-of-line keep-out and shorts on M2. `route-4` holds back more of M2 and M3 at global route and left 41,926 markers after its first round (39 minutes) and 5,732 after its second (54 minutes), where the stage stops; fill, the final database, the GDS and the whole sign-off run on it come next, and every check that needs them stands in `signoff/pending`.
-- Setup: core_clk -243.1 ps on 903 endpoints at global route (`route-2`), -388.4 ps with M2 and M3 held back (`route-4`). A trial of repair at global route (`groute-r`) finished `repair_design` in 14 minutes but left `repair_timing` at -253.5 ps after 42 minutes, without moving the worst endpoint, so the stage only routes. The worst path runs from the allocator's registered take into its candidate find-first, with 65 ps of clock skew against it (launch 343.7 ps, capture 279.0 ps at SS).
-- Clock tree: core_clk insertion (378.1 ps) and skew (85.0 ps) at SS are over their limits on the trial tree; the port trees meet them.
-- Electrical: without repair after global route, some long wires keep slews above 200 ps.
-- Scan shift simulation and the clock report have not been run on a final netlist.
+- Routing, DRC and LVS: `route-4`'s detailed route stops after two rounds (41,926 and 5,732 router markers, 39 and 54 minutes), so signoff finds 4,960 rule markers and 381 shorts, 195 DRC markers in the windows it draws and 278 LVS shorts, all at the crossbar pin strip and in the bank channels (`runs/route.rst` maps them). `route-3`, on the older guides, was ended by the three-hour stage limit in its fourth round. More rounds, or fewer markers from the start, are next.
+- Setup: core_clk -314.9 ps on 570 endpoints at SS after extraction (`route-4`), on the allocator's path from its registered taken cell through the 256-bit decode and the find-first into the next candidate row. Repair at global route left it at -253.5 ps (`groute-r`), so the fix is in the RTL and needs a post-freeze change with this report as its reason; it has not been made.
+- Hold: -10.2 ps on 24 endpoints at FF after routing, where no hold repair runs yet. In shift mode one test clock drives all five clock pins, so the synchronizers' first stages miss hold by up to 180.5 ps and the port outputs by 70.9 ps; an exception for them needs a proof or an assertion, which does not exist yet.
+- Clocks: core_clk port skew 62.5 ps (limit 47.05) on the write channel's input registers and clock slew 104.5 ps at TT on 39 pins. The trial tree's core_clk insertion (378.1 ps) and skew (85.0 ps) at SS, placement estimates, were over their limits; the clock report on the routed database is in `runs/signoff.rst`.
+- Electrical: 417 slews over 320 ps at SS and two loads over 23.04 fF, since no `repair_design` runs after global route (it finished in 14 minutes in the `groute-r` trial).
+- IR drop: 5.45% static on VDD at a metadata SRAM near the north edge; not diagnosed.
+- rtl: three free-walk registers that synthesis merged with equal ones are now listed under `[[retimed]]`; the check has not been run again.
 
 The design has one level, so flat timing across a hierarchy does not arise.
 
