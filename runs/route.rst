@@ -6,7 +6,7 @@ and guides; commit 76a2578 for every stage up to global route) with the
 detailed route of commit 956cd8a, which capped the router at four rounds
 and wrote the marker report after each round from the second on. It was
 ended by the flow's three-hour stage limit early in its fourth round, so
-it has no routed database. ``route-4`` and ``groute-r`` were trials at
+it has no routed database. ``route-4`` and ``grt-rep`` were trials at
 global route on the same tree-stage database, run beside it on three
 threads. ``route-4``'s global route was then taken into the stage (commit
 62a8e57), and its detailed route runs one round.
@@ -123,7 +123,7 @@ in place of eight, were taken as the stage's results, so that the
 detailed route could start at once. A clean build recomputes them on
 eight threads.
 
-groute-r: repair at global route
+grt-rep: repair at global route
 --------------------------------
 
 The committed global route, followed by ``repair_design`` and

@@ -20,8 +20,9 @@ dev      (d)      6      global route        -276.8    -18.7     -7.3   0       
 route-1  (e)      6      detailed route (1)  -270.1    -35.1     -5.0   0         69,578      90,149   346.5 x 192.2
 route-2  (f)      6      detailed route (1)  -243.1    -40.5     -16.2  0         59,866      90,149   346.5 x 192.2
 route-3  (g)      6      detailed route (3)  -243.1    -40.5     -16.2  0         10,539      90,149   346.5 x 192.2
-groute-r (h)      6      global route        -253.5    -21.9     -16.2  0                     90,149   346.5 x 192.2
+grt-rep  (h)      6      global route        -253.5    -21.9     -16.2  0                     90,149   346.5 x 192.2
 route-4  (i)      6      detailed route (2)  -388.4    -101.4    -17.4  0         5,732       90,149   346.5 x 192.2
+sign-1   (j)      6      sign-off            -314.9    -77.8     -10.2  0         4,960       90,149   346.5 x 192.2
 =======  =======  =====  ==================  ========  ========  =====  ========  ==========  =======  =============
 
 (a) The RTL of commit 183cd02 with ``FIFO_DEPTH`` 8, before the flow
@@ -66,6 +67,10 @@ after 42 minutes of ``repair_timing``; not a committed stage
 then two rounds of detailed routing (``route.rst``), fill, the final
 database and the GDS. Timing in this table is at global route; the
 sign-off figures are in ``signoff.rst``.
+
+(j) ``signoff run`` on ``route-4``'s final database and GDS, with
+extracted parasitics: setup at SS and hold at FF in ``func``; DRC is the
+routing check's rule markers, beside 381 shorts (``signoff.rst``).
 
 ``ci-1`` ended in a failed early sign-off (11 cells of the unlegalized
 placement over 30 um from a tap, on the blocked bank bands). ``ci-2`` is the

@@ -101,7 +101,7 @@ Diagnosis and what follows
   branches into the strip; not yet diagnosed.
 - Electrical. Long wires after the per-layer global route keep slews up
   to 771 ps; repair_design at global route, which finished in 14 minutes
-  in ``groute-r``, is the fix.
+  in ``grt-rep``, is the fix.
 - IR drop. Worst at a metadata SRAM near the north edge; not diagnosed.
 - rtl. Synthesis merged three registers of the free walk with equal ones
   (``read_bank`` and ``read_macro`` copy bits of ``drop_cell``); they are

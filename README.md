@@ -30,7 +30,7 @@ The RTL is frozen at commit 363e8c9. Figures come from the runs named in `runs/r
 | hold after the tree and repair (FF) | 0 | +7.6 ps, 6,841 hold buffers | `route-1` |
 | global-route overflow | none | 0 (60% of M2, 40% of M3 and 15% of M4 to M7 held back) | `route-4` |
 | core_clk setup at global route, M2 and M3 held back (SS) | 0 | -388.4 ps on 964 endpoints | `route-4` |
-| core_clk setup after repair at global route (SS, trial) | 0 | -253.5 ps on 1,073 endpoints, stopped after 42 minutes | `groute-r` |
+| core_clk setup after repair at global route (SS, trial) | 0 | -253.5 ps on 1,073 endpoints, stopped after 42 minutes | `grt-rep` |
 | detailed-route markers | none | 59,866, 12,512 and 10,539 after rounds 1 to 3, ended by the stage limit; 41,926 and 5,732 after rounds 1 and 2 on the new guides | `route-3`, `route-4` |
 | insertion delay, core_clk at SS | at most 350 ps | 378.1 ps latest register (placement estimate) | `dev` |
 | skew within a domain | at most 80 ps | core_clk 70.1 ps at FF, 85.0 ps at SS; ports at most 14.9 ps | `dev` |
@@ -71,10 +71,10 @@ Closed:
 Open (each stands in `signoff/pending` with its figure; `runs/signoff.rst` gives the tool's lines and causes):
 
 - Routing, DRC and LVS: `route-4`'s detailed route stops after two rounds (41,926 and 5,732 router markers, 39 and 54 minutes), so signoff finds 4,960 rule markers and 381 shorts, 195 DRC markers in the windows it draws and 278 LVS shorts, all at the crossbar pin strip and in the bank channels (`runs/route.rst` maps them). `route-3`, on the older guides, was ended by the three-hour stage limit in its fourth round. More rounds, or fewer markers from the start, are next.
-- Setup: core_clk -314.9 ps on 570 endpoints at SS after extraction (`route-4`), on the allocator's path from its registered taken cell through the 256-bit decode and the find-first into the next candidate row. Repair at global route left it at -253.5 ps (`groute-r`), so the fix is in the RTL and needs a post-freeze change with this report as its reason; it has not been made.
+- Setup: core_clk -314.9 ps on 570 endpoints at SS after extraction (`route-4`), on the allocator's path from its registered taken cell through the 256-bit decode and the find-first into the next candidate row. Repair at global route left it at -253.5 ps (`grt-rep`), so the fix is in the RTL and needs a post-freeze change with this report as its reason; it has not been made.
 - Hold: -10.2 ps on 24 endpoints at FF after routing, where no hold repair runs yet. In shift mode one test clock drives all five clock pins, so the synchronizers' first stages miss hold by up to 180.5 ps and the port outputs by 70.9 ps; an exception for them needs a proof or an assertion, which does not exist yet.
 - Clocks: core_clk port skew 62.5 ps (limit 47.05) on the write channel's input registers and clock slew 104.5 ps at TT on 39 pins. The trial tree's core_clk insertion (378.1 ps) and skew (85.0 ps) at SS, placement estimates, were over their limits; the clock report on the routed database is in `runs/signoff.rst`.
-- Electrical: 417 slews over 320 ps at SS and two loads over 23.04 fF, since no `repair_design` runs after global route (it finished in 14 minutes in the `groute-r` trial).
+- Electrical: 417 slews over 320 ps at SS and two loads over 23.04 fF, since no `repair_design` runs after global route (it finished in 14 minutes in the `grt-rep` trial).
 - IR drop: 5.45% static on VDD at a metadata SRAM near the north edge; not diagnosed.
 - rtl: three free-walk registers that synthesis merged with equal ones are now listed under `[[retimed]]`; the check has not been run again.
 
