@@ -496,7 +496,7 @@ Timing budget
 ~~~~~~~~~~~~~
 
 The budget is at SS, 0.63 V, 100 C with 5% OCV. The fakeram views are
-typical only, so we derate them by 10%: clock to read data 218 ps becomes
+typical only, so they are derated by 10%: clock to read data 218 ps becomes
 240 ps, and setup and hold 50 ps become 55 ps. Every figure here is an
 estimate until the first placed timing run.
 

@@ -197,7 +197,7 @@ one-off edits of the models and are not part of ``make``.
    not visible at the pins.
 2. A NAK or a timeout during a replay starts it again from the oldest
    unacknowledged TLP once the TLP in transmission ends, as Replay rules in
-   the design plan say. We also ran the other reading of Transmit rules, in
+   the design plan say. The other reading of Transmit rules was also run, in
    which the replay goes on after the TLP in transmission, and it passed
    too (500,496 states). The interface should still name one.
 3. A NAK or a timeout with nothing unacknowledged starts no replay and

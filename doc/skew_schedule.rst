@@ -86,7 +86,7 @@ Skew schedule
 
 The plan offered one offset to try: the SRAM clock pins early, about 50 ps at
 FF and 80 ps at SS, to take up the SRAM input hold of about 55 ps at FF and
-lengthen the read window. We tried it and left it out, so the schedule holds
+lengthen the read window. It was tried and left out, so the schedule holds
 no offset and the SRAM pins are planned with the registers (offset 0).
 
 The reason is setup on the write side of the macros. At placement the worst
@@ -126,7 +126,7 @@ latency of a pin is the registers' mean latency less the planned offset.
 Trial trees
 -----------
 
-We ran the report on the ``4_1_cts.odb`` of a development build of the
+The report was run on the ``4_1_cts.odb`` of a development build of the
 present ``flow/cts.tcl``. The parasitics are estimated from placement, so
 these are not the routed figures the schedule is judged on. The SRAM pins
 are still open at that stage, so the table holds registers only.

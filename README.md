@@ -64,7 +64,7 @@ Closed:
 - RTL of every unit, frozen at 363e8c9. The last changes before the freeze split the reference-count read of a drop over two cycles (the worst path at global route in run `ci-3`), reset the beat flags of `tx_port`, and wrote variable selects in forms that Icarus reads.
 - Testbench: ten runs pass, coverage (100% of lines, 99.8% of branches) and mutants (26 of 30, 18 of 20) meet their bars, all in CI.
 - The clock-domain crossings are listed under `[[crossing]]`; signoff's crossings check passes them on the final netlist of `route-4`.
-- Flow in our own Tcl stages to GDS: scan stitching by location into 16 chains (12 in core_clk, one per port clock), clock trees with the SRAM clock pins hung afterwards, chains reordered along the clock leaves, setup and hold repair at both corners, global route on M2 to M7 with 60% of M2 and 40% of M3 held back, detailed route (two rounds), fill, final database with extracted timing, and the GDS.
+- Flow in the project's own Tcl stages to GDS: scan stitching by location into 16 chains (12 in core_clk, one per port clock), clock trees with the SRAM clock pins hung afterwards, chains reordered along the clock leaves, setup and hold repair at both corners, global route on M2 to M7 with 60% of M2 and 40% of M3 held back, detailed route (two rounds), fill, final database with extracted timing, and the GDS.
 - Own scripts, each seen to fail on its bad input in `tests/cases/`: four-state reset check, utilization, hold-buffer area, Vt mix, pin order (all in CI), scan shift simulation and clock report (in `make signoff`). On the final database of `route-4` the reset check, utilization (38.3%), hold-buffer area (3.04%), Vt mix (15.3% SLVT) and pin order pass.
 - Whole sign-off run on the routed design of `route-4`, recorded in `runs/signoff.csv`: gatesim, equiv, structure, crossings, placement, macros, grid, antenna, power, corners and parasitics pass every item of their own.
 
