@@ -121,7 +121,9 @@ latency of a pin is the registers' mean latency less the planned offset.
      - Setup at the bank address pins; SRAM input hold left to hold repair
      - 0 / 0
      - the registers' mean
-     - not routed yet
+     - 161.6 to 193.7 / 288.0 to 344.1, against register means of 173.2 /
+       302.1: offsets -20.5 to +11.6 ps at FF and -41.9 to +14.1 ps at SS
+       (``route-4``, below)
 
 Trial trees
 -----------
@@ -247,3 +249,47 @@ every pin's arrival from the timer's paths of the named corner and fails
 puts three HB4xp67 hold buffers ahead of the first ``pclk2`` register found
 down the tree, and the target passes only if the report fails with
 ``FAIL skew/pclk2/fast``.
+
+Routed trees
+------------
+
+The clock report on the final database of ``route-4``, with parasitics
+extracted from the detailed routes (``make clock-report
+CLOCK_DB=build/flow/results/final.odb``, run by ``make signoff``):
+
+::
+
+   domain    corner   sinks registers scheduled  gates      min     mean      max     skew
+   core_clk  fast     19874     19856        18     24    157.2    173.2    226.0     68.8
+   core_clk  slow     19874     19856        18     24    275.8    302.1    370.7     94.9
+   pclk0     fast       459       459         0      0     54.7     59.1     63.3      8.6
+   pclk0     slow       459       459         0      0    100.4    107.2    113.3     12.8
+   pclk1     fast       459       459         0      0     51.0     55.4     60.0      9.0
+   pclk1     slow       459       459         0      0     94.3    100.7    106.5     12.3
+   pclk2     fast       459       459         0      0     61.1     66.4     71.9     10.8
+   pclk2     slow       459       459         0      0    113.0    119.6    128.0     15.0
+   pclk3     fast       459       459         0      0     58.8     67.5     76.9     18.1
+   pclk3     slow       459       459         0      0    108.5    120.4    132.9     24.4
+   FAIL insertion/core_clk/slow: 370.7 ps latest sink, registers 275.8 to 370.7 mean 302.1, limit 350
+   FAIL skew/core_clk/slow: 94.9 ps over 19856 registers, latest u_write_port.write_data[490]$_DFF_P_/CLK, limit 80
+   FAIL plan/u_meta_a1/u_macro/rclk: offset -20.5 ps at fast, plan 0.0, tolerance 15
+
+The port trees meet every limit. core_clk meets them at FF but not at SS:
+its latest register is ``u_write_port.write_data[490]``, one of the write
+channel's input registers, which signoff's port-skew item names too. The SRAM clock pins,
+planned with the registers, lie within 15 ps of plan at FF except the read
+clock of ``u_meta_a1`` (20.5 ps late). At SS the spread is wider:
+
+==============================  =============  =============
+Pin                             FF offset      SS offset
+==============================  =============  =============
+``u_meta_a1/u_macro/rclk``      -20.5          -41.9
+``u_meta_b0/u_macro/rclk``      -14.9          -36.0
+``u_ring1/u_macro/clk``         -5.8           -20.4
+``u_ring2/u_macro/clk``         -5.2           -18.9
+``u_bank0_hi/u_macro/clk``      -10.5          -17.8
+==============================  =============  =============
+
+The report judges the 15 ps tolerance at FF only, where the feeds were
+placed, so these five pins at SS are beyond the tolerance without a FAIL
+line; this is a weakness of the report and stands in the pending list.

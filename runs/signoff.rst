@@ -129,6 +129,22 @@ Run by ``make signoff`` after the command, on ``final.odb`` and
 The hold-buffer area is within its limit, but hold is not clean at FF
 (above), so that target is not met.
 
-The scan shift simulation of ``final.v`` and the clock report on
-``final.odb`` follow in the same make run; their results are in the next
-section once they end.
+The scan shift simulation of ``final.v``, with the chain list as reordered
+after the tree, passed: every chain shifted its pattern through with no
+mismatch and no unknown bit.
+
+::
+
+   chain length inverts compared mismatches unknown  structure
+       0   1649       1      257          0       0  ok
+      12    441       1     1465          0       0  ok
+   scan_shift: PASS, 1906 shift cycles, 801 s, log build/flow/scan_shift/final/scan_shift.log
+
+(chains 1 to 11 as chain 0, of 1,649 or 1,650 flops; 13 to 15 as chain 12).
+
+The clock report on ``final.odb``, with extracted parasitics, failed three
+items: core_clk insertion 370.7 ps and skew 94.9 ps at SS (limits 350 and
+80), and the read clock of ``u_meta_a1`` 20.5 ps late at FF (tolerance 15).
+The port trees meet every limit. ``doc/skew_schedule.rst`` gives the
+table, and the SRAM pins that lie beyond 15 ps at SS, which the report
+does not judge.

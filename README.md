@@ -32,9 +32,9 @@ The RTL is frozen at commit 363e8c9. Figures come from the runs named in `runs/r
 | core_clk setup at global route, M2 and M3 held back (SS) | 0 | -388.4 ps on 964 endpoints | `route-4` |
 | core_clk setup after repair at global route (SS, trial) | 0 | -253.5 ps on 1,073 endpoints, stopped after 42 minutes | `grt-rep` |
 | detailed-route markers | none | 59,866, 12,512 and 10,539 after rounds 1 to 3, ended by the stage limit; 41,926 and 5,732 after rounds 1 and 2 on the new guides | `route-3`, `route-4` |
-| insertion delay, core_clk at SS | at most 350 ps | 378.1 ps latest register (placement estimate) | `dev` |
-| skew within a domain | at most 80 ps | core_clk 70.1 ps at FF, 85.0 ps at SS; ports at most 14.9 ps | `dev` |
-| SRAM clock pins against the register mean (FF) | within 15 ps of plan (0) | 16 of 18 within 10 ps, two within 27 ps (placement estimate) | `route-1` |
+| insertion delay, core_clk at SS | at most 350 ps | 370.7 ps latest register (extracted) | `route-4` final |
+| skew within a domain | at most 80 ps | core_clk 68.8 ps at FF, 94.9 ps at SS; ports at most 24.4 ps (extracted) | `route-4` final |
+| SRAM clock pins against the register mean | within 15 ps of plan (0) | 17 of 18 within 15 ps at FF, one 20.5 ps late; at SS five 17.8 to 41.9 ps late (extracted) | `route-4` final |
 | hold-buffer area (own check) | at most 10% of standard-cell area, hold clean at SS and FF | 3.04% (6,841 buffers, 498.7 of 16,381 um2); hold not clean at FF | `route-4` final |
 | Vt mix (own check) | at most 25% SLVT | 15.3% of 100,393 cells | `route-4` final |
 | setup, signoff, func (SS) | 0 | -314.9 ps on 570 endpoints; -98.8 ps at TT | signoff run on `route-4` |
@@ -50,7 +50,7 @@ The RTL is frozen at commit 363e8c9. Figures come from the runs named in `runs/r
 
 ## Skew schedule
 
-The schedule holds no offset. The plan's SRAM clock offset (50 ps early at FF) was tried and dropped, because the bank address pins end the worst setup paths and an early SRAM clock takes its offset from them, while the SRAM input hold it would cover costs few hold buffers. The SRAM clock pins are hung on the register tree through a buffer each and planned with the registers. `doc/skew_schedule.rst` gives the trees, the table and its reasons; the routed latencies wait for a routed database.
+The schedule holds no offset. The plan's SRAM clock offset (50 ps early at FF) was tried and dropped, because the bank address pins end the worst setup paths and an early SRAM clock takes its offset from them, while the SRAM input hold it would cover costs few hold buffers. The SRAM clock pins are hung on the register tree through a buffer each and planned with the registers. `doc/skew_schedule.rst` gives the trees, the table and its reasons, and the routed latencies of `route-4`: the SRAM pins lie from 20.5 ps late to 11.6 ps early at FF and from 41.9 ps late to 14.1 ps early at SS, so the 15 ps tolerance is met at FF by 17 of 18 pins and missed at SS by five.
 
 ## Pin order
 
@@ -65,7 +65,7 @@ Closed:
 - Testbench: ten runs pass, coverage (100% of lines, 99.8% of branches) and mutants (26 of 30, 18 of 20) meet their bars, all in CI.
 - The clock-domain crossings are listed under `[[crossing]]`; signoff's crossings check passes them on the final netlist of `route-4`.
 - Flow in the project's own Tcl stages to GDS: scan stitching by location into 16 chains (12 in core_clk, one per port clock), clock trees with the SRAM clock pins hung afterwards, chains reordered along the clock leaves, setup and hold repair at both corners, global route on M2 to M7 with 60% of M2 and 40% of M3 held back, detailed route (two rounds), fill, final database with extracted timing, and the GDS.
-- Own scripts, each seen to fail on its bad input in `tests/cases/`: four-state reset check, utilization, hold-buffer area, Vt mix, pin order (all in CI), scan shift simulation and clock report (in `make signoff`). On the final database of `route-4` the reset check, utilization (38.3%), hold-buffer area (3.04%), Vt mix (15.3% SLVT) and pin order pass.
+- Own scripts, each seen to fail on its bad input in `tests/cases/`: four-state reset check, utilization, hold-buffer area, Vt mix, pin order (all in CI), scan shift simulation and clock report (in `make signoff`). On the final database of `route-4` the reset check, utilization (38.3%), hold-buffer area (3.04%), Vt mix (15.3% SLVT) and pin order pass, and the scan shift simulation pushes its pattern through all 16 chains of the final netlist.
 - Whole sign-off run on the routed design of `route-4`, recorded in `runs/signoff.csv`: gatesim, equiv, structure, crossings, placement, macros, grid, antenna, power, corners and parasitics pass every item of their own.
 
 Open (each stands in `signoff/pending` with its figure; `runs/signoff.rst` gives the tool's lines and causes):
@@ -73,7 +73,7 @@ Open (each stands in `signoff/pending` with its figure; `runs/signoff.rst` gives
 - Routing, DRC and LVS: `route-4`'s detailed route stops after two rounds (41,926 and 5,732 router markers, 39 and 54 minutes), so signoff finds 4,960 rule markers and 381 shorts, 195 DRC markers in the windows it draws and 278 LVS shorts, all at the crossbar pin strip and in the bank channels (`runs/route.rst` maps them). `route-3`, on the older guides, was ended by the three-hour stage limit in its fourth round. More rounds, or fewer markers from the start, are next.
 - Setup: core_clk -314.9 ps on 570 endpoints at SS after extraction (`route-4`), on the allocator's path from its registered taken cell through the 256-bit decode and the find-first into the next candidate row. Repair at global route left it at -253.5 ps (`grt-rep`), so the fix is in the RTL and needs a post-freeze change with this report as its reason; it has not been made.
 - Hold: -10.2 ps on 24 endpoints at FF after routing, where no hold repair runs yet. In shift mode one test clock drives all five clock pins, so the synchronizers' first stages miss hold by up to 180.5 ps and the port outputs by 70.9 ps; an exception for them needs a proof or an assertion, which does not exist yet.
-- Clocks: core_clk port skew 62.5 ps (limit 47.05) on the write channel's input registers and clock slew 104.5 ps at TT on 39 pins. The trial tree's core_clk insertion (378.1 ps) and skew (85.0 ps) at SS, placement estimates, were over their limits; the clock report on the routed database is in `runs/signoff.rst`.
+- Clocks: core_clk port skew 62.5 ps (limit 47.05) on the write channel's input registers and clock slew 104.5 ps at TT on 39 pins. The clock report on the routed database gives core_clk insertion 370.7 ps and skew 94.9 ps at SS (limits 350 and 80); one SRAM read clock is 20.5 ps from plan at FF, and five SRAM pins 17.8 to 41.9 ps at SS, which the report does not judge (it holds the tolerance at FF only).
 - Electrical: 417 slews over 320 ps at SS and two loads over 23.04 fF, since no `repair_design` runs after global route (it finished in 14 minutes in the `grt-rep` trial).
 - IR drop: 5.45% static on VDD at a metadata SRAM near the north edge; not diagnosed.
 - rtl: three free-walk registers that synthesis merged with equal ones are now listed under `[[retimed]]`; the check has not been run again.
