@@ -52,7 +52,7 @@ clocks       core_clk port skew 62.5 ps (limit 47.05); clock slew 104.5 ps at   
              TT (limit 60) on 39 pins                                             long branches; not diagnosed
 electrical   417 slews over 320 ps at SS (worst 771 ps), 2 loads over 23.04 fF   no repair_design after global route
 ir           5.45% on VDD, 5.12% on VSS (limit 3%) at u_meta_a0                   not diagnosed
-rtl          43 registers and 16 macro inputs differ                             three registers merged by synthesis, now [[retimed]]
+rtl          43 registers and 16 macro inputs differed                           three registers merged by synthesis, now [[retimed]]; passes
 ===========  ==================================================================  =======================================================
 
 The tool's lines for the largest:
@@ -105,8 +105,16 @@ Diagnosis and what follows
 - IR drop. Worst at a metadata SRAM near the north edge; not diagnosed.
 - rtl. Synthesis merged three registers of the free walk with equal ones
   (``read_bank`` and ``read_macro`` copy bits of ``drop_cell``); they are
-  listed under ``[[retimed]]`` with that reason, and the check has not
-  been run again.
+  listed under ``[[retimed]]`` with that reason. ``signoff run --only rtl``
+  on the same netlist then passed every item of its own (13 min 15 s), so
+  its pending row is removed:
+
+  ::
+
+     FAIL  rtl          7 of 8 items passed, 795 s
+             fail pending/*: nothing fails under the pending row baikal_rpb:rtl: remove the row
+             note: not a full proof: 257 of 68280 compare points rest on 20000 random cycles
+
 
 Own scripts on the final database
 ---------------------------------

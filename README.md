@@ -66,7 +66,7 @@ Closed:
 - The clock-domain crossings are listed under `[[crossing]]`; signoff's crossings check passes them on the final netlist of `route-4`.
 - Flow in the project's own Tcl stages to GDS: scan stitching by location into 16 chains (12 in core_clk, one per port clock), clock trees with the SRAM clock pins hung afterwards, chains reordered along the clock leaves, setup and hold repair at both corners, global route on M2 to M7 with 60% of M2 and 40% of M3 held back, detailed route (two rounds), fill, final database with extracted timing, and the GDS.
 - Own scripts, each seen to fail on its bad input in `tests/cases/`: four-state reset check, utilization, hold-buffer area, Vt mix, pin order (all in CI), scan shift simulation and clock report (in `make signoff`). On the final database of `route-4` the reset check, utilization (38.3%), hold-buffer area (3.04%), Vt mix (15.3% SLVT) and pin order pass, and the scan shift simulation pushes its pattern through all 16 chains of the final netlist.
-- Whole sign-off run on the routed design of `route-4`, recorded in `runs/signoff.csv`: gatesim, equiv, structure, crossings, placement, macros, grid, antenna, power, corners and parasitics pass every item of their own.
+- Whole sign-off run on the routed design of `route-4`, recorded in `runs/signoff.csv`: gatesim, equiv, structure, crossings, placement, macros, grid, antenna, power, corners and parasitics pass every item of their own, and rtl too once three registers that synthesis merged are listed under `[[retimed]]` (a run of that check alone).
 
 Open (each stands in `signoff/pending` with its figure; `runs/signoff.rst` gives the tool's lines and causes):
 
@@ -76,7 +76,6 @@ Open (each stands in `signoff/pending` with its figure; `runs/signoff.rst` gives
 - Clocks: core_clk port skew 62.5 ps (limit 47.05) on the write channel's input registers and clock slew 104.5 ps at TT on 39 pins. The clock report on the routed database gives core_clk insertion 370.7 ps and skew 94.9 ps at SS (limits 350 and 80); one SRAM read clock is 20.5 ps from plan at FF, and five SRAM pins 17.8 to 41.9 ps at SS, which the report does not judge (it holds the tolerance at FF only).
 - Electrical: 417 slews over 320 ps at SS and two loads over 23.04 fF, since no `repair_design` runs after global route (it finished in 14 minutes in the `grt-rep` trial).
 - IR drop: 5.45% static on VDD at a metadata SRAM near the north edge; not diagnosed.
-- rtl: three free-walk registers that synthesis merged with equal ones are now listed under `[[retimed]]`; the check has not been run again.
 
 The design has one level, so flat timing across a hierarchy does not arise.
 
