@@ -272,13 +272,16 @@ CLOCK_DB=build/flow/results/final.odb``, run by ``make signoff``):
    pclk3     slow       459       459         0      0    108.5    120.4    132.9     24.4
    FAIL insertion/core_clk/slow: 370.7 ps latest sink, registers 275.8 to 370.7 mean 302.1, limit 350
    FAIL skew/core_clk/slow: 94.9 ps over 19856 registers, latest u_write_port.write_data[490]$_DFF_P_/CLK, limit 80
-   FAIL plan/u_meta_a1/u_macro/rclk: offset -20.5 ps at fast, plan 0.0, tolerance 15
+   FAIL plan/u_meta_a1/u_macro/rclk/fast: offset -20.5 ps at fast, plan 0.0, tolerance 15, feeds sized at fast
+   FAIL plan/u_meta_a1/u_macro/rclk/slow: offset -41.9 ps at slow, plan 0.0, tolerance 15, feeds sized at fast
+   clock_report: 8 failed, table in /work/main/build/flow/reports/clock_report.txt
 
 The port trees meet every limit. core_clk meets them at FF but not at SS:
 its latest register is ``u_write_port.write_data[490]``, one of the write
-channel's input registers, which signoff's port-skew item names too. The SRAM clock pins,
-planned with the registers, lie within 15 ps of plan at FF except the read
-clock of ``u_meta_a1`` (20.5 ps late). At SS the spread is wider:
+channel's input registers, which signoff's port-skew item names too. The
+SRAM clock pins, planned with the registers, lie within 15 ps of plan at
+FF except the read clock of ``u_meta_a1`` (20.5 ps late). At SS the
+spread is wider, and five pins are beyond the tolerance:
 
 ==============================  =============  =============
 Pin                             FF offset      SS offset
@@ -290,6 +293,8 @@ Pin                             FF offset      SS offset
 ``u_bank0_hi/u_macro/clk``      -10.5          -17.8
 ==============================  =============  =============
 
-The report judges the 15 ps tolerance at FF only, where the feeds were
-placed, so these five pins at SS are beyond the tolerance without a FAIL
-line; this is a weakness of the report and stands in the pending list.
+The feeds are placed by their FF arrival, so a feed on a long wire, whose
+delay grows more than a buffer's from FF to SS, lands late at SS. The
+report first held the tolerance at the sizing corner only; it now holds
+it at both corners, and the run above is the one with that rule, which
+fails the six items at SS and FF that the table shows beyond 15 ps.

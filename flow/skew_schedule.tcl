@@ -11,9 +11,9 @@ set offset_tolerance 15.0
 # Scheduled offsets
 # An offset is how far ahead of the mean register latency of its clock the
 # group's pins are clocked, at each corner. A group is built from buffers, so
-# its offset grows with the corner's cell delay. It is sized and held to
-# tolerance at the corner named in sized_at only, and the other figure is
-# what that sizing is expected to give.
+# its offset grows with the corner's cell delay. It is sized at the corner
+# named in sized_at, and the routed latency is held to its plan within the
+# tolerance at both corners.
 set skew_schedule {
     {
         name sram_with_registers

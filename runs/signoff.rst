@@ -6,7 +6,8 @@ the flow of commit 62a8e57 up to global route and detailed route (two
 rounds, 5,732 router markers, ``route.rst``), then the final stage (fill,
 final database, netlist, DEF and extracted timing, 5 min 9 s), the GDS
 (33 s) and the layout picture, then ``signoff run signoff/baikal_rpb.toml
--j 8 --record`` with both modes (``func`` and ``shift``) at the one level,
+-j 8 --record`` with both modes (``func`` and ``shift``) at the one level
+(the configuration and pending list of commit 6f36636),
 and then the project's own scripts. The command took 68 minutes and wrote
 its figures to ``runs/signoff.csv``. Its verdict:
 
@@ -150,9 +151,10 @@ mismatch and no unknown bit.
 
 (chains 1 to 11 as chain 0, of 1,649 or 1,650 flops; 13 to 15 as chain 12).
 
-The clock report on ``final.odb``, with extracted parasitics, failed three
-items: core_clk insertion 370.7 ps and skew 94.9 ps at SS (limits 350 and
-80), and the read clock of ``u_meta_a1`` 20.5 ps late at FF (tolerance 15).
-The port trees meet every limit. ``doc/skew_schedule.rst`` gives the
-table, and the SRAM pins that lie beyond 15 ps at SS, which the report
-does not judge.
+The clock report on ``final.odb``, with extracted parasitics, failed
+core_clk insertion 370.7 ps and skew 94.9 ps at SS (limits 350 and 80),
+and the read clock of ``u_meta_a1`` 20.5 ps late at FF (tolerance 15).
+It then held the SRAM pins to their plan at the feeds' sizing corner
+only; run again with the rule held at both corners, it failed eight
+items, the five pins at SS that lie 17.8 to 41.9 ps late among them. The
+port trees meet every limit. ``doc/skew_schedule.rst`` gives the table.

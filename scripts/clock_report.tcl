@@ -405,10 +405,15 @@ foreach group $skew_schedule {
             append row [format " %8.1f %8.1f %6.1f %7.1f" $latency($pin,$corner) $offset $plan [expr {$offset - $plan}]]
         }
         table $row
-        set plan [dict get $group offset_$sized_at]
-        set offset [expr {$register_mean($domain,$sized_at) - $latency($pin,$sized_at)}]
-        result [expr {abs($offset - $plan) <= $offset_tolerance}] plan/$pin \
-            [format "offset %.1f ps at %s, plan %.1f, tolerance %.0f" $offset $sized_at $plan $offset_tolerance]
+        # The routed latency is held to its plan at both corners; sized_at
+        # names the corner at which the feeds were placed.
+        foreach corner {fast slow} {
+            set plan [dict get $group offset_$corner]
+            set offset [expr {$register_mean($domain,$corner) - $latency($pin,$corner)}]
+            result [expr {abs($offset - $plan) <= $offset_tolerance}] plan/$pin/$corner \
+                [format "offset %.1f ps at %s, plan %.1f, tolerance %.0f, feeds sized at %s" \
+                    $offset $corner $plan $offset_tolerance $sized_at]
+        }
     }
     foreach corner {fast slow} {
         set low [tcl::mathfunc::min {*}$offsets($corner)]

@@ -46,7 +46,7 @@ The RTL is frozen at commit 363e8c9. Figures come from the runs named in `runs/r
 | core_clk port skew (signoff, SS) | at most 47.05 ps | 62.5 ps on 256 of 615 input registers | signoff run on `route-4` |
 | slew (signoff, SS) | at most 320 ps | 417 pins over, worst 771 ps | signoff run on `route-4` |
 | IR drop | at most 3% | 5.45% VDD, 5.12% VSS (static) | signoff run on `route-4` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 8 checks open, 12 more failed only on stale pending rows, since removed | signoff run on `route-4` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, drc, lvs, slack, clocks, electrical and ir open; rtl, open in that run, passes with three merged registers listed; 12 checks failed only on stale pending rows, since removed | signoff run on `route-4` |
 
 ## Skew schedule
 
@@ -73,7 +73,7 @@ Open (each stands in `signoff/pending` with its figure; `runs/signoff.rst` gives
 - Routing, DRC and LVS: `route-4`'s detailed route stops after two rounds (41,926 and 5,732 router markers, 39 and 54 minutes), so signoff finds 4,960 rule markers and 381 shorts, 195 DRC markers in the windows it draws and 278 LVS shorts, all at the crossbar pin strip and in the bank channels (`runs/route.rst` maps them). `route-3`, on the older guides, was ended by the three-hour stage limit in its fourth round. More rounds, or fewer markers from the start, are next.
 - Setup: core_clk -314.9 ps on 570 endpoints at SS after extraction (`route-4`), on the allocator's path from its registered taken cell through the 256-bit decode and the find-first into the next candidate row. Repair at global route left it at -253.5 ps (`grt-rep`), so the fix is in the RTL and needs a post-freeze change with this report as its reason; it has not been made.
 - Hold: -10.2 ps on 24 endpoints at FF after routing, where no hold repair runs yet. In shift mode one test clock drives all five clock pins, so the synchronizers' first stages miss hold by up to 180.5 ps and the port outputs by 70.9 ps; an exception for them needs a proof or an assertion, which does not exist yet.
-- Clocks: core_clk port skew 62.5 ps (limit 47.05) on the write channel's input registers and clock slew 104.5 ps at TT on 39 pins. The clock report on the routed database gives core_clk insertion 370.7 ps and skew 94.9 ps at SS (limits 350 and 80); one SRAM read clock is 20.5 ps from plan at FF, and five SRAM pins 17.8 to 41.9 ps at SS, which the report does not judge (it holds the tolerance at FF only).
+- Clocks: core_clk port skew 62.5 ps (limit 47.05) on the write channel's input registers and clock slew 104.5 ps at TT on 39 pins. The clock report on the routed database gives core_clk insertion 370.7 ps and skew 94.9 ps at SS (limits 350 and 80); one SRAM read clock is 20.5 ps from plan at FF, and five SRAM pins 17.8 to 41.9 ps at SS.
 - Electrical: 417 slews over 320 ps at SS and two loads over 23.04 fF, since no `repair_design` runs after global route (it finished in 14 minutes in the `grt-rep` trial).
 - IR drop: 5.45% static on VDD at a metadata SRAM near the north edge; not diagnosed.
 
