@@ -17,7 +17,7 @@ include scripts/clock.mk
 # RTL lint
 lint:
 	mkdir -p build/lint
-	verilator --lint-only -Wall -Wno-fatal --top-module baikal_rpb $(RTL_FILES) sim/*.sv 2>&1 | tee build/lint/lint.log
+	verilator --lint-only -Wall -Wno-fatal --top-module baikal_rpb $(RTL_FILES) sim/*.sv tb/icg_lvt.v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v 2>&1 | tee build/lint/lint.log
 
 # Bench, coverage and mutants on the RTL
 bench:

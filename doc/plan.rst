@@ -102,7 +102,12 @@ same 10-bit index is used by the free map, the metadata and every pointer.
 The allocator keeps one free candidate per bank from a find-first over that
 bank's 256 bits of the free map. In every cycle the bank arbiter grants at
 most one read, and the write goes to a bank other than the read's, chosen in
-turn among those with a free candidate. The free walk drops one reference
+turn among those with a free candidate. A cell leaves the free map when it
+becomes its bank's candidate: the one-hot mask of the row found is
+registered along with the candidate and cleared from the map in the next
+cycle, in which it also masks the find-first. The find-first therefore starts
+from registers, without decoding a row number, and a taken cell, being the
+candidate, has left the map already. The free walk drops one reference
 per cycle, and the allocator reads the cell's count over two cycles: the
 cell's group of sixteen counts is registered, then one count is picked, with
 the counts written by the two drops ahead forwarded. The count is written
@@ -668,6 +673,16 @@ RTL freeze
 The RTL is frozen at commit 363e8c9, the RTL that the first routed run was
 built from. A later change to rtl/ needs a reason from a report, a review
 finding or a failing test, written in its commit message.
+
+Changes after the freeze:
+
+- The allocator's candidate loop (``cell_allocator``): the candidate's
+  one-hot mask is registered and the taken-cell decode is gone from the
+  find-first. Reason: the sign-off run on ``route-4`` (``runs/signoff.rst``)
+  missed setup at SS by 314.9 ps on the path from ``taken_cell`` through the
+  256-bit row decode and the find-first into ``write_rows``, of which the
+  decode and its fan-out took about 370 ps, and repair at global route
+  could not shorten it (``grt-rep``, ``runs/route.rst``).
 
 Verification plan
 -----------------

@@ -2,9 +2,11 @@
 // as a registered candidate, because a find-first over a 256-bit bank map
 // takes most of a cycle. A write goes to a bank that is not read in the same
 // cycle, picked from choices made ahead for every read bank, so the read
-// grant only steers a final mux. The map and count updates of a write are
-// registered first and applied one cycle later, and a reference drop takes
-// two cycles to read its count before it is applied.
+// grant only steers a final mux. A cell leaves its bank's map when it becomes
+// the candidate, through a registered one-hot mask applied one cycle later,
+// so the find-first starts from registers without a row decode. The count
+// update of a write is registered first and applied one cycle later, and a
+// reference drop takes two cycles to read its count before it is applied.
 module cell_allocator
   import rpb_pkg::*;
 (
@@ -53,6 +55,31 @@ module cell_allocator
     for (int group = 15; group >= 0; group--) begin
       if (group_any[group]) begin
         result = {1'b1, 4'(group), group_low[group]};
+      end
+    end
+    return result;
+  endfunction
+
+  // the same lowest set bit as a one-hot mask, zero for an empty map
+  function automatic logic [255:0] lowest_one(input logic [255:0] bits);
+    logic [15:0]  group_any;
+    logic [15:0]  group_first;
+    logic [255:0] result;
+    logic         below;
+    for (int group = 0; group < 16; group++) begin
+      group_any[group] = |bits[16*group +: 16];
+    end
+    below = 1'b0;
+    for (int group = 0; group < 16; group++) begin
+      group_first[group] = group_any[group] && !below;
+      below = below || group_any[group];
+    end
+    for (int group = 0; group < 16; group++) begin
+      logic seen;
+      seen = 1'b0;
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        result[16*group + bit_index] = group_first[group] && bits[16*group + bit_index] && !seen;
+        seen = seen || bits[16*group + bit_index];
       end
     end
     return result;
@@ -204,39 +231,54 @@ module cell_allocator
   assign held_frees = drop_held && held_count == 2'd0;
 
   // free map and candidates
+  // The map holds the free cells that are not candidates. A cell found as
+  // the new candidate is cleared from the map one cycle later, from a
+  // registered one-hot mask, and masked from the find-first in that cycle.
+  // The cell taken in a cycle is the candidate, so it has left the map
+  // already. A freed cell enters the map and becomes a candidate one cycle
+  // later, which the quota rules leave margin for.
+  logic [2:0]             clear_pending;
+  logic [2:0][255:0]      clear_mask;
+  logic [2:0][255:0]      map_others;
+  logic [2:0][255:0]      map_freed;
+  logic [2:0][8:0]        map_found;
+  logic [2:0]             cand_update;
+
+  always_comb begin
+    for (int bank = 0; bank < 3; bank++) begin
+      map_others[bank] = free_map[bank] & ~(clear_pending[bank] ? clear_mask[bank] : 256'd0);
+      map_freed[bank] = (held_frees && held_cell[9:8] == 2'(bank)) ? 256'(1) << held_cell[7:0] : '0;
+      map_found[bank] = find_first(map_others[bank]);
+      cand_update[bank] = bank_taken[bank] || !cand_valid[bank];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      free_map <= '1;
+      // cell 0 of each bank is the first candidate, so it is not in the map
+      free_map <= {3{~256'd1}};
       cand_valid <= '1;
       cand_row <= '0;
+      clear_pending <= '0;
       last_bank <= 2'd2;
     end else begin
       for (int bank = 0; bank < 3; bank++) begin
-        logic [255:0] taken;
-        logic [255:0] freed;
-        logic [255:0] others;
-        logic [8:0]   found;
-        taken = (taken_valid && taken_cell[9:8] == 2'(bank)) ? 256'(1) << taken_cell[7:0] : '0;
-        freed = (held_frees && held_cell[9:8] == 2'(bank)) ? 256'(1) << held_cell[7:0] : '0;
-        free_map[bank] <= (free_map[bank] & ~taken) | freed;
-
-        // The cell taken in the cycle before is still in the map, so it is
-        // masked here along with the candidate. A freed cell is not in the
-        // map yet and becomes a candidate one cycle later, which the quota
-        // rules leave margin for.
-        others = free_map[bank] & ~taken;
-        if (cand_valid[bank]) begin
-          others[cand_row[bank]] = 1'b0;
-        end
-        found = find_first(others);
-        if (bank_taken[bank] || !cand_valid[bank]) begin
-          cand_valid[bank] <= found[8];
-          cand_row[bank] <= found[7:0];
+        free_map[bank] <= map_others[bank] | map_freed[bank];
+        clear_pending[bank] <= cand_update[bank];
+        if (cand_update[bank]) begin
+          cand_valid[bank] <= map_found[bank][8];
+          cand_row[bank] <= map_found[bank][7:0];
         end
       end
       if (alloc_valid) begin
         last_bank <= write_bank;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 3; bank++) begin
+      clear_mask[bank] <= lowest_one(map_others[bank]);
     end
   end
 
@@ -293,6 +335,12 @@ module cell_allocator
     end
     if (!reset && staged_valid) begin
       assert (!(held_frees && held_cell == staged_cell));
+    end
+    // a candidate has left its map, or leaves it through the pending clear
+    for (int bank = 0; bank < 3; bank++) begin
+      if (!reset && cand_valid[bank]) begin
+        assert (!map_others[bank][cand_row[bank]]);
+      end
     end
   end
 
