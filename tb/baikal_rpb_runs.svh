@@ -1018,9 +1018,15 @@
     drain();
     for (int p = 0; p < Ports; p++)
       phy[p].ack_delay_max = 4;
-    for (int p = 0; p < Ports; p++)
+    for (int p = 0; p < Ports; p++) begin
+      int holder = (p + 2) % Ports;
+      cfg_write(RegControl, control & ~(32'h1 << holder));
       for (int delay = 2; delay < 8; delay++)
-        reset_meets_tlp(p, delay);
+        reset_meets_tlp(p, holder, delay);
+      cfg_write(RegControl, control | (32'h1 << holder));
+      wait_port_idle(holder);
+      note($sformatf("port_reset: port %0d swept against one-DW TLPs, port %0d then sent its share intact", p, holder));
+    end
   endtask
 
   // A one-DW TLP in queue slot 5 is accepted delay core cycles after
@@ -1028,13 +1034,35 @@
   // with and just after the port goes down in the core. It may be sent or
   // dropped, and the ledger at the end of the run checks that its cell came
   // back to the store.
-  task automatic reset_meets_tlp(int p, int delay);
+  // The TLP in slot 1 also goes to holder, whose transmit is off for the
+  // whole sweep, so its cell outlives port p's release of it. Slot 1 differs
+  // from slot 5 only in the top index bit, so a flush that read the wrong
+  // slot would free that cell early and holder would later send whatever the
+  // next TLPs wrote there.
+  task automatic reset_meets_tlp(int p, int holder, int delay);
     int waited = 0;
-    for (int i = 0; i < (13 - phy[p].m.next_ext % 8) % 8; i++)
-      void'(xbar.send(4'b0001 << p, 1 + i % 3));
+    realtime pclk_edge;
+    int count = (13 - phy[p].m.next_ext % 8) % 8;
+    if (count < 4)
+      count += 8;
+    for (int i = 0; i < count; i++) begin
+      bit [3:0] mask = 4'b0001 << p;
+      if (i == count - 4)
+        mask[holder] = 1'b1;
+      void'(xbar.send(mask, 1 + i % 3));
+    end
     wait_sent();
     wait_port_idle(p);
     core_wait(40);
+
+    // Every step starts from the same phase of pclkN against core_clk, so
+    // that one more cycle of delay moves the TLP by exactly one core cycle
+    // against the port-down level.
+    do begin
+      @(posedge pclk[p]);
+      pclk_edge = $realtime;
+      @(posedge core_clk);
+    end while ($realtime - pclk_edge < 0.4 || $realtime - pclk_edge >= 0.5);
     fork
       port_reset_pulse(p, 6.0);
       begin
