@@ -51,3 +51,32 @@ or a path that a one-cell TLP never takes, so no pin shows them. Two need a
 port reset in the one core cycle between a one-cell TLP's enqueue and its move
 into the ring, which the port reset sweep reaches on ports 1 to 3 but not on
 port 0's clock phase.
+
+The allocator change after the freeze (``doc/plan.rst``) moved the draw to
+25 of 30. Its two new survivors in ``cell_allocator`` show at no pin under
+the quota rule: ``taken_valid`` stuck at 1 rewrites only a free candidate's
+count and ready bit, and one OR of the clear mask stuck at 0 leaves one free
+cell out of its bank's map, where 257 spare cells remain. The port reset
+sweep was then made stronger. The TLP in queue slot 1 also goes to a holder
+port whose transmit stays off for the sweep, so a flush that reads slot 1
+for slot 5 (survivor 21 of the earlier draw, ``rel_seq[2]`` stuck at 0)
+frees a cell that the holder still has to send, and the holder then sends
+another TLP's data out of order. Each step of the sweep also starts where a
+core_clk edge falls 0.4 to 0.5 ns after a pclkN edge, so one more cycle of
+delay moves the TLP by one core cycle on every port, port 0 included.
+
+======================  ============  ============  =====================
+Item                    Before        After         Bar
+======================  ============  ============  =====================
+mutants, all modules    25 of 30      26 of 30      26 of 30
+mutants, control        18 of 20      18 of 20      14 of 20
+coverage, lines         100%          100%          90%
+coverage, branches      100%          100%          90%
+bench simulation time   about 19 s    about 20 s    40 s
+======================  ============  ============  =====================
+
+Four survivors stay: the two of the allocator above, one in copy B of the
+metadata, which clears one bit of a bank 2 cell's next pointer and shows
+only with about 380 cells held at once, and ``cur_sent`` held after a
+one-cell TLP (survivor 25), whose only effect is a second read of the head
+cell that ends in the same cycle as the read it replaces.
