@@ -72,7 +72,7 @@ mutants, all modules    25 of 30      26 of 30      26 of 30
 mutants, control        18 of 20      18 of 20      14 of 20
 coverage, lines         100%          100%          90%
 coverage, branches      100%          100%          90%
-bench simulation time   about 19 s    about 20 s    40 s
+bench simulation time   not timed     20.3 s        40 s
 ======================  ============  ============  =====================
 
 Four survivors stay: the two of the allocator above, one in copy B of the
