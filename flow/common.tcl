@@ -43,6 +43,12 @@ proc read_constraints {} {
     }
 }
 
+# Cell padding for detailed placement, called by every stage that legalizes
+proc set_cell_padding {} {
+    global cell_pad_detail
+    set_placement_padding -global -left $cell_pad_detail -right $cell_pad_detail
+}
+
 # Unconstrained endpoints, missing port delays, unclocked registers, loops
 proc check_constraints {} {
     sta::redirect_string_begin

@@ -51,6 +51,7 @@ clock_tree_synthesis \
     -apply_ndr none \
     -repair_clock_nets
 
+set_cell_padding
 detailed_placement
 check_placement -verbose
 

@@ -29,6 +29,7 @@ set_false_path -from [get_ports scan_en]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 set_case_analysis 0 [get_ports scan_en]
 
+set_cell_padding
 detailed_placement
 check_placement -verbose
 global_connect

@@ -5,6 +5,7 @@ source $::env(PROJECT_ROOT)/flow/common.tcl
 read_db $results_dir/3_4_repair.odb
 read_constraints
 
+set_cell_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose

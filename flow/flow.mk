@@ -102,8 +102,11 @@ $(eval $(call stage_rule,4_4_cts_repair,$(RESULTS)/4_3_scan_reorder.odb $(CLOCKE
 $(eval $(call stage_rule,5_1_global_route,$(RESULTS)/4_4_cts_repair.odb $(CLOCKED),global_route))
 $(eval $(call stage_rule,5_2_detail_route,$(RESULTS)/5_1_global_route.odb,detail_route))
 
-# Detailed routing runs alone, on 12 threads
+
+# Detailed routing runs alone, on 12 threads, with three rounds in up to
+# four hours
 $(RESULTS)/5_2_detail_route.odb: NUM_CORES := 12
+$(RESULTS)/5_2_detail_route.odb: STAGE_TIMEOUT := 4h
 $(eval $(call stage_rule,final,$(RESULTS)/5_2_detail_route.odb $(CLOCKED),final))
 
 # GDS

@@ -30,10 +30,40 @@ global_route \
 estimate_parasitics -global_routing
 write_clocked_report 5_1_global_route
 
-# Repair on global-route parasitics is left out. repair_design went through
-# 101,267 nets for over 13 minutes, and repair_timing through 894 failing
-# endpoints for over 10, without a first result, so setup is left to an ECO
-# on the routed database.
+# Repair on global-route parasitics
+# Without it the routed design kept 417 slews over the limit and every long
+# net that the placement estimate had called short (runs/route.rst). Each
+# repair is followed by legalization and an incremental global route of the
+# nets that it touched.
+proc reroute_touched {report} {
+    global build_dir
+    global_route -start_incremental
+    set_cell_padding
+    detailed_placement
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $build_dir/reports/$report
+    estimate_parasitics -global_routing
+}
+
+# Slew and load with a margin for what detailed routing adds
+repair_design -slew_margin 15 -cap_margin 15
+reroute_touched 5_1_congestion_design.rpt
+write_clocked_report 5_1_repair_design
+
+# Setup, bounded: each pass takes a few seconds on this block, and a pass
+# that cannot shorten a path of logic depth is not repeated without end.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 400
+
+# Hold, with scan_en free as in the tree stage, so the shift paths are
+# repaired too
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+set_case_analysis 0 [get_ports scan_en]
+reroute_touched 5_1_congestion_timing.rpt
+global_connect
+write_clocked_report 5_1_repair_timing
+
 write_guides $results_dir/5_1_global_route.guide
 write_db $results_dir/5_1_global_route.odb
 write_def $results_dir/5_1_global_route.def

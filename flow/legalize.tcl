@@ -7,6 +7,7 @@ read_constraints
 
 # Global placement leaves some cells over the blocked bands, where no tap
 # stands, so the placement is made legal before it is judged.
+set_cell_padding
 detailed_placement
 check_placement -verbose
 

@@ -30,6 +30,11 @@ set synchronizer_modules {sync_cell reset_sync}
 
 # Placement
 set place_density 0.60
+# Padding in sites on each side of a cell: in global placement, and in every
+# legalization from then on, so that neighbouring cells' pins leave the
+# router room for its M2 end-of-line keep-out (runs/route.rst)
+set cell_pad_global 2
+set cell_pad_detail 1
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}
 
 # Routing

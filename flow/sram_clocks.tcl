@@ -33,6 +33,67 @@ if {[llength $sram_pins] != 18} {
     error "sram clocks: [llength $sram_pins] open SRAM clock pins found, 18 planned"
 }
 
+# Crossbar port registers
+# The west edge lies farthest from the clock root, so the registers on the
+# crossbar ports sit on the latest leaves, up to 63 ps after the mean of
+# all core_clk registers at SS (route-4), where the port budget allows
+# 47 ps. A leaf whose port registers are later than the mean by more than
+# port_leaf_margin at SS takes its input from the net one buffer nearer the
+# root, which makes it one buffer's delay earlier.
+set port_leaf_margin 30.0
+set xbar_inputs [get_ports -filter "direction == input" xbar_*]
+set xbar_outputs [get_ports -filter "direction == output" xbar_*]
+set port_insts {}
+foreach pin [concat [get_fanout -from $xbar_inputs -endpoints_only -flat] \
+        [get_fanin -to $xbar_outputs -startpoints_only -flat]] {
+    if {[$pin is_top_level_port]} {
+        continue
+    }
+    set inst [$pin instance]
+    if {[regexp {^(SDF|DFF)} [get_property $inst ref_name]]} {
+        dict set port_insts [get_full_name $inst] $inst
+    }
+}
+set slow_all {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    lappend slow_all [get_property $pin arrival_max_rise]
+}
+set mean_slow [expr {[tcl::mathop::+ {*}$slow_all] / double([llength $slow_all])}]
+set leaf_arrivals {}
+dict for {name inst} $port_insts {
+    set clock_pin [$inst find_pin CLK]
+    set net [[sta::sta_to_db_pin $clock_pin] getNet]
+    dict lappend leaf_arrivals [$net getName] [get_property $clock_pin arrival_max_rise]
+}
+set lifted 0
+dict for {net_name arrivals} $leaf_arrivals {
+    set late [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    if {$late - $mean_slow <= $port_leaf_margin} {
+        continue
+    }
+    set leaf [[[$block findNet $net_name] getFirstOutput] getInst]
+    if {![regexp {^BUF} [[$leaf getMaster] getName]]} {
+        continue
+    }
+    set parent_net [[$leaf findITerm A] getNet]
+    set parent_output [$parent_net getFirstOutput]
+    if {$parent_output eq "NULL"} {
+        continue
+    }
+    set parent [$parent_output getInst]
+    if {![regexp {^BUF} [[$parent getMaster] getName]]} {
+        continue
+    }
+    set grand_net [[$parent findITerm A] getNet]
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $grand_net
+    incr lifted
+    puts [format "Port leaves: %s, %d port registers at %.1f ps (mean %.1f), now on %s" \
+        [$leaf getName] [llength $arrivals] $late $mean_slow [$grand_net getName]]
+}
+puts "Port leaves: $lifted of [dict size $leaf_arrivals] leaves with crossbar port registers lifted one level"
+estimate_parasitics -placement
+
 # Register latency of core_clk
 # arrival_min is the early arrival at the fast corner, arrival_max the late
 # one at the slow corner, both with the OCV derates.
@@ -152,6 +213,7 @@ foreach iterm $sram_pins {
     lappend feeds [list $feed $iterm 0.0 $source 1e30]
 }
 global_connect
+set_cell_padding
 detailed_placement
 estimate_parasitics -placement
 

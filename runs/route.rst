@@ -207,3 +207,63 @@ over the east region. Wire length is 1,210,886 um with 1,251,713 vias.
 
 This routed database, with its 5,732 markers, is the one that the final
 stage, the GDS and the whole sign-off run take (``signoff.rst``).
+
+eco-1: repair and detailed routing on the routed database
+----------------------------------------------------------
+
+A trial stage read ``route-4``'s detailed route, extracted it (the slack
+read -314.9 ps and hold -10.2 ps, as in sign-off), ran ``repair_design``
+and hold repair (260 buffers for 269 slews, 80 hold buffers), legalized the
+new cells with the others locked, removed the wires of the 414 nets that
+they touched, and ran ``global_route -start_incremental`` and
+``-end_incremental`` and then ``detailed_route``, on six threads. Pin access
+took 18.5 minutes, and the router then routed every net again over the old
+wires:
+
+::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 30% with 1694006 violations.
+
+The global route of a database read afresh has no routes in memory, so the
+incremental call routed every net and wrote guides for all of them. The
+trial was stopped and is not a stage of the flow. Slews and hold are
+repaired at global route instead (``route-5``).
+
+route-5: the allocator change, cell padding and repair at global route
+-----------------------------------------------------------------------
+
+The allocator now clears a new candidate from its bank's map through a
+registered one-hot mask (``doc/plan.rst``, RTL freeze), so the find-first
+starts from registers. Cells are padded by two sites on each side in global
+placement and by one site in every legalization, for the M2 end-of-line
+keep-out that made half of ``route-4``'s markers. After the tree, each
+leaf that clocks crossbar port registers more than 30 ps after the mean of
+the core_clk registers at SS takes its input one buffer nearer the root
+(30 of 47 such leaves), against ``route-4``'s port skew of 62.5 ps. Global
+route is followed by ``repair_design``, setup and hold repair, each with
+legalization and an incremental global route.
+
+=============================  ===============  ===============
+core_clk at SS                 route-4          route-5
+=============================  ===============  ===============
+global placement               -200.3 ps        -102.3 ps
+after placement repair         +0.4 ps (a)      +0.5 ps
+after the tree and repair      -24.5 ps (a)     +5.7 ps
+global route, before repair    -388.4 ps        -37.9 ps
+failing endpoints there        964              75
+=============================  ===============  ===============
+
+(a) The stages that ``route-1`` to ``route-4`` share, on the RTL before this
+change.
+
+Global placement took 40 minutes (31 without padding), and global route
+needed 11 extra rounds to reach no overflow (9 min 29 s):
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              618357        315396           51.01%             0 /  0 /  0
+   M3             1346646        560462           41.62%             0 /  0 /  0
+   M4             1504425        543130           36.10%             0 /  0 /  0
+   Total          7978204       2121574           26.59%             0 /  0 /  0
