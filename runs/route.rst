@@ -12,7 +12,7 @@ threads. ``route-4``'s global route was then taken into the stage (commit
 62a8e57), and its detailed route runs one round.
 
 route-3: rounds of detailed routing
-----------------------------------
+-----------------------------------
 
 Pin access took 9 min 21 s. The first round repeated ``route-2`` to the
 marker (59,866) at the same pinned thread count (12), as expected. The
@@ -267,3 +267,22 @@ needed 11 extra rounds to reach no overflow (9 min 29 s):
    M3             1346646        560462           41.62%             0 /  0 /  0
    M4             1504425        543130           36.10%             0 /  0 /  0
    Total          7978204       2121574           26.59%             0 /  0 /  0
+
+The repair after global route ran as follows (``flow/global_route.tcl``):
+
+=============================  ==========  ==========  ====================
+Step                           core_clk    failing     hold at FF
+=============================  ==========  ==========  ====================
+global route                   -37.9 ps    75          -14.8 ps on 46
+repair_design                  -37.9 ps    76          -13.8 ps on 46
+setup repair (margin 5 ps)     +5.2 ps     0
+hold repair and reroute        -14.2 ps    6           +7.9 ps
+=============================  ==========  ==========  ====================
+
+``repair_design`` fixed 105 slews with 154 buffers and 34 resizes, and
+setup repair made 108 moves. Hold repair inserted 365 buffers but, with
+global-route parasitics, took 30 minutes. The last setup miss is a
+``config_regs`` path into ``cell_pending`` whose launching register is
+clocked 389.6 ps after the edge and its capturing register 336.3 ps, so the
+insertion delay at SS stands above the 350 ps target on this tree too.
+Detailed routing was started from this global route.

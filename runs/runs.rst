@@ -23,6 +23,8 @@ route-3  (g)      6      detailed route (3)  -243.1    -40.5     -16.2  0       
 grt-rep  (h)      6      global route        -253.5    -21.9     -16.2  0                     90,149   346.5 x 192.2
 route-4  (i)      6      detailed route (2)  -388.4    -101.4    -17.4  0         5,732       90,149   346.5 x 192.2
 sign-1   (j)      6      sign-off            -314.9    -77.8     -10.2  0         4,960       90,149   346.5 x 192.2
+eco-1    (k)      6      detailed route                                                       90,149   346.5 x 192.2
+route-5  (l)      6      global route        -14.2     -0.1      +7.9   0                     90,787   346.5 x 192.2
 =======  =======  =====  ==================  ========  ========  =====  ========  ==========  =======  =============
 
 (a) The RTL of commit 183cd02 with ``FIFO_DEPTH`` 8, before the flow
@@ -71,6 +73,15 @@ sign-off figures are in ``signoff.rst``.
 (j) ``signoff run`` on ``route-4``'s final database and GDS, with
 extracted parasitics: setup at SS and hold at FF in ``func``; DRC is the
 routing check's rule markers, beside 381 shorts (``signoff.rst``).
+
+(k) A trial stage on ``route-4``'s detailed route: repair on extracted
+parasitics and an incremental detailed route, which routed every net again
+and was stopped in its first round (``route.rst``).
+
+(l) Commit 5aacb2b on the RTL of commit 2d7ebfa (the allocator change):
+padded cells, earlier leaves for the crossbar port registers, repair at
+global route. Timing is after that repair, with global-route RC
+(``route.rst``).
 
 ``ci-1`` ended in a failed early sign-off (11 cells of the unlegalized
 placement over 30 um from a tap, on the blocked bank bands). ``ci-2`` is the

@@ -2,7 +2,7 @@
 
 Baikal-RPB is the zero-copy transmit buffer and replay engine of one PCIe switch station, in ASAP7. TLPs arrive from the switch crossbar on a 512-bit write channel in `core_clk` (1.0625 GHz) and are stored once, as linked 64-byte cells, in three banks of two 256x256 SRAMs. Four x4 ports, each in its own asynchronous 1.0 GHz `pclkN`, read them out through per-port FIFOs, add sequence numbers and LCRC, and replay them on NAK or timeout. A TLP stays in place until its port acknowledges it, so a replay is a second read, not a copy.
 
-The block is not signed off. The first full pass is done: the frozen RTL has been taken through scan stitching, clock trees, global and detailed routing, fill, the final database and a GDS (run `route-4`, the flow of commit 62a8e57), and `signoff run` has judged it in both modes (`runs/signoff.rst`, figures in `runs/signoff.csv`). Its detailed route stops after two rounds with 5,732 router markers, so routing, DRC and LVS are open; core_clk misses setup by 314.9 ps on the allocator's candidate path, hold misses by 10.2 ps at FF after routing, and clock port skew, slews and IR drop are over their limits. Every miss stands in `signoff/pending` with its figure and cause.
+The block is not signed off. The first full pass is done: the frozen RTL has been taken through scan stitching, clock trees, global and detailed routing, fill, the final database and a GDS (run `route-4`, the flow of commit 62a8e57), and `signoff run` has judged it in both modes (`runs/signoff.rst`, figures in `runs/signoff.csv`). That run missed setup by 314.9 ps on the allocator's candidate path, so the allocator was changed after the freeze (commit 2d7ebfa, `doc/plan.rst`), and the flow now pads cells, moves the crossbar port registers' leaves nearer the clock root and repairs at global route (commit 5aacb2b). On that RTL and flow, run `route-5` reaches global route with no overflow and core_clk at -14.2 ps on 6 endpoints after repair (route-4: -388.4 ps on 964 before any repair there); its detailed route and sign-off run are not finished. Every miss of the last sign-off run stands in `signoff/pending` with its figure and cause.
 
 ![Routed layout of run route-4 from its GDS, M2 to M9 and the cell outlines, drawn by flow/layout_image.py: the three bank columns with the metadata and ring SRAMs east of them, and the port slices in the east region](doc/images/layout_routed.png)
 
@@ -10,7 +10,7 @@ The block is not signed off. The first full pass is done: the frozen RTL has bee
 
 ## Targets and results
 
-The RTL is frozen at commit 363e8c9. Figures come from the runs named in `runs/runs.rst`: the bench, coverage and mutants from `signoff run --only design,bench,coverage,mutants` on that RTL, and the layout from runs `route-1` (the flow of commit 6ed6e1f; `runs/clock_tree.rst` tells how its global route was run), `route-2` (commit 76a2578), `route-3` (commit 956cd8a) and `route-4` (commit 62a8e57; `runs/route.rst`). Latencies and slacks before sign-off are the flow's own estimates; the SRAM views are typical only, so every figure that passes through an SRAM is an estimate.
+The RTL was frozen at commit 363e8c9 and changed once after the freeze, in the allocator (commit 2d7ebfa). Figures come from the runs named in `runs/runs.rst`: the bench, coverage and mutants from `signoff run --only lock,design,bench,coverage,mutants` on the RTL and bench of commit c4eb0e6, and the layout from runs `route-1` (the flow of commit 6ed6e1f; `runs/clock_tree.rst` tells how its global route was run), `route-2` (commit 76a2578), `route-3` (commit 956cd8a) `route-4` (commit 62a8e57; `runs/route.rst`) and `route-5` (commit 5aacb2b, on the changed RTL). Latencies and slacks before sign-off are the flow's own estimates; the SRAM views are typical only, so every figure that passes through an SRAM is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -18,9 +18,9 @@ The RTL is frozen at commit 363e8c9. Figures come from the runs named in `runs/r
 | beats per 1000 port cycles, lowest port | 1000 | 1000 | bench `workload` |
 | cut-through, accepted cell to first beat | at most 12,000 ps | 7,773 ps | bench `latency` |
 | 272-byte TLPs, lowest port | at least 903 permille | 903 permille | bench `rate272` |
-| coverage, lines and branches | 90% each | 100% and 99.8% | bench on 363e8c9 |
-| mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | bench on 363e8c9 |
-| cells at synthesis | planned about 50,000 (size check: 150,000) | 90,149 at `FIFO_DEPTH` 6 | `route-1` |
+| coverage, lines and branches | 90% each | 100% and 100% | bench on c4eb0e6 |
+| mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | bench on c4eb0e6 |
+| cells at synthesis | planned about 50,000 (size check: 150,000) | 90,787 at `FIFO_DEPTH` 6 (90,149 before the allocator change) | `route-5` |
 | outline | 1.8 to 1 at 52% after the scan swap | 346.5 x 192.2 um, 52.0% | `route-1` |
 | core_clk setup after placement repair (SS, ideal clocks) | 0 | +0.4 ps | `route-1` |
 | core_clk setup after the tree and repair (SS, placement RC) | 0 | -24.5 ps on 10 endpoints | `route-1` |
@@ -28,7 +28,9 @@ The RTL is frozen at commit 363e8c9. Figures come from the runs named in `runs/r
 | port clocks setup at global route | 0 | -28.0 ps (pclk3) to +35.5 ps (pclk0) | `route-2` |
 | hold at global route (FF) | 0 | -16.2 ps on 14 core_clk endpoints, -6.0 ps on 2 of pclk3 | `route-2` |
 | hold after the tree and repair (FF) | 0 | +7.6 ps, 6,841 hold buffers | `route-1` |
-| global-route overflow | none | 0 (60% of M2, 40% of M3 and 15% of M4 to M7 held back) | `route-4` |
+| global-route overflow | none | 0 (60% of M2, 40% of M3 and 15% of M4 to M7 held back), after 11 extra rounds with padded cells | `route-5` |
+| core_clk setup at global route, before and after repair (SS) | 0 | -37.9 ps on 75 endpoints; -14.2 ps on 6 after repair_design, setup and hold repair | `route-5` |
+| hold at global route after repair (FF) | 0 | +7.9 ps (365 hold buffers at global route, 6,261 after the tree) | `route-5` |
 | core_clk setup at global route, M2 and M3 held back (SS) | 0 | -388.4 ps on 964 endpoints | `route-4` |
 | core_clk setup after repair at global route (SS, trial) | 0 | -253.5 ps on 1,073 endpoints, stopped after 42 minutes | `grt-rep` |
 | detailed-route markers | none | 59,866, 12,512 and 10,539 after rounds 1 to 3, ended by the stage limit; 41,926 and 5,732 after rounds 1 and 2 on the new guides | `route-3`, `route-4` |
@@ -61,21 +63,23 @@ The schedule holds no offset. The plan's SRAM clock offset (50 ps early at FF) w
 Closed:
 
 - Specification (`doc/plan.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`), protocol models (`doc/protocol_models.rst`).
-- RTL of every unit, frozen at 363e8c9. The last changes before the freeze split the reference-count read of a drop over two cycles (the worst path at global route in run `ci-3`), reset the beat flags of `tx_port`, and wrote variable selects in forms that Icarus reads.
-- Testbench: ten runs pass, coverage (100% of lines, 99.8% of branches) and mutants (26 of 30, 18 of 20) meet their bars, all in CI.
+- RTL of every unit, frozen at 363e8c9. The last changes before the freeze split the reference-count read of a drop over two cycles (the worst path at global route in run `ci-3`), reset the beat flags of `tx_port`, and wrote variable selects in forms that Icarus reads. After the freeze, the allocator clears a new candidate from its map through a registered one-hot mask (2d7ebfa), the reason being the setup miss of the sign-off run on `route-4`.
+- Testbench: ten runs pass, coverage (100% of lines and of branches) and mutants (26 of 30, 18 of 20) meet their bars, all in CI. The port reset run was strengthened when the allocator change moved the mutant draw to 25 of 30 (`runs/bench.rst`).
+- Shift-mode constraints: each port's budget counts from its own clock pin's tree, and the port-to-core crossing endpoints keep their bound without a hold check while shifting, with the reason in `constraints/shift.sdc`. On `route-4`'s database this cleared the output hold misses (worst +40.9 ps, one extraction for both corners); a sign-off run with it has not been made.
 - The clock-domain crossings are listed under `[[crossing]]`; signoff's crossings check passes them on the final netlist of `route-4`.
-- Flow in the project's own Tcl stages to GDS: scan stitching by location into 16 chains (12 in core_clk, one per port clock), clock trees with the SRAM clock pins hung afterwards, chains reordered along the clock leaves, setup and hold repair at both corners, global route on M2 to M7 with 60% of M2 and 40% of M3 held back, detailed route (two rounds), fill, final database with extracted timing, and the GDS.
+- Flow in the project's own Tcl stages to GDS: scan stitching by location into 16 chains (12 in core_clk, one per port clock), cells padded in placement, clock trees with the SRAM clock pins hung afterwards and the crossbar port registers' late leaves moved one buffer nearer the root, chains reordered along the clock leaves, setup and hold repair at both corners, global route on M2 to M7 with 60% of M2 and 40% of M3 held back followed by slew, setup and hold repair, detailed route (three rounds), fill, final database with extracted timing, and the GDS.
 - Own scripts, each seen to fail on its bad input in `tests/cases/`: four-state reset check, utilization, hold-buffer area, Vt mix, pin order (all in CI), scan shift simulation and clock report (in `make signoff`). On the final database of `route-4` the reset check, utilization (38.3%), hold-buffer area (3.04%), Vt mix (15.3% SLVT) and pin order pass, and the scan shift simulation pushes its pattern through all 16 chains of the final netlist.
 - Whole sign-off run on the routed design of `route-4`, recorded in `runs/signoff.csv`: gatesim, equiv, structure, crossings, placement, macros, grid, antenna, power, corners and parasitics pass every item of their own, and rtl too once three registers that synthesis merged are listed under `[[retimed]]` (a run of that check alone).
 
 Open (each stands in `signoff/pending` with its figure; `runs/signoff.rst` gives the tool's lines and causes):
 
 - Routing, DRC and LVS: `route-4`'s detailed route stops after two rounds (41,926 and 5,732 router markers, 39 and 54 minutes), so signoff finds 4,960 rule markers and 381 shorts, 195 DRC markers in the windows it draws and 278 LVS shorts, all at the crossbar pin strip and in the bank channels (`runs/route.rst` maps them). `route-3`, on the older guides, was ended by the three-hour stage limit in its fourth round. More rounds, or fewer markers from the start, are next.
-- Setup: core_clk -314.9 ps on 570 endpoints at SS after extraction (`route-4`), on the allocator's path from its registered taken cell through the 256-bit decode and the find-first into the next candidate row. Repair at global route left it at -253.5 ps (`grt-rep`), so the fix is in the RTL and needs a post-freeze change with this report as its reason; it has not been made.
+- Setup: core_clk -314.9 ps on 570 endpoints at SS after extraction (`route-4`), on the allocator's path from its registered taken cell through the 256-bit decode and the find-first into the next candidate row. The allocator change and the repair at global route bring `route-5` to -14.2 ps on 6 endpoints at global route, on a `config_regs` path whose launching register is clocked 53 ps after its capturing one; extracted figures wait for its detailed route.
 - Hold: -10.2 ps on 24 endpoints at FF after routing, where no hold repair runs yet. In shift mode one test clock drives all five clock pins, so the synchronizers' first stages miss hold by up to 180.5 ps and the port outputs by 70.9 ps; an exception for them needs a proof or an assertion, which does not exist yet.
 - Clocks: core_clk port skew 62.5 ps (limit 47.05) on the write channel's input registers and clock slew 104.5 ps at TT on 39 pins. The clock report on the routed database gives core_clk insertion 370.7 ps and skew 94.9 ps at SS (limits 350 and 80); one SRAM read clock is 20.5 ps from plan at FF, and five SRAM pins 17.8 to 41.9 ps at SS.
 - Electrical: 417 slews over 320 ps at SS and two loads over 23.04 fF, since no `repair_design` runs after global route (it finished in 14 minutes in the `grt-rep` trial).
-- IR drop: 5.45% static on VDD at a metadata SRAM near the north edge; not diagnosed.
+- IR drop: 5.45% static on VDD (`route-4`). Only 287 of 271,432 supply nodes are over 3%. They lie at the west ends of the rows in the channel east of bank 0, where the M2 rails run up to about 10 um to the first M5 strap, at rows near the metadata column, and at `u_meta_a0`, whose current comes down a single M7 strap. Denser M5 straps in the core grid are the likely fix; the grid has not been changed.
+- Post-route repair: a trial that repaired slews and hold on the extracted routed database and rerouted the touched nets (`eco-1`) made the router route every net again, so no repair stage follows detailed routing yet (`runs/route.rst`).
 
 The design has one level, so flat timing across a hierarchy does not arise.
 
