@@ -286,3 +286,22 @@ global-route parasitics, took 30 minutes. The last setup miss is a
 clocked 389.6 ps after the edge and its capturing register 336.3 ps, so the
 insertion delay at SS stands above the 350 ps target on this tree too.
 Detailed routing was started from this global route.
+
+The leaves moved for the crossbar port registers did not do what was
+meant. With placement RC on each global-route database, at SS:
+
+===========================  ===============  ===============
+core_clk registers           route-4          route-5
+===========================  ===============  ===============
+mean arrival                 321.4 ps         341.2 ps
+latest arrival               388.4 ps         402.2 ps
+write_data registers, mean   375.3 ps         372.3 ps
+write_data, latest           388.4 ps         391.2 ps
+===========================  ===============  ===============
+
+The 30 moved leaves hang on two level-3 nets, whose added load slows every
+register below them, so the write-channel registers gained 3 ps on average
+while the mean of all registers rose by 20 ps. Port skew by this measure
+fell from 67 to 50 ps only because the mean rose, and insertion delay grew.
+The moved leaves need a driver of their own, or no move at all; this has
+not been tried.
