@@ -287,8 +287,8 @@ clocked 389.6 ps after the edge and its capturing register 336.3 ps, so the
 insertion delay at SS stands above the 350 ps target on this tree too.
 Detailed routing was started from this global route.
 
-The leaves moved for the crossbar port registers did not do what was
-meant. With placement RC on each global-route database, at SS:
+The core_clk tree of ``route-5`` is later than ``route-4``'s. With
+placement RC on each global-route database, at SS:
 
 ===========================  ===============  ===============
 core_clk registers           route-4          route-5
@@ -299,9 +299,20 @@ write_data registers, mean   375.3 ps         372.3 ps
 write_data, latest           388.4 ps         391.2 ps
 ===========================  ===============  ===============
 
-The 30 moved leaves hang on two level-3 nets, whose added load slows every
-register below them, so the write-channel registers gained 3 ps on average
-while the mean of all registers rose by 20 ps. Port skew by this measure
-fell from 67 to 50 ps only because the mean rose, and insertion delay grew.
-The moved leaves need a driver of their own, or no move at all; this has
-not been tried.
+Trees built again from ``route-5``'s placement, without the SRAM feeds and
+the leaf move, show where the 20 ps come from (placement RC, SS):
+
+===============================  ========  ========  ===============
+Tree stage variant               mean      latest    write_data mean
+===============================  ========  ========  ===============
+as committed (diameter 60 um)    341.4 ps  425.1 ps  382.9 ps
+with ``-balance_levels``         341.4 ps  425.1 ps  382.9 ps
+cluster diameter 40 um           341.3 ps  395.4 ps  379.6 ps
+===============================  ========  ========  ===============
+
+The padded placement itself gives the later tree, and the leaf move then
+took the write-channel registers from 382.9 to 372.3 ps on average and the
+latest of them from 406.4 to 391.2 ps. Port skew against the mean, about 50
+ps by this estimate, is still over the 47 ps budget. A cluster diameter of
+40 um cut the latest arrival by 30 ps at the same mean; it has not been
+taken through routing.

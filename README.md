@@ -76,7 +76,7 @@ Open (each stands in `signoff/pending` with its figure; `runs/signoff.rst` gives
 - Routing, DRC and LVS: `route-4`'s detailed route stops after two rounds (41,926 and 5,732 router markers, 39 and 54 minutes), so signoff finds 4,960 rule markers and 381 shorts, 195 DRC markers in the windows it draws and 278 LVS shorts, all at the crossbar pin strip and in the bank channels (`runs/route.rst` maps them). `route-3`, on the older guides, was ended by the three-hour stage limit in its fourth round. More rounds, or fewer markers from the start, are next.
 - Setup: core_clk -314.9 ps on 570 endpoints at SS after extraction (`route-4`), on the allocator's path from its registered taken cell through the 256-bit decode and the find-first into the next candidate row. The allocator change and the repair at global route bring `route-5` to -14.2 ps on 6 endpoints at global route, on a `config_regs` path whose launching register is clocked 53 ps after its capturing one; extracted figures wait for its detailed route.
 - Hold: -10.2 ps on 24 endpoints at FF after routing, where no hold repair runs yet. In shift mode one test clock drives all five clock pins, so the synchronizers' first stages miss hold by up to 180.5 ps and the port outputs by 70.9 ps; an exception for them needs a proof or an assertion, which does not exist yet.
-- Clocks: core_clk port skew 62.5 ps (limit 47.05) on the write channel's input registers and clock slew 104.5 ps at TT on 39 pins. The clock report on the routed database gives core_clk insertion 370.7 ps and skew 94.9 ps at SS (limits 350 and 80); one SRAM read clock is 20.5 ps from plan at FF, and five SRAM pins 17.8 to 41.9 ps at SS. In `route-5` the crossbar port registers' late leaves were moved one buffer nearer the root; at global route with placement RC this raised the mean core_clk arrival at SS by 20 ps (341.2 ps, latest 402.2 ps) and gained the write-channel registers 3 ps, so the move needs a driver of its own or should go (`runs/route.rst`).
+- Clocks: core_clk port skew 62.5 ps (limit 47.05) on the write channel's input registers and clock slew 104.5 ps at TT on 39 pins. The clock report on the routed database gives core_clk insertion 370.7 ps and skew 94.9 ps at SS (limits 350 and 80); one SRAM read clock is 20.5 ps from plan at FF, and five SRAM pins 17.8 to 41.9 ps at SS. In `route-5`, at global route with placement RC, the mean core_clk arrival at SS is 341.2 ps and the latest 402.2 ps, 20 ps later than `route-4`'s tree, which trees built again from the same placement put down to the padded placement; the move of the crossbar port registers' late leaves took those registers 10.6 ps earlier on average. Clusters of at most 40 um cut the latest arrival by 30 ps in a trial of the tree stage alone (`runs/route.rst`).
 - Electrical: 417 slews over 320 ps at SS and two loads over 23.04 fF, since no `repair_design` runs after global route (it finished in 14 minutes in the `grt-rep` trial).
 - IR drop: 5.45% static on VDD (`route-4`). Only 287 of 271,432 supply nodes are over 3%. They lie at the west ends of the rows in the channel east of bank 0, where the M2 rails run up to about 10 um to the first M5 strap, at rows near the metadata column, and at `u_meta_a0`, whose current comes down a single M7 strap. Denser M5 straps in the core grid are the likely fix; the grid has not been changed.
 - Post-route repair: a trial that repaired slews and hold on the extracted routed database and rerouted the touched nets (`eco-1`) made the router route every net again, so no repair stage follows detailed routing yet (`runs/route.rst`).
