@@ -263,11 +263,13 @@ module cell_allocator
       last_bank <= 2'd2;
     end else begin
       for (int bank = 0; bank < 3; bank++) begin
+        logic [8:0] found;
+        found = map_found[bank];
         free_map[bank] <= map_others[bank] | map_freed[bank];
         clear_pending[bank] <= cand_update[bank];
         if (cand_update[bank]) begin
-          cand_valid[bank] <= map_found[bank][8];
-          cand_row[bank] <= map_found[bank][7:0];
+          cand_valid[bank] <= found[8];
+          cand_row[bank] <= found[7:0];
         end
       end
       if (alloc_valid) begin
@@ -338,8 +340,10 @@ module cell_allocator
     end
     // a candidate has left its map, or leaves it through the pending clear
     for (int bank = 0; bank < 3; bank++) begin
+      logic [255:0] others;
+      others = map_others[bank];
       if (!reset && cand_valid[bank]) begin
-        assert (!map_others[bank][cand_row[bank]]);
+        assert (!others[cand_row[bank]]);
       end
     end
   end
