@@ -683,6 +683,10 @@ Changes after the freeze:
   256-bit row decode and the find-first into ``write_rows``, of which the
   decode and its fan-out took about 370 ps, and repair at global route
   could not shorten it (``grt-rep``, ``runs/route.rst``).
+- The same allocator logic with the found row and the bank map copied to
+  loop variables before their bits are selected. Reason: the four-state
+  reset check failed to compile, since Icarus takes no bit select after a
+  variable bank index in a process.
 
 Verification plan
 -----------------

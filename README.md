@@ -10,7 +10,7 @@ The block is not signed off. The first full pass is done: the frozen RTL has bee
 
 ## Targets and results
 
-The RTL was frozen at commit 363e8c9 and changed once after the freeze, in the allocator (commit 2d7ebfa). Figures come from the runs named in `runs/runs.rst`: the bench, coverage and mutants from `signoff run --only lock,design,bench,coverage,mutants` on the RTL and bench of commit c4eb0e6, and the layout from runs `route-1` (the flow of commit 6ed6e1f; `runs/clock_tree.rst` tells how its global route was run), `route-2` (commit 76a2578), `route-3` (commit 956cd8a) `route-4` (commit 62a8e57; `runs/route.rst`) and `route-5` (commit 5aacb2b, on the changed RTL). Latencies and slacks before sign-off are the flow's own estimates; the SRAM views are typical only, so every figure that passes through an SRAM is an estimate.
+The RTL was frozen at commit 363e8c9 and changed after the freeze in the allocator only: the candidate's clear mask (commit 2d7ebfa) and the same logic in forms that Icarus reads (commit 101479d). Figures come from the runs named in `runs/runs.rst`: the bench, coverage and mutants from `signoff run --only lock,design,bench,coverage,mutants` on the RTL and bench of commit 101479d, and the layout from runs `route-1` (the flow of commit 6ed6e1f; `runs/clock_tree.rst` tells how its global route was run), `route-2` (commit 76a2578), `route-3` (commit 956cd8a) `route-4` (commit 62a8e57; `runs/route.rst`) and `route-5` (commit 5aacb2b, on the changed RTL). Latencies and slacks before sign-off are the flow's own estimates; the SRAM views are typical only, so every figure that passes through an SRAM is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -18,8 +18,8 @@ The RTL was frozen at commit 363e8c9 and changed once after the freeze, in the a
 | beats per 1000 port cycles, lowest port | 1000 | 1000 | bench `workload` |
 | cut-through, accepted cell to first beat | at most 12,000 ps | 7,773 ps | bench `latency` |
 | 272-byte TLPs, lowest port | at least 903 permille | 903 permille | bench `rate272` |
-| coverage, lines and branches | 90% each | 100% and 100% | bench on c4eb0e6 |
-| mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | bench on c4eb0e6 |
+| coverage, lines and branches | 90% each | 100% and 100% | bench on 101479d |
+| mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | bench on 101479d |
 | cells at synthesis | planned about 50,000 (size check: 150,000) | 90,787 at `FIFO_DEPTH` 6 (90,149 before the allocator change) | `route-5` |
 | outline | 1.8 to 1 at 52% after the scan swap | 346.5 x 192.2 um, 52.0% | `route-1` |
 | core_clk setup after placement repair (SS, ideal clocks) | 0 | +0.4 ps | `route-1` |
