@@ -316,3 +316,37 @@ latest of them from 406.4 to 391.2 ps. Port skew against the mean, about 50
 ps by this estimate, is still over the 47 ps budget. A cluster diameter of
 40 um cut the latest arrival by 30 ps at the same mean; it has not been
 taken through routing.
+
+route-5: detailed route
+-----------------------
+
+Three rounds took 2 h 1 min 39 s at 12 threads, and the antenna check found
+no violation. The padded cells cut the first round's M2 end-of-line
+keep-out only from 13,839 to 12,558, but the later rounds converged faster:
+
+=====  ==================  ==================
+Round  route-4 (markers)   route-5 (markers)
+=====  ==================  ==================
+0      41,926 (39 min)     36,855 (42 min)
+1      5,732 (54 min)      3,615 (55 min)
+2      not run             1,773 (24 min)
+=====  ==================  ==================
+
+::
+
+   [INFO DRT-0199]   Number of violations = 1773.
+   Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0     64      0     35      0     18      0
+   EOL                  0    141      7      0     16      0      3      0      2
+   Metal Spacing        9     38    127      0     34      0     13      0      2
+   Recheck              1    170    130      0     16      0      0      0      0
+   Short                0     75     16      0      9      0      1      0      0
+   eolKeepOut           0    741     31      0     58      0      9      0      6
+
+The markers left gather where ``route-4``'s did (``doc/images/route5_markers.png``):
+367 within 30 um of the crossbar pins, 257 in the channel east of bank 1,
+and about 1,000 spread over the east region. Extracted timing in the final
+stage reads core_clk -8.9 ps on 2 endpoints (TNS -15.5 ps) and hold -4.5 ps
+on 8 endpoints, against -314.9 ps and -10.6 ps for ``route-4``.
+
+.. image:: ../doc/images/route5_markers.png
