@@ -2,9 +2,9 @@
 
 Baikal-RPB is the zero-copy transmit buffer and replay engine of one PCIe switch station, in ASAP7. TLPs arrive from the switch crossbar on a 512-bit write channel in `core_clk` (1.0625 GHz) and are stored once, as linked 64-byte cells, in three banks of two 256x256 SRAMs. Four x4 ports, each in its own asynchronous 1.0 GHz `pclkN`, read them out through per-port FIFOs, add sequence numbers and LCRC, and replay them on NAK or timeout. A TLP stays in place until its port acknowledges it, so a replay is a second read, not a copy.
 
-The block is not signed off. The first full pass is done: the frozen RTL has been taken through scan stitching, clock trees, global and detailed routing, fill, the final database and a GDS (run `route-4`, the flow of commit 62a8e57), and `signoff run` has judged it in both modes (`runs/signoff.rst`, figures in `runs/signoff.csv`). That run missed setup by 314.9 ps on the allocator's candidate path, so the allocator was changed after the freeze (commit 2d7ebfa, `doc/plan.rst`), and the flow now pads cells, moves the crossbar port registers' leaves nearer the clock root and repairs at global route (commit 5aacb2b). On that RTL and flow, run `route-5` reaches global route with no overflow and core_clk at -14.2 ps on 6 endpoints after repair (route-4: -388.4 ps on 964 before any repair there); its detailed route and sign-off run are not finished. Every miss of the last sign-off run stands in `signoff/pending` with its figure and cause.
+The block is not signed off. The first full pass is done: the frozen RTL has been taken through scan stitching, clock trees, global and detailed routing, fill, the final database and a GDS (run `route-4`, the flow of commit 62a8e57), and `signoff run` has judged it in both modes (`runs/signoff.rst`, figures in `runs/signoff.csv`). That run missed setup by 314.9 ps on the allocator's candidate path, so the allocator was changed after the freeze (commit 2d7ebfa, `doc/plan.rst`), and the flow now pads cells, moves the crossbar port registers' leaves nearer the clock root and repairs at global route (commit 5aacb2b). On that RTL and flow, run `route-5` reaches global route with no overflow and core_clk at -14.2 ps on 6 endpoints after repair (route-4: -388.4 ps on 964 before any repair there), and its three rounds of detailed routing leave 1,773 router markers (route-4: 5,732 after two). The final stage's extracted timing reads core_clk -8.9 ps on 2 endpoints and hold -4.5 ps on 8; the sign-off run on `route-5` is not finished. Every miss of the last sign-off run stands in `signoff/pending` with its figure and cause.
 
-![Routed layout of run route-4 from its GDS, M2 to M9 and the cell outlines, drawn by flow/layout_image.py: the three bank columns with the metadata and ring SRAMs east of them, and the port slices in the east region](doc/images/layout_routed.png)
+![Routed layout of run route-5 from its GDS, M2 to M9 and the cell outlines, drawn by flow/layout_image.py: the three bank columns with the metadata and ring SRAMs east of them, and the port slices in the east region](doc/images/layout_routed.png)
 
 ![Placement after global route, run ci-3: the six bank SRAMs in three mirrored columns with their pins (orange) facing east, the blocked bands between their halves (pink), the metadata and ring columns, and the four port slices in the east region](doc/images/layout.png)
 
@@ -33,7 +33,8 @@ The RTL was frozen at commit 363e8c9 and changed after the freeze in the allocat
 | hold at global route after repair (FF) | 0 | +7.9 ps (365 hold buffers at global route, 6,261 after the tree) | `route-5` |
 | core_clk setup at global route, M2 and M3 held back (SS) | 0 | -388.4 ps on 964 endpoints | `route-4` |
 | core_clk setup after repair at global route (SS, trial) | 0 | -253.5 ps on 1,073 endpoints, stopped after 42 minutes | `grt-rep` |
-| detailed-route markers | none | 59,866, 12,512 and 10,539 after rounds 1 to 3, ended by the stage limit; 41,926 and 5,732 after rounds 1 and 2 on the new guides | `route-3`, `route-4` |
+| detailed-route markers | none | 36,855, 3,615 and 1,773 after rounds 1 to 3 (route-4: 41,926 and 5,732 after two) | `route-5`, `route-4` |
+| core_clk setup and hold, final stage (extracted, SS and FF) | 0 | -8.9 ps on 2 endpoints; hold -4.5 ps on 8 | `route-5` final |
 | insertion delay, core_clk at SS | at most 350 ps | 370.7 ps latest register (extracted) | `route-4` final |
 | skew within a domain | at most 80 ps | core_clk 68.8 ps at FF, 94.9 ps at SS; ports at most 24.4 ps (extracted) | `route-4` final |
 | SRAM clock pins against the register mean | within 15 ps of plan (0) | 17 of 18 within 15 ps at FF, one 20.5 ps late; at SS five 17.8 to 41.9 ps late (extracted) | `route-4` final |
