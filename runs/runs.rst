@@ -24,7 +24,7 @@ grt-rep  (h)      6      global route        -253.5    -21.9     -16.2  0       
 route-4  (i)      6      detailed route (2)  -388.4    -101.4    -17.4  0         5,732       90,149   346.5 x 192.2
 sign-1   (j)      6      sign-off            -314.9    -77.8     -10.2  0         4,960       90,149   346.5 x 192.2
 eco-1    (k)      6      detailed route                                                       90,149   346.5 x 192.2
-route-5  (l)      6      global route        -14.2     -0.1      +7.9   0                     90,787   346.5 x 192.2
+route-5  (l)      6      detailed route (3)  -14.2     -0.1      +7.9   0         1,773       90,787   349.0 x 192.2
 =======  =======  =====  ==================  ========  ========  =====  ========  ==========  =======  =============
 
 (a) The RTL of commit 183cd02 with ``FIFO_DEPTH`` 8, before the flow
@@ -78,10 +78,12 @@ routing check's rule markers, beside 381 shorts (``signoff.rst``).
 parasitics and an incremental detailed route, which routed every net again
 and was stopped in its first round (``route.rst``).
 
-(l) Commit 5aacb2b on the RTL of commit 2d7ebfa (the allocator change):
-padded cells, earlier leaves for the crossbar port registers, repair at
-global route. Timing is after that repair, with global-route RC
-(``route.rst``).
+(l) Commit 5aacb2b on the RTL of commit 2d7ebfa (the allocator change,
+whose logic commit 101479d keeps): padded cells, earlier leaves for the
+crossbar port registers, repair at global route, three rounds of detailed
+routing, fill, the final database and the GDS. Timing is after the repair
+at global route, with global-route RC; the final stage's extracted timing
+is -8.9 ps on 2 endpoints and hold -4.5 ps (``route.rst``).
 
 ``ci-1`` ended in a failed early sign-off (11 cells of the unlegalized
 placement over 30 um from a tap, on the blocked bank bands). ``ci-2`` is the
