@@ -121,9 +121,9 @@ latency of a pin is the registers' mean latency less the planned offset.
      - Setup at the bank address pins; SRAM input hold left to hold repair
      - 0 / 0
      - the registers' mean
-     - 161.6 to 193.7 / 288.0 to 344.1, against register means of 173.2 /
-       302.1: offsets -20.5 to +11.6 ps at FF and -41.9 to +14.1 ps at SS
-       (``route-4``, below)
+     - 168.7 to 197.4 / 300.3 to 348.9, against register means of 179.5 /
+       312.8: offsets -17.9 to +10.7 ps at FF and -36.1 to +12.6 ps at SS
+       (``route-5``, below)
 
 Trial trees
 -----------
@@ -253,48 +253,47 @@ down the tree, and the target passes only if the report fails with
 Routed trees
 ------------
 
-The clock report on the final database of ``route-4``, with parasitics
+The clock report on the final database of ``route-5``, with parasitics
 extracted from the detailed routes (``make clock-report
 CLOCK_DB=build/flow/results/final.odb``, run by ``make signoff``):
 
 ::
 
    domain    corner   sinks registers scheduled  gates      min     mean      max     skew
-   core_clk  fast     19874     19856        18     24    157.2    173.2    226.0     68.8
-   core_clk  slow     19874     19856        18     24    275.8    302.1    370.7     94.9
-   pclk0     fast       459       459         0      0     54.7     59.1     63.3      8.6
-   pclk0     slow       459       459         0      0    100.4    107.2    113.3     12.8
-   pclk1     fast       459       459         0      0     51.0     55.4     60.0      9.0
-   pclk1     slow       459       459         0      0     94.3    100.7    106.5     12.3
-   pclk2     fast       459       459         0      0     61.1     66.4     71.9     10.8
-   pclk2     slow       459       459         0      0    113.0    119.6    128.0     15.0
-   pclk3     fast       459       459         0      0     58.8     67.5     76.9     18.1
-   pclk3     slow       459       459         0      0    108.5    120.4    132.9     24.4
-   FAIL insertion/core_clk/slow: 370.7 ps latest sink, registers 275.8 to 370.7 mean 302.1, limit 350
-   FAIL skew/core_clk/slow: 94.9 ps over 19856 registers, latest u_write_port.write_data[490]$_DFF_P_/CLK, limit 80
-   FAIL plan/u_meta_a1/u_macro/rclk/fast: offset -20.5 ps at fast, plan 0.0, tolerance 15, feeds sized at fast
-   FAIL plan/u_meta_a1/u_macro/rclk/slow: offset -41.9 ps at slow, plan 0.0, tolerance 15, feeds sized at fast
-   clock_report: 8 failed, table in /work/main/build/flow/reports/clock_report.txt
+   core_clk  fast     20645     20627        18     24    157.6    179.5    214.5     56.9
+   core_clk  slow     20645     20627        18     24    281.3    312.8    355.9     74.6
+   pclk0     fast       459       459         0      0     54.6     60.6     65.6     11.0
+   pclk0     slow       459       459         0      0    100.4    109.3    116.3     15.9
+   pclk1     fast       459       459         0      0     53.1     57.3     65.8     12.7
+   pclk1     slow       459       459         0      0     97.4    103.7    115.7     18.3
+   pclk2     fast       459       459         0      0     58.0     62.7     68.8     10.8
+   pclk2     slow       459       459         0      0    106.4    112.9    121.5     15.1
+   pclk3     fast       459       459         0      0     59.7     66.5     73.6     13.9
+   pclk3     slow       459       459         0      0    109.1    119.1    129.0     19.8
+   FAIL insertion/core_clk/slow: 355.9 ps latest sink, registers 281.3 to 355.9 mean 312.8, limit 350
+   FAIL plan/u_bank1_hi/u_macro/clk/fast: offset -17.9 ps at fast, plan 0.0, tolerance 15, feeds sized at fast
+   FAIL plan/u_bank1_hi/u_macro/clk/slow: offset -36.1 ps at slow, plan 0.0, tolerance 15, feeds sized at fast
+   clock_report: 6 failed, table in /work/main/build/flow/reports/clock_report.txt
 
-The port trees meet every limit. core_clk meets them at FF but not at SS:
-its latest register is ``u_write_port.write_data[490]``, one of the write
-channel's input registers, which signoff's port-skew item names too. The
-SRAM clock pins, planned with the registers, lie within 15 ps of plan at
-FF except the read clock of ``u_meta_a1`` (20.5 ps late). At SS the
-spread is wider, and five pins are beyond the tolerance:
+The port trees meet every limit, and core_clk's skew now meets its limit
+at both corners (74.6 ps at SS, 94.9 ps in ``route-4``). Its latest register
+at SS is 5.9 ps over the 350 ps insertion target (370.7 ps in ``route-4``).
+Four SRAM clock pins are beyond the 15 ps tolerance, all late:
 
 ==============================  =============  =============
 Pin                             FF offset      SS offset
 ==============================  =============  =============
-``u_meta_a1/u_macro/rclk``      -20.5          -41.9
-``u_meta_b0/u_macro/rclk``      -14.9          -36.0
-``u_ring1/u_macro/clk``         -5.8           -20.4
-``u_ring2/u_macro/clk``         -5.2           -18.9
-``u_bank0_hi/u_macro/clk``      -10.5          -17.8
+``u_bank1_hi/u_macro/clk``      -17.9          -36.1
+``u_meta_b1/u_macro/rclk``      -14.0          -30.3
+``u_bank1_lo/u_macro/clk``      -9.0           -22.6
+``u_ring2/u_macro/clk``         -7.9           -19.3
 ==============================  =============  =============
 
+with ``u_bank1_hi`` failing at both corners and the other three at SS only.
 The feeds are placed by their FF arrival, so a feed on a long wire, whose
 delay grows more than a buffer's from FF to SS, lands late at SS. The
-report first held the tolerance at the sizing corner only; it now holds
-it at both corners, and the run above is the one with that rule, which
-fails the six items at SS and FF that the table shows beyond 15 ps.
+report holds the tolerance at both corners.
+
+In ``route-4`` the same report gave core_clk 370.7 ps and 94.9 ps at SS
+(latest register ``u_write_port.write_data[490]``), and five SRAM pins
+17.8 to 41.9 ps late at SS (``u_meta_a1`` read clock 20.5 ps late at FF).
