@@ -32,13 +32,27 @@ set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# Every port, 30% of the period outside
+# Every port but the resets, 30% of the period outside
 set outside [at_mean_arrival test_clk]
-set inputs [all_inputs -no_clocks]
+set reset_pins [get_ports {core_rst_n pclk0_rst_n pclk1_rst_n pclk2_rst_n pclk3_rst_n}]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {[lsearch -exact $reset_pins $port] < 0} {
+        lappend inputs $port
+    }
+}
 set_input_delay {*}$outside -max 3000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Asynchronous resets
+# Each reset pin feeds only the first stage of its own synchronizer, as in
+# func: the input delay of 0 only gives the path a start, and the bound is
+# that of a crossing, without a hold check.
+set_input_delay 0 -clock test_clk $reset_pins
+set_max_delay 940 -ignore_clock_latency -from $reset_pins
+set_false_path -hold -from $reset_pins
 
 # Crossings
 # These paths cross between trees that func keeps asynchronous; while
