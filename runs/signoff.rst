@@ -158,3 +158,74 @@ It then held the SRAM pins to their plan at the feeds' sizing corner
 only; run again with the rule held at both corners, it failed eight
 items, the five pins at SS that lie 17.8 to 41.9 ps late among them. The
 port trees meet every limit. ``doc/skew_schedule.rst`` gives the table.
+
+The second whole sign-off run (route-5)
+=======================================
+
+``signoff run signoff/baikal_rpb.toml -j 8 --record`` ran on the final
+database and GDS of ``route-5``: the allocator change (RTL of commit
+2d7ebfa, whose logic 101479d keeps), the flow of commit 5aacb2b, three
+rounds of detailed routing, and the shift-mode constraints of commit
+8d475b3. The command took 59 minutes, and ``runs/signoff.csv`` holds its
+figures. Its verdict:
+
+::
+
+   SIGNOFF FAIL baikal_rpb (not signed off): 20 passed; failed: sdc; open: routing, ir, drc, lvs,
+   slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+gatesim, equiv, rtl, crossings, power, bench, coverage, mutants and the
+rest passed, rtl now without a pending row.
+
+===========  =====================================  =====================================
+Check        route-4                                route-5
+===========  =====================================  =====================================
+setup, SS    -314.9 ps on 570 endpoints             -9.9 ps on 2 (``xbar_data[71]`` into
+                                                    its input register)
+hold, FF     -10.2 ps on 24                         -0.27 ps on 2 (``port0_dllp_seq`` into
+                                                    ``pending_seq``), in both modes
+shift hold   -180.5 ps on 87; outputs -70.9 ps on   passes at SS and TT (with the per-tree
+             771                                    budgets that sdc then failed)
+routing      4,960 rule markers, 381 shorts         1,429 rule markers, 97 shorts
+drc          195 markers in 10 rules                47 markers in 8 rules
+lvs          278 shorts                             78 shorts
+electrical   417 slews over 320 ps at SS, 2 loads   8 slews at SS (worst 366 ps), 2 at TT
+                                                    and FF; no load over
+clocks       port skew 62.5 ps at SS on 256; clock  port skew 47.4 ps at FF on 4 of 616
+             slew 104.5 ps at TT on 39              (limit 47.05); clock slew 72.3 ps at
+                                                    TT on 8
+ir           VDD 5.45%, VSS 5.12%                   VDD 5.45%, VSS 6.98%
+===========  =====================================  =====================================
+
+The tool's lines for the largest:
+
+::
+
+   fail setup/func/SS: -0.009949 ns (at least 0), xbar_data[71] to u_write_port.write_data[71]$_DFF_P_/D;
+        2 of 47052 endpoints miss, by 0.01771 ns in all
+   fail hold/func/FF: -0.000269 ns (at least 0), port0_dllp_seq[1] to u_port0/pending_seq[1]$_DFF_P_/D;
+        2 of 46983 endpoints miss, by 0.000425 ns in all
+   fail port_skew/func/FF/core_clk: 0.047355 ns (at most 0.04705), u_config/xbar_cpl_data[26]$_SDFF_PP0_/CLK
+        at 0.2504, mean 0.2031; 4 of 616 port registers over
+   fail drop/VSS: 6.9766 % (at most 3), 48.8 mV at clkbuf_5_3__f_core_clk_regs (68.472, 70.2)
+   fail input_delay/shift: port0_dllp_nak, port0_dllp_seq[0], port0_dllp_seq[10] and 13 more:
+        [-0.1742, 2.826] ns against the mean clock arrival at SS (min at most 0, max at least 3)
+
+What the run showed
+-------------------
+
+- sdc. Signoff holds every port budget to the mean arrival of the whole
+  clock, so the shift-mode budgets counted from each port's own tree
+  (commit 8d475b3) fail it. They are taken back (commit 1d8b2b6), and the
+  crossing exceptions stay. The shift-mode figures with that constraint
+  file come from a run of the timing checks alone (below).
+- Setup and hold. Both misses are ports' paths: the crossbar input
+  ``xbar_data[71]`` reaches its register 9.9 ps late at SS, and
+  ``port0_dllp_seq`` reaches ``pending_seq`` 0.27 ps early at FF. The
+  allocator path is gone from the list.
+- Routing, DRC and LVS. They follow the router's 1,773 markers after three
+  rounds, most of them at the crossbar pins, in the channel east of bank 1
+  and spread over the east region.
+- IR drop. The VSS drop, now the larger, peaks at a core_clk tree buffer
+  in the channel east of bank 0 (68.5, 70.2), where the VDD hot spots of
+  ``route-4`` were too. The grid is unchanged.

@@ -2,7 +2,7 @@
 
 Baikal-RPB is the zero-copy transmit buffer and replay engine of one PCIe switch station, in ASAP7. TLPs arrive from the switch crossbar on a 512-bit write channel in `core_clk` (1.0625 GHz) and are stored once, as linked 64-byte cells, in three banks of two 256x256 SRAMs. Four x4 ports, each in its own asynchronous 1.0 GHz `pclkN`, read them out through per-port FIFOs, add sequence numbers and LCRC, and replay them on NAK or timeout. A TLP stays in place until its port acknowledges it, so a replay is a second read, not a copy.
 
-The block is not signed off. The first full pass is done: the frozen RTL has been taken through scan stitching, clock trees, global and detailed routing, fill, the final database and a GDS (run `route-4`, the flow of commit 62a8e57), and `signoff run` has judged it in both modes (`runs/signoff.rst`, figures in `runs/signoff.csv`). That run missed setup by 314.9 ps on the allocator's candidate path, so the allocator was changed after the freeze (commit 2d7ebfa, `doc/plan.rst`), and the flow now pads cells, moves the crossbar port registers' leaves nearer the clock root and repairs at global route (commit 5aacb2b). On that RTL and flow, run `route-5` reaches global route with no overflow and core_clk at -14.2 ps on 6 endpoints after repair (route-4: -388.4 ps on 964 before any repair there), and its three rounds of detailed routing leave 1,773 router markers (route-4: 5,732 after two). The final stage's extracted timing reads core_clk -8.9 ps on 2 endpoints and hold -4.5 ps on 8; the sign-off run on `route-5` is not finished. Every miss of the last sign-off run stands in `signoff/pending` with its figure and cause.
+The block is not signed off. The frozen RTL went through a first full pass (run `route-4`, the flow of commit 62a8e57), whose sign-off run missed setup by 314.9 ps on the allocator's candidate path. The allocator was then changed after the freeze (commits 2d7ebfa and 101479d, `doc/plan.rst`), and the flow now pads cells, moves the crossbar port registers' late leaves nearer the clock root, repairs slews, setup and hold after global route and runs three rounds of detailed routing (commit 5aacb2b). That run, `route-5`, went to GDS and through a whole `signoff run` in both modes (`runs/signoff.rst`, figures in `runs/signoff.csv`): setup misses by 9.9 ps on 2 endpoints and hold by 0.27 ps on 2, the router leaves 1,429 rule markers and 97 shorts, and DRC, LVS, IR drop, clock slew, port skew and a few slews are still over their limits. Its sdc check failed on shift-mode port budgets that counted from each port's own tree; those were taken back (commits 1d8b2b6 and c596bc3), and with them shift-mode output hold misses by 77 ps again. Every miss stands in `signoff/pending` with its figure and cause.
 
 ![Routed layout of run route-5 from its GDS, M2 to M9 and the cell outlines, drawn by flow/layout_image.py: the three bank columns with the metadata and ring SRAMs east of them, and the port slices in the east region](doc/images/layout_routed.png)
 
@@ -21,7 +21,7 @@ The RTL was frozen at commit 363e8c9 and changed after the freeze in the allocat
 | coverage, lines and branches | 90% each | 100% and 100% | bench on 101479d |
 | mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | bench on 101479d |
 | cells at synthesis | planned about 50,000 (size check: 150,000) | 90,787 at `FIFO_DEPTH` 6 (90,149 before the allocator change) | `route-5` |
-| outline | 1.8 to 1 at 52% after the scan swap | 346.5 x 192.2 um, 52.0% | `route-1` |
+| outline | 1.8 to 1 at 52% after the scan swap | 348.9 x 192.2 um, 52.1% | `route-5` |
 | core_clk setup after placement repair (SS, ideal clocks) | 0 | +0.4 ps | `route-1` |
 | core_clk setup after the tree and repair (SS, placement RC) | 0 | -24.5 ps on 10 endpoints | `route-1` |
 | core_clk setup at global route (SS, global-route RC) | 0 | -243.1 ps on 903 endpoints (no repair there) | `route-2` |
@@ -35,21 +35,21 @@ The RTL was frozen at commit 363e8c9 and changed after the freeze in the allocat
 | core_clk setup after repair at global route (SS, trial) | 0 | -253.5 ps on 1,073 endpoints, stopped after 42 minutes | `grt-rep` |
 | detailed-route markers | none | 36,855, 3,615 and 1,773 after rounds 1 to 3 (route-4: 41,926 and 5,732 after two) | `route-5`, `route-4` |
 | core_clk setup and hold, final stage (extracted, SS and FF) | 0 | -8.9 ps on 2 endpoints; hold -4.5 ps on 8 | `route-5` final |
-| insertion delay, core_clk at SS | at most 350 ps | 370.7 ps latest register (extracted) | `route-4` final |
-| skew within a domain | at most 80 ps | core_clk 68.8 ps at FF, 94.9 ps at SS; ports at most 24.4 ps (extracted) | `route-4` final |
-| SRAM clock pins against the register mean | within 15 ps of plan (0) | 17 of 18 within 15 ps at FF, one 20.5 ps late; at SS five 17.8 to 41.9 ps late (extracted) | `route-4` final |
-| hold-buffer area (own check) | at most 10% of standard-cell area, hold clean at SS and FF | 3.04% (6,841 buffers, 498.7 of 16,381 um2); hold not clean at FF | `route-4` final |
-| Vt mix (own check) | at most 25% SLVT | 15.3% of 100,393 cells | `route-4` final |
-| setup, signoff, func (SS) | 0 | -314.9 ps on 570 endpoints; -98.8 ps at TT | signoff run on `route-4` |
-| hold, signoff, func (FF) | 0 | -10.2 ps on 24 endpoints | signoff run on `route-4` |
-| hold, signoff, shift (SS) | 0 | -180.5 ps on 87 endpoints, output hold -70.9 ps on 771 outputs | signoff run on `route-4` |
-| routing (signoff) | no marker | 4,960 rule markers, 381 shorts | signoff run on `route-4` |
-| DRC (signoff, 144 of 720 windows) | none | 195 markers in 10 rules | signoff run on `route-4` |
-| LVS (signoff, traced) | no short or open | 278 shorts | signoff run on `route-4` |
-| core_clk port skew (signoff, SS) | at most 47.05 ps | 62.5 ps on 256 of 615 input registers | signoff run on `route-4` |
-| slew (signoff, SS) | at most 320 ps | 417 pins over, worst 771 ps | signoff run on `route-4` |
-| IR drop | at most 3% | 5.45% VDD, 5.12% VSS (static) | signoff run on `route-4` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, drc, lvs, slack, clocks, electrical and ir open; rtl, open in that run, passes with three merged registers listed; 12 checks failed only on stale pending rows, since removed | signoff run on `route-4` |
+| insertion delay, core_clk at SS | at most 350 ps | 355.9 ps latest register, extracted (route-4: 370.7 ps) | `route-5` final |
+| skew within a domain | at most 80 ps | core_clk 56.9 ps at FF, 74.6 ps at SS; ports at most 19.8 ps, extracted (route-4: 94.9 ps at SS) | `route-5` final |
+| SRAM clock pins against the register mean | within 15 ps of plan (0) | 17 of 18 within 15 ps at FF, `u_bank1_hi` 17.9 ps late; at SS four 19.3 to 36.1 ps late, extracted | `route-5` final |
+| hold-buffer area (own check) | at most 10% of standard-cell area, hold clean at SS and FF | 2.91% (6,625 buffers, 483.0 of 16,604 um2); hold not clean at FF (-0.27 ps) | `route-5` final |
+| Vt mix (own check) | at most 25% SLVT | 14.6% of 100,574 cells | `route-5` final |
+| setup, signoff, func (SS) | 0 | -9.9 ps on 2 endpoints, `xbar_data[71]` into its register (route-4: -314.9 ps on 570) | signoff run on `route-5` |
+| hold, signoff, func (FF) | 0 | -0.27 ps on 2 endpoints (route-4: -10.2 ps on 24) | signoff run on `route-5` |
+| hold, signoff, shift | 0 | output hold -77.2 ps at SS on 772 of 838 outputs; input hold at FF up to -8.1 ps on about 20 inputs (route-4: -180.5 ps on 87 endpoints, outputs -70.9 ps on 771) | timing checks on `route-5` with the constraints of commit 1d8b2b6 |
+| routing (signoff) | no marker | 1,429 rule markers, 97 shorts (route-4: 4,960 and 381) | signoff run on `route-5` |
+| DRC (signoff) | none | 47 markers in 8 rules (route-4: 195 in 10) | signoff run on `route-5` |
+| LVS (signoff, traced) | no short or open | 78 shorts (route-4: 278) | signoff run on `route-5` |
+| core_clk port skew (signoff) | at most 47.05 ps | 47.4 ps at FF on 4 of 616 port registers, within at SS and TT (route-4: 62.5 ps at SS on 256) | signoff run on `route-5` |
+| slew (signoff, SS) | at most 320 ps | 8 pins over, worst 366 ps (route-4: 417, worst 771 ps); clock pins 72.3 ps at TT on 8 (limit 60) | signoff run on `route-5` |
+| IR drop | at most 3% | 5.45% VDD, 6.98% VSS, static (route-4: 5.45% and 5.12%) | signoff run on `route-5` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: sdc failed on the shift-mode budgets since taken back; routing, drc, lvs, slack, clocks, electrical and ir open; 20 checks pass | signoff run on `route-5` |
 
 ## Skew schedule
 
@@ -64,22 +64,22 @@ The schedule holds no offset. The plan's SRAM clock offset (50 ps early at FF) w
 Closed:
 
 - Specification (`doc/plan.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`), protocol models (`doc/protocol_models.rst`).
-- RTL of every unit, frozen at 363e8c9. The last changes before the freeze split the reference-count read of a drop over two cycles (the worst path at global route in run `ci-3`), reset the beat flags of `tx_port`, and wrote variable selects in forms that Icarus reads. After the freeze, the allocator clears a new candidate from its map through a registered one-hot mask (2d7ebfa), the reason being the setup miss of the sign-off run on `route-4`.
+- RTL of every unit, frozen at 363e8c9. The last changes before the freeze split the reference-count read of a drop over two cycles (the worst path at global route in run `ci-3`), reset the beat flags of `tx_port`, and wrote variable selects in forms that Icarus reads. After the freeze, the allocator clears a new candidate from its map through a registered one-hot mask (2d7ebfa, with the same logic in forms that Icarus reads in 101479d), the reason being the setup miss of the sign-off run on `route-4`.
 - Testbench: ten runs pass, coverage (100% of lines and of branches) and mutants (26 of 30, 18 of 20) meet their bars, all in CI. The port reset run was strengthened when the allocator change moved the mutant draw to 25 of 30 (`runs/bench.rst`).
-- Shift-mode constraints: each port's budget counts from its own clock pin's tree, and the port-to-core crossing endpoints keep their bound without a hold check while shifting, with the reason in `constraints/shift.sdc`. On `route-4`'s database this cleared the output hold misses (worst +40.9 ps, one extraction for both corners); a sign-off run with it has not been made.
-- The clock-domain crossings are listed under `[[crossing]]`; signoff's crossings check passes them on the final netlist of `route-4`.
+- Shift-mode constraints: the port-to-core crossing endpoints (synchronizer first stages, and the `ack_seq` and `ack_nak` scan flops) keep their crossing bound without a hold check while shifting, and the reset pins are asynchronous inputs as in func, each with its reason in `constraints/shift.sdc`. In `route-5` shift-mode hold then misses only at the ports (below).
+- The clock-domain crossings are listed under `[[crossing]]`; signoff's crossings check passes them on the final netlist of `route-5`.
 - Flow in the project's own Tcl stages to GDS: scan stitching by location into 16 chains (12 in core_clk, one per port clock), cells padded in placement, clock trees with the SRAM clock pins hung afterwards and the crossbar port registers' late leaves moved one buffer nearer the root, chains reordered along the clock leaves, setup and hold repair at both corners, global route on M2 to M7 with 60% of M2 and 40% of M3 held back followed by slew, setup and hold repair, detailed route (three rounds), fill, final database with extracted timing, and the GDS.
-- Own scripts, each seen to fail on its bad input in `tests/cases/`: four-state reset check, utilization, hold-buffer area, Vt mix, pin order (all in CI), scan shift simulation and clock report (in `make signoff`). On the final database of `route-4` the reset check, utilization (38.3%), hold-buffer area (3.04%), Vt mix (15.3% SLVT) and pin order pass, and the scan shift simulation pushes its pattern through all 16 chains of the final netlist.
-- Whole sign-off run on the routed design of `route-4`, recorded in `runs/signoff.csv`: gatesim, equiv, structure, crossings, placement, macros, grid, antenna, power, corners and parasitics pass every item of their own, and rtl too once three registers that synthesis merged are listed under `[[retimed]]` (a run of that check alone).
+- Own scripts, each seen to fail on its bad input in `tests/cases/`: four-state reset check, utilization, hold-buffer area, Vt mix, pin order (all in CI), scan shift simulation and clock report (in `make signoff`). On the final database of `route-5` the reset check, utilization (38.4%), hold-buffer area (2.91%), Vt mix (14.6% SLVT) and pin order pass, and the scan shift simulation pushes its pattern through all 16 chains of the final netlist.
+- Whole sign-off run on the routed design of `route-5`, recorded in `runs/signoff.csv`: gatesim, equiv, rtl, structure, crossings, placement, macros, grid, power, corners, parasitics, constrained, exceptions, bench, coverage, mutants and goals pass every item.
 
 Open (each stands in `signoff/pending` with its figure; `runs/signoff.rst` gives the tool's lines and causes):
 
-- Routing, DRC and LVS: `route-4`'s detailed route stops after two rounds (41,926 and 5,732 router markers, 39 and 54 minutes), so signoff finds 4,960 rule markers and 381 shorts, 195 DRC markers in the windows it draws and 278 LVS shorts, all at the crossbar pin strip and in the bank channels (`runs/route.rst` maps them). `route-3`, on the older guides, was ended by the three-hour stage limit in its fourth round. More rounds, or fewer markers from the start, are next.
-- Setup: core_clk -314.9 ps on 570 endpoints at SS after extraction (`route-4`), on the allocator's path from its registered taken cell through the 256-bit decode and the find-first into the next candidate row. The allocator change and the repair at global route bring `route-5` to -14.2 ps on 6 endpoints at global route, on a `config_regs` path whose launching register is clocked 53 ps after its capturing one; extracted figures wait for its detailed route.
-- Hold: -10.2 ps on 24 endpoints at FF after routing, where no hold repair runs yet. In shift mode one test clock drives all five clock pins, so the synchronizers' first stages miss hold by up to 180.5 ps and the port outputs by 70.9 ps; an exception for them needs a proof or an assertion, which does not exist yet.
-- Clocks: core_clk port skew 62.5 ps (limit 47.05) on the write channel's input registers and clock slew 104.5 ps at TT on 39 pins. The clock report on the routed database gives core_clk insertion 370.7 ps and skew 94.9 ps at SS (limits 350 and 80); one SRAM read clock is 20.5 ps from plan at FF, and five SRAM pins 17.8 to 41.9 ps at SS. In `route-5`, at global route with placement RC, the mean core_clk arrival at SS is 341.2 ps and the latest 402.2 ps, 20 ps later than `route-4`'s tree, which trees built again from the same placement put down to the padded placement; the move of the crossbar port registers' late leaves took those registers 10.6 ps earlier on average. Clusters of at most 40 um cut the latest arrival by 30 ps in a trial of the tree stage alone (`runs/route.rst`).
-- Electrical: 417 slews over 320 ps at SS and two loads over 23.04 fF, since no `repair_design` runs after global route (it finished in 14 minutes in the `grt-rep` trial).
-- IR drop: 5.45% static on VDD (`route-4`). Only 287 of 271,432 supply nodes are over 3%. They lie at the west ends of the rows in the channel east of bank 0, where the M2 rails run up to about 10 um to the first M5 strap, at rows near the metadata column, and at `u_meta_a0`, whose current comes down a single M7 strap. Denser M5 straps in the core grid are the likely fix; the grid has not been changed.
+- Routing, DRC and LVS: `route-5`'s three rounds of detailed routing (42, 55 and 24 minutes) leave 1,773 router markers, so signoff finds 1,429 rule markers and 97 shorts, 47 DRC markers and 78 LVS shorts, at the crossbar pins, in the channel east of bank 1 and over the east region (`runs/route.rst` maps them). More rounds are next; the fourth would end near 2 h 30 min.
+- Setup: -9.9 ps at SS on 2 endpoints, the crossbar input `xbar_data[71]` into its register (`route-5`; `route-4` missed by 314.9 ps on the allocator path that the RTL change removed).
+- Hold: -0.27 ps at FF on 2 endpoints, `port0_dllp_seq` into `pending_seq`, in both modes. In shift mode every port budget counts from the whole test clock's mean, so the port outputs, launched on the short port trees, miss output hold by 77.2 ps at SS on 772 of 838 outputs, and about 20 inputs, `scan_in` to SI among them, miss hold at FF by up to 8.1 ps. The flow repairs hold in func only; a repair against the shift constraints is next.
+- Clocks: core_clk port skew 47.4 ps at FF (limit 47.05) on 4 of 616 port registers, and clock slew 72.3 ps at TT on 8 clock pins of the write channel's registers (limit 60). The clock report on the routed database gives core_clk insertion 355.9 ps at SS (limit 350) and skew within 80 ps at both corners; four SRAM clock pins are 17.9 to 36.1 ps late against their plan. The padded placement made the tree about 20 ps later than `route-4`'s, and clusters of at most 40 um cut the latest arrival by 30 ps in a trial of the tree stage alone (`runs/route.rst`).
+- Electrical: 8 slews over 320 ps at SS (worst 366 ps, in the allocator) and 2 at TT and FF, after `repair_design` at global route with a 15% margin; no load is over its limit.
+- IR drop: 6.98% on VSS and 5.45% on VDD, static (`route-5`). In `route-4` only 287 of 271,432 supply nodes were over 3%, at the west ends of the rows in the channel east of bank 0, where the M2 rails run up to about 10 um to the first M5 strap, at rows near the metadata column, and at `u_meta_a0`, whose current comes down a single M7 strap; `route-5`'s VSS peak is at a core_clk tree buffer in that same channel. Denser M5 straps in the core grid are the likely fix; the grid has not been changed.
 - Post-route repair: a trial that repaired slews and hold on the extracted routed database and rerouted the touched nets (`eco-1`) made the router route every net again, so no repair stage follows detailed routing yet (`runs/route.rst`).
 
 The design has one level, so flat timing across a hierarchy does not arise.
