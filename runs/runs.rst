@@ -25,6 +25,7 @@ route-4  (i)      6      detailed route (2)  -388.4    -101.4    -17.4  0       
 sign-1   (j)      6      sign-off            -314.9    -77.8     -10.2  0         4,960       90,149   346.5 x 192.2
 eco-1    (k)      6      detailed route                                                       90,149   346.5 x 192.2
 route-5  (l)      6      detailed route (3)  -14.2     -0.1      +7.9   0         1,773       90,787   349.0 x 192.2
+sign-2   (m)      6      sign-off            -9.9      -0.02     -0.3   0         1,429       90,787   349.0 x 192.2
 =======  =======  =====  ==================  ========  ========  =====  ========  ==========  =======  =============
 
 (a) The RTL of commit 183cd02 with ``FIFO_DEPTH`` 8, before the flow
@@ -84,6 +85,11 @@ crossbar port registers, repair at global route, three rounds of detailed
 routing, fill, the final database and the GDS. Timing is after the repair
 at global route, with global-route RC; the final stage's extracted timing
 is -8.9 ps on 2 endpoints and hold -4.5 ps (``route.rst``).
+
+(m) ``signoff run`` on ``route-5``'s final database and GDS with extracted
+parasitics; DRC is the routing check's rule markers, beside 97 shorts
+(``signoff.rst``). Its shift-mode budgets failed the sdc check and were
+taken back.
 
 ``ci-1`` ended in a failed early sign-off (11 cells of the unlegalized
 placement over 30 um from a tap, on the blocked bank bands). ``ci-2`` is the
