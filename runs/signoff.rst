@@ -229,3 +229,26 @@ What the run showed
 - IR drop. The VSS drop, now the larger, peaks at a core_clk tree buffer
   in the channel east of bank 0 (68.5, 70.2), where the VDD hot spots of
   ``route-4`` were too. The grid is unchanged.
+
+Shift mode with the budgets taken back
+--------------------------------------
+
+``signoff run --only sdc,slack,constrained,exceptions`` on the same
+database with the constraints of commit c596bc3 (budgets on the whole test
+clock's mean, reset pins as asynchronous inputs, the crossing exceptions):
+
+::
+
+   fail output_hold/shift/SS: -0.077178 ns (at least 0), u_port1/tx_lcrc[3]$_DFFE_PP_/QN to port1_tx_lcrc[3];
+        772 of 838 endpoints miss, by 43.46 ns in all
+   fail hold/shift/TT: -0.001052 ns (at least 0), scan_in[10] to u_fifo3/cell_data[1696]$_DFF_P_/SI;
+        1 of 46931 endpoints miss
+   fail hold/shift/FF: -0.00814 ns (at least 0), xbar_mask[3] to u_write_port.in_mask[3]$_DFF_P_/D;
+        19 of 46931 endpoints miss, by 0.05966 ns in all
+
+Shift-mode hold is clean at SS inside the block; what misses is at the
+ports. The port slices' outputs leave their short trees about 0.18 ns
+before the test clock's mean arrival, and the inputs that feed core_clk
+registers arrive against a mean that the port trees pull early. The flow
+repairs hold against the func constraints only, so a hold repair against
+the shift constraints is the fix; it has not been written.

@@ -42,7 +42,7 @@ The RTL was frozen at commit 363e8c9 and changed after the freeze in the allocat
 | Vt mix (own check) | at most 25% SLVT | 14.6% of 100,574 cells | `route-5` final |
 | setup, signoff, func (SS) | 0 | -9.9 ps on 2 endpoints, `xbar_data[71]` into its register (route-4: -314.9 ps on 570) | signoff run on `route-5` |
 | hold, signoff, func (FF) | 0 | -0.27 ps on 2 endpoints (route-4: -10.2 ps on 24) | signoff run on `route-5` |
-| hold, signoff, shift | 0 | output hold -77.2 ps at SS on 772 of 838 outputs; input hold at FF up to -8.1 ps on about 20 inputs (route-4: -180.5 ps on 87 endpoints, outputs -70.9 ps on 771) | timing checks on `route-5` with the constraints of commit 1d8b2b6 |
+| hold, signoff, shift | 0 | output hold -77.2 ps at SS on 772 of 838 outputs; hold from the inputs up to -8.1 ps at FF on 19 endpoints and -1.1 ps at TT on 1 (route-4: -180.5 ps on 87 endpoints, outputs -70.9 ps on 771) | timing checks on `route-5` with the constraints of commit c596bc3 |
 | routing (signoff) | no marker | 1,429 rule markers, 97 shorts (route-4: 4,960 and 381) | signoff run on `route-5` |
 | DRC (signoff) | none | 47 markers in 8 rules (route-4: 195 in 10) | signoff run on `route-5` |
 | LVS (signoff, traced) | no short or open | 78 shorts (route-4: 278) | signoff run on `route-5` |
@@ -76,7 +76,7 @@ Open (each stands in `signoff/pending` with its figure; `runs/signoff.rst` gives
 
 - Routing, DRC and LVS: `route-5`'s three rounds of detailed routing (42, 55 and 24 minutes) leave 1,773 router markers, so signoff finds 1,429 rule markers and 97 shorts, 47 DRC markers and 78 LVS shorts, at the crossbar pins, in the channel east of bank 1 and over the east region (`runs/route.rst` maps them). More rounds are next; the fourth would end near 2 h 30 min.
 - Setup: -9.9 ps at SS on 2 endpoints, the crossbar input `xbar_data[71]` into its register (`route-5`; `route-4` missed by 314.9 ps on the allocator path that the RTL change removed).
-- Hold: -0.27 ps at FF on 2 endpoints, `port0_dllp_seq` into `pending_seq`, in both modes. In shift mode every port budget counts from the whole test clock's mean, so the port outputs, launched on the short port trees, miss output hold by 77.2 ps at SS on 772 of 838 outputs, and about 20 inputs, `scan_in` to SI among them, miss hold at FF by up to 8.1 ps. The flow repairs hold in func only; a repair against the shift constraints is next.
+- Hold: -0.27 ps at FF on 2 endpoints, `port0_dllp_seq` into `pending_seq`, in both modes. In shift mode every port budget counts from the whole test clock's mean, so the port outputs, launched on the short port trees, miss output hold by 77.2 ps at SS on 772 of 838 outputs, and paths from 19 inputs, `scan_in` to SI among them, miss hold at FF by up to 8.1 ps. The flow repairs hold in func only; a repair against the shift constraints is next.
 - Clocks: core_clk port skew 47.4 ps at FF (limit 47.05) on 4 of 616 port registers, and clock slew 72.3 ps at TT on 8 clock pins of the write channel's registers (limit 60). The clock report on the routed database gives core_clk insertion 355.9 ps at SS (limit 350) and skew within 80 ps at both corners; four SRAM clock pins are 17.9 to 36.1 ps late against their plan. The padded placement made the tree about 20 ps later than `route-4`'s, and clusters of at most 40 um cut the latest arrival by 30 ps in a trial of the tree stage alone (`runs/route.rst`).
 - Electrical: 8 slews over 320 ps at SS (worst 366 ps, in the allocator) and 2 at TT and FF, after `repair_design` at global route with a 15% margin; no load is over its limit.
 - IR drop: 6.98% on VSS and 5.45% on VDD, static (`route-5`). In `route-4` only 287 of 271,432 supply nodes were over 3%, at the west ends of the rows in the channel east of bank 0, where the M2 rails run up to about 10 um to the first M5 strap, at rows near the metadata column, and at `u_meta_a0`, whose current comes down a single M7 strap; `route-5`'s VSS peak is at a core_clk tree buffer in that same channel. Denser M5 straps in the core grid are the likely fix; the grid has not been changed.
