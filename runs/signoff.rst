@@ -246,8 +246,10 @@ clock's mean, reset pins as asynchronous inputs, the crossing exceptions):
    fail hold/shift/FF: -0.00814 ns (at least 0), xbar_mask[3] to u_write_port.in_mask[3]$_DFF_P_/D;
         19 of 46931 endpoints miss, by 0.05966 ns in all
 
-Shift-mode hold is clean at SS inside the block; what misses is at the
-ports. The port slices' outputs leave their short trees about 0.18 ns
+The same run passed sdc (26 of 26 items), constrained (19 of 19) and
+exceptions (3 of 3), so the constraints as committed meet the command's
+rules; only slack stays open among those checks. Shift-mode hold is clean
+at SS inside the block; what misses is at the ports. The port slices' outputs leave their short trees about 0.18 ns
 before the test clock's mean arrival, and the inputs that feed core_clk
 registers arrive against a mean that the port trees pull early. The flow
 repairs hold against the func constraints only, so a hold repair against

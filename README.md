@@ -2,7 +2,7 @@
 
 Baikal-RPB is the zero-copy transmit buffer and replay engine of one PCIe switch station, in ASAP7. TLPs arrive from the switch crossbar on a 512-bit write channel in `core_clk` (1.0625 GHz) and are stored once, as linked 64-byte cells, in three banks of two 256x256 SRAMs. Four x4 ports, each in its own asynchronous 1.0 GHz `pclkN`, read them out through per-port FIFOs, add sequence numbers and LCRC, and replay them on NAK or timeout. A TLP stays in place until its port acknowledges it, so a replay is a second read, not a copy.
 
-The block is not signed off. The frozen RTL went through a first full pass (run `route-4`, the flow of commit 62a8e57), whose sign-off run missed setup by 314.9 ps on the allocator's candidate path. The allocator was then changed after the freeze (commits 2d7ebfa and 101479d, `doc/plan.rst`), and the flow now pads cells, moves the crossbar port registers' late leaves nearer the clock root, repairs slews, setup and hold after global route and runs three rounds of detailed routing (commit 5aacb2b). That run, `route-5`, went to GDS and through a whole `signoff run` in both modes (`runs/signoff.rst`, figures in `runs/signoff.csv`): setup misses by 9.9 ps on 2 endpoints and hold by 0.27 ps on 2, the router leaves 1,429 rule markers and 97 shorts, and DRC, LVS, IR drop, clock slew, port skew and a few slews are still over their limits. Its sdc check failed on shift-mode port budgets that counted from each port's own tree; those were taken back (commits 1d8b2b6 and c596bc3), and with them shift-mode output hold misses by 77 ps again. Every miss stands in `signoff/pending` with its figure and cause.
+The block is not signed off. The frozen RTL went through a first full pass (run `route-4`, the flow of commit 62a8e57), whose sign-off run missed setup by 314.9 ps on the allocator's candidate path. The allocator was then changed after the freeze (commits 2d7ebfa and 101479d, `doc/plan.rst`), and the flow now pads cells, moves the crossbar port registers' late leaves nearer the clock root, repairs slews, setup and hold after global route and runs three rounds of detailed routing (commit 5aacb2b). That run, `route-5`, went to GDS and through a whole `signoff run` in both modes (`runs/signoff.rst`, figures in `runs/signoff.csv`): setup misses by 9.9 ps on 2 endpoints and hold by 0.27 ps on 2, the router leaves 1,429 rule markers and 97 shorts, and DRC, LVS, IR drop, clock slew, port skew and a few slews are still over their limits. Its sdc check failed on shift-mode port budgets that counted from each port's own tree; those were taken back (commits 1d8b2b6 and c596bc3), and a run of the timing checks alone then passed sdc, constrained and exceptions, with shift-mode output hold missing by 77 ps again. Every miss stands in `signoff/pending` with its figure and cause.
 
 ![Routed layout of run route-5 from its GDS, M2 to M9 and the cell outlines, drawn by flow/layout_image.py: the three bank columns with the metadata and ring SRAMs east of them, and the port slices in the east region](doc/images/layout_routed.png)
 
