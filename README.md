@@ -104,7 +104,7 @@ The project needs the installed `signoff` command, which is its sign-off. It als
 
     make ci
 
-`.ci/run` calls it on a clean clone, in 60 to 80 minutes (63 minutes in the latest rehearsal with an empty HOME, at commit 0b0133a, with global placement taking 32 of them). It runs `signoff run signoff/baikal_rpb.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, legalization and scan stitching (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check `scripts/check_floorplan.tcl` on the stitched database, `signoff run --early` on it, the floorplan check on its two bad inputs, the four-state reset check, and every own check on its bad input.
+`.ci/run` calls it on a clean clone, in 60 to 80 minutes (64 minutes in the latest rehearsal with an empty HOME, at commit 0b0133a, with global placement taking 32 of them). It runs `signoff run signoff/baikal_rpb.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, legalization and scan stitching (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check `scripts/check_floorplan.tcl` on the stitched database, `signoff run --early` on it, the floorplan check on its two bad inputs, the four-state reset check, and every own check on its bad input.
 
 ## Make targets
 
