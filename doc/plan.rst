@@ -812,22 +812,29 @@ from a strap drops I r d instead. The trunk buffers' 160 uA sat about 10 um from
 the nearest M5 pair, because the stock pitch left the west end of channel 0
 bare, and 160 uA x 27.9 ohm/um x 10 um is 45 mV, which is the route-5 peak.
 
-We therefore place M5 pairs (0.12 um, 0.072 um apart) at a 5.4 um pitch over
-all standard cells, so that no cell is more than 2.7 um from a strap. A leaf
-buffer (about 50 uA) then drops at most 3.8 mV on its rail. Every row segment
-that ends at a macro column also gets one pair on its first or last sites,
-derived from the macro positions in the database, so the pin logic and the
-trunk buffers beside the bank pins and the metadata pins sit under a strap.
-A pair that would come within spacing of a regular one is moved past it,
-into the rows.
+We therefore place one 0.12 um VDD strap and one VSS strap in every 8.1 um
+of M5 over all standard cells, spread evenly, so that no rail is more than
+4.05 um from a strap of its net. A leaf buffer (about 50 uA) then drops at
+most 5.7 mV on its rail. Every row segment that ends at a macro column also
+gets one pair on its first or last sites, derived from the macro positions
+in the database, so the pin logic and the trunk buffers beside the bank pins
+and the metadata pins sit under a strap. A pair that would come within
+spacing of a regular strap is moved past it, into the rows.
 
-A single ``BUFx24`` or ``BUFx16f`` (about 50 uA) is covered by the 5.4 um
-pitch wherever it stands. A cluster like the one in channel 0 is not, and
-must stay within about 1.3 um of an M5 pair to remain below 6 mV. Route-5's
-clusters stand at the channel ends, under the end pairs, and the worst VSS
-point of the estimate below is still the channel 0 cluster. If a later
-tree puts several trunk buffers together elsewhere, the tree stage should
-move them onto the sites under the nearest pair.
+The first grid of this design had pairs every 5.4 um. Its routed run
+(route-6) met twice as many router markers beside the supply as route-5 on
+the stock grid, because every strap takes a V2 to V4 stack on every rail of
+its net, and those stacks' M3 and M4 pads crowd the pin access of the cells
+below. The 8.1 um pitch takes a third of those stacks away. On route-5's
+placement it was estimated at 1.67% on VDD and 1.35% on VSS, against 1.21%
+and 1.07% for 5.4 um pairs (run record "Power grid from the route-5
+current").
+
+A cluster of trunk buffers like the one in channel 0 must stay within
+about 1.3 um of a strap of each net to remain below 6 mV. Route-5's
+clusters stand at the channel ends, under the end pairs. If a later tree
+puts several trunk buffers together elsewhere, the tree stage should move
+them onto the sites under the nearest strap.
 
 Each M5 crossing of a rail then feeds about 13 uA through 20 ohm, 0.3 mV.
 
@@ -878,15 +885,17 @@ Over metadata and rings    11.1 / 31.0%   5.3 / 13.7%    12.9 / 29.5%
 East region                4.3 / 9.1%     7.3 / 7.7%     6.0 / 6.1%
 =========================  =============  =============  =============
 
-Route-5 used about 18% of M5 for signals, so the channels and the east
-region keep about 70% of M5 free. M6 over the banks is unchanged. The new
-M5 pairs also add a via stack from M2 to M5 at every rail they cross, which
-takes M3 and M4 sites. That cost was not measured.
+The "new" column is the 5.4 um grid of route-6. At 8.1 um the M5 share over
+standard cells is two thirds of it (about 7.5% in the channels and 6% in
+the east region). Route-5 used about 18% of M5 for signals, so M5 keeps
+room either way. The cost that matters is the V2 to V4 stack at every rail
+that a strap crosses, which takes M3 and M4 sites at the cells' pins, and
+route-6's markers are its measure (above).
 
-With route-5's placement and power, the estimate of the grid is 8.5 mV
-(1.21%) on VDD and 7.5 mV (1.07%) on VSS, against 39.1 and 51.0 mV for the
-stock grid (run record "Power grid from the route-5 current"). The sign-off
-figure comes from the next routed run.
+With route-5's placement and power, the estimate of the 8.1 um grid is
+1.67% on VDD and 1.35% on VSS, against 5.59% and 7.28% for the stock grid
+(run record "Power grid from the route-5 current"). The sign-off figure
+comes from the next routed run.
 
 Scan and test
 -------------

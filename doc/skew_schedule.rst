@@ -137,6 +137,16 @@ window it would lengthen is not the worst. The hold it would take up costs
 little in buffers: hold repair with ideal clocks on the legal placement put
 in 2,123 buffers, 1.0% of the standard-cell area, against a limit of 10%.
 
+The question was read again on ``route-6`` after global-route repair, group
+by group (run record "Skew offsets on route-6"). Every bank takes at most
+14 to 24 ps early before its address pins fail setup, and at most 13.5 to
+78 ps late before its write data fails hold at FF. The FIFO write sides
+have more than 188 ps of setup both ways but only 8 to 18 ps of FF hold,
+so their window is about 15 ps either way. No group holds the block's worst
+path, so no offset raises the worst slack, and none is taken. An offset
+below 15 ps could not be placed reliably anyway, because the feeds land
+within 15 ps of their plan at best.
+
 The feeds did not hold 50 ps either. With the feed at the pin and its source
 picked from the tree by arrival, the first trial on a development build gave
 offsets from -25 to +56 ps at FF against the planned 50 ps, because the early

@@ -19,7 +19,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 over standard cells: one VDD and one VSS strap in every 8.1 um, spread
+# evenly. Each strap takes a V2 to V4 stack on every rail of its net, and at
+# route-6's 5.4 um pairs those stacks' M3 and M4 pads stood in 349 of the
+# 2,548 markers of its third routing round, against 170 of 1,773 at the
+# stock 10.8 um (runs/power_grid.rst).
+set core_m5_pitch 8.1
+set core_m5_step [expr {$core_m5_pitch / 2.0}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing [expr {$core_m5_step - 0.12}] \
+    -pitch $core_m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
@@ -28,7 +36,7 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 
 # Channel edges
 # The clock trunk buffers and the SRAM pin logic crowd the rows beside each
 # macro column, so every row segment that ends at one gets an M5 pair on its
-# end sites. A pair that would come within spacing of a regular pair is
+# end sites. A pair that would come within spacing of a regular strap is
 # moved past it, into the rows.
 set edges {}
 foreach inst [$block getInsts] {
@@ -42,7 +50,7 @@ foreach inst [$block getInsts] {
     }
 }
 foreach {x direction} [lsort -unique -stride 2 -real -index 0 $edges] {
-    set regular [expr {$core_lx + 0.3 + 5.4 * round(($x - $core_lx - 0.3) / 5.4)}]
+    set regular [expr {$core_lx + 0.3 + $core_m5_step * round(($x - $core_lx - 0.3) / $core_m5_step)}]
     if {abs($x - $regular) < 0.45} {
         set x [expr {$regular + 0.45 * $direction}]
     }

@@ -270,10 +270,35 @@ beside the SRAM pins lost M2 and M3 room to the grid. That is a reading of
 where the markers and the straps lie, not a measured cause. The next grid should
 keep the row-end pairs, which the drop at the channel edges needs, and take
 the regular M5 pitch in the channels and the east region back towards
-10.8 um, where the estimate leaves margin (``runs/power_grid.rst``). The third round took 28 min 18 s and left 2,548 markers (``route-5``:
+10.8 um, where the estimate leaves margin (``runs/power_grid.rst``).
+
+The third round took 28 min 18 s and left 2,548 markers (``route-5``:
 1,773 after its third and last round): 1,176 in the east region, 476 in
 channel 1, 427 in the west strip, 207 and 208 in channels 0 and 2. The
-router continues without a round cap; no later figure of it was in when
-this was written.
+route was stopped in its fourth round, so ``route-6`` has no routed
+database.
+
+The marker report of the third round names the supply in 349 markers
+against 170 in ``route-5``'s last, 297 of them M3 spacing to a VDD or VSS
+shape, which on M3 can only be a pad of a V2 to V4 stack. Most of the rest
+are M2 end-of-line keep-out between signal nets (1,122), which the grid
+touches only through the M3 sites that its stacks take from the pin
+escapes.
+
+=================================  ==========  ==========
+Third round, by kind               route-5     route-6
+=================================  ==========  ==========
+with a supply net                  170         349
+M2, signal nets only               1,166       1,725
+other                              437         474
+total                              1,773       2,548
+=================================  ==========  ==========
+
+The grid of ``route-7`` therefore keeps the row-end pairs and places one
+VDD and one VSS strap in every 8.1 um of M5 over standard cells, spread
+evenly, instead of a pair every 5.4 um. That removes a third of the stacks.
+The 10.8 um pitch would remove half, but leaves a rail up to 5.4 um from
+its strap, and the east region already read 17.6 mV at that pitch on the
+stock grid.
 
 .. image:: ../doc/images/route6_markers_round1.png

@@ -132,6 +132,34 @@ M6 in the channels grows because its straps now run the full channel width
 between the two end pairs. M8 takes no signal tracks, since signals stop at
 M7.
 
+M5 pitch after route-6
+----------------------
+
+``route-6`` was the first routed run on this grid. After three rounds of
+detailed routing its marker report named a supply net in 349 markers,
+against 170 in ``route-5`` on the stock grid, and 297 of them were M3
+spacing to the pad of a V2 to V4 stack (``closure.rst``). Every M5 strap
+takes such a stack on every rail of its net, and at 5.4 um pairs the
+channels and the east region held twice the stacks of the stock grid.
+
+From ``route-7`` on, the regular M5 over standard cells is one VDD and one
+VSS strap in every 8.1 um, spread evenly (``-spacing 3.93``), and the
+row-end pairs stay. A study variant with the same 8.1 um M5 and row-end
+pairs, on route-5's placement with the instance power of its sign-off run,
+gave:
+
+=======  ======  ======  ========================================
+Grid     VDD     VSS     M5 share in the channels
+=======  ======  ======  ========================================
+5.4 um   1.43%   1.10%   13.6 to 14.6%
+8.1 um   1.67%   1.35%   10.4 to 11.7%
+=======  ======  ======  ========================================
+
+That variant also had M6 over the banks at 21.6 um and the metadata M7 at
+4.32 um, where the flow keeps 10.8 um and 4.2 um, so its figures stand for
+the change of pitch and not for the flow's grid. The flow's grid at 8.1 um
+is estimated on ``route-7``'s own placement below, once it exists.
+
 What was not checked
 --------------------
 

@@ -109,4 +109,5 @@ the core_clk paths), ``clock_tree.rst`` (trees, SRAM feeds, scan order,
 global route), ``route.rst`` (detailed route, the global-route trials and the first
 full pass), ``signoff.rst`` (the first whole sign-off run), ``power_grid.rst`` (the
 grid designed from the current), ``closure.rst`` (``route-6``),
-``eco.rst`` (the post-route repair stage).
+``eco.rst`` (the post-route repair stage), ``skew_offsets.rst`` (offsets
+read group by group on ``route-6``).
