@@ -41,5 +41,6 @@ signoff: gds
 # sign-off, and every own check on its bad input (the layout ones on the
 # placed database)
 ci: GPL_TIMING_DRIVEN := 0
+ci: NUM_CORES := 8
 ci: bench flow-ci signoff-early check-floorplan-cases check-reset-x
 	$(MAKE) --no-print-directory own-checks-cases CHECK_DB=$(CI_PLACED_DB)

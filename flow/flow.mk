@@ -1,7 +1,9 @@
 # Physical flow of baikal_rpb through global route, included by the top Makefile
 
 FLOW_BUILD ?= build/flow
-NUM_CORES := 8
+# Every stage runs on 12 threads, and CI's on 8 beside its bench run. A
+# target-specific value would also reach every stage built for that target.
+NUM_CORES := 12
 FIFO_DEPTH ?= 6
 STAGE_TIMEOUT ?= 3h
 
@@ -111,9 +113,8 @@ $(eval $(call stage_rule,5_1_global_route,$(RESULTS)/4_4_cts_repair.odb $(CLOCKE
 $(eval $(call stage_rule,5_2_detail_route,$(RESULTS)/5_1_global_route.odb,detail_route))
 
 
-# Detailed routing runs alone, on 12 threads, to the router's own end
-$(RESULTS)/5_2_detail_route.odb: NUM_CORES := 12
-$(RESULTS)/5_2_detail_route.odb: STAGE_TIMEOUT := 4h
+# Detailed routing runs to the router's own end
+$(RESULTS)/5_2_detail_route.odb: private STAGE_TIMEOUT := 4h
 $(eval $(call stage_rule,final,$(RESULTS)/5_2_detail_route.odb $(CLOCKED),final))
 
 # GDS

@@ -96,9 +96,11 @@ if {![llength $sources]} {
 # whose arrival, plus the feed (feed_delay and an Elmore M5 wire of 19 ohm
 # and 0.17 fF per micron), lands the pin on the registers' mean at the fast
 # corner. A pin that misses by more than 8 ps at either corner is moved with
-# its miss as a correction, twice at most, and keeps its best source.
+# its miss as a correction, four times at most, and keeps its best source.
+# The feed's delay with its wire to the pin came to 33 to 42 ps at FF in
+# route-7, so the estimate starts from 33 ps.
 set feed_master [$db findMaster BUFx4_ASAP7_75t_L]
-set feed_delay 13.0
+set feed_delay 33.0
 # Sources are aimed 10 ps early, since an early pin can be delayed by a
 # buffer ahead of its feed and a late one only by a longer wire to an
 # earlier source.
@@ -149,6 +151,13 @@ proc feed_miss {pin} {
     return [expr {abs($slow) > abs($fast) ? $slow : $fast}]
 }
 
+# An early miss counts only beyond the 30 ps that the delay buffers below
+# can take up. In route-7, bank 0 kept a source 99 ps late at SS over one
+# 110 ps early.
+proc feed_cost {miss} {
+    return [expr {$miss >= 0 ? $miss : max(0.0, -$miss - 30.0)}]
+}
+
 set feeds {}
 foreach iterm $sram_pins {
     set inst [$iterm getInst]
@@ -173,7 +182,7 @@ set_cell_padding
 detailed_placement
 estimate_parasitics -placement
 
-for {set pass 1} {$pass <= 2} {incr pass} {
+for {set pass 1} {$pass <= 4} {incr pass} {
     set moved 0
     set updated {}
     foreach entry $feeds {
@@ -181,7 +190,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         set miss [feed_miss $pin]
         set current [[$feed findITerm A] getNet]
-        if {abs($miss) < abs($best_miss)} {
+        if {[feed_cost $miss] < [feed_cost $best_miss]} {
             set best $current
             set best_miss $miss
         }
@@ -210,7 +219,7 @@ foreach entry $feeds {
     lassign $entry feed iterm correction best best_miss
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set miss [feed_miss $pin]
-    if {abs($best_miss) < abs($miss) && $best ne [[$feed findITerm A] getNet]} {
+    if {[feed_cost $best_miss] < [feed_cost $miss] && $best ne [[$feed findITerm A] getNet]} {
         feed_from $feed $best
         incr restored
     }
