@@ -176,7 +176,7 @@ The project needs the installed `signoff` command, which is its sign-off. It als
 
 ## Test command
 
-    make ci
+    make -j2 -Otarget ci THREADS=7
 
 `.ci/run` calls it on a clean clone, in about 40 minutes (38.5 minutes in the latest rehearsal with an empty HOME, at commit 01aa755, while a flow run shared the machine). It runs `signoff run signoff/baikal_rpb.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, legalization and scan stitching (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check `scripts/check_floorplan.tcl` on the stitched database, `signoff run --early` on it, the floorplan check on its three bad inputs, the four-state reset check, and every own check on its bad input.
 
