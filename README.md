@@ -150,7 +150,7 @@ Open (each stands in `signoff/pending` with its figure; `runs/closure.rst` recor
 - Post-route repair stage (`flow/eco.tcl`, not in `make`): on a copy of `route-5` it repairs setup, slews and hold in both modes (setup +7.4 ps, hold +8.0 ps at FF in func and shift, no slew over its limit) and reroutes only the 602 touched nets globally, with every other net's guides cleared. The detailed route then still visits the whole block in its first round, breaks 501 untouched nets and crashes, so the stage writes no database yet (`runs/eco.rst`).
 - The flow read the constraints before any parasitics, so the register that the SDC picks as its clock's mean could lie far from the mean. From the next run, every stage after the tree estimates the parasitics first.
 - Shift mode in OpenROAD leaves the FIFO storage registers untimed (13,008 endpoints behind clock gates whose test enable is held at 1), so the flow's own shift reading covers only the other registers; sign-off times them all.
-- CI takes about 40 minutes (38.5 in the latest rehearsal, at commit 01aa755, beside a flow run), against its 20-minute aim.
+- CI takes about 31 minutes (30.7 in the latest rehearsal, beside a flow run), against its 20-minute aim; synthesis and the flow to the stitched placement are its longest path.
 
 ## Release 1.0
 
@@ -178,7 +178,7 @@ The project needs the installed `signoff` command, which is its sign-off. It als
 
     make -j2 -Otarget ci THREADS=7
 
-`.ci/run` calls it on a clean clone, in about 40 minutes (38.5 minutes in the latest rehearsal with an empty HOME, at commit 01aa755, while a flow run shared the machine). It runs `signoff run signoff/baikal_rpb.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, legalization and scan stitching (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check `scripts/check_floorplan.tcl` on the stitched database, `signoff run --early` on it, the floorplan check on its three bad inputs, the four-state reset check, and every own check on its bad input.
+`.ci/run` calls it on a clean clone. The bench run and the flow run side by side (`-j2`), the bench's `signoff` run on 7 threads and the flow stages on 8, and `-Otarget` keeps each target's output together. The latest rehearsal with an empty HOME, at commit 4e6b31d under `nice -n 10` beside a flow run, took 30.7 minutes, of which synthesis took 12.8 minutes (6.6 minutes on an idle machine). It runs `signoff run signoff/baikal_rpb.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, legalization and scan stitching (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check `scripts/check_floorplan.tcl` on the stitched database, `signoff run --early` on it, the floorplan check on its three bad inputs, the four-state reset check, and every own check on its bad input.
 
 CI places without the placer's timing-driven passes (`GPL_TIMING_DRIVEN=0`), which took 32 of its 64 minutes; global placement now takes 3 minutes there. Those passes move cells and add buffers for timing, but every check that CI makes on the placed database (constraints, macros, supplies, utilization within two points, keep-outs, pin sides, orientations, chains and routing layers) holds either way, and the stage's content stamp records the choice, so a CI database is never taken for a `make signoff` one.
 
