@@ -150,6 +150,52 @@ clock_tree_synthesis \
     -apply_ndr none \
     -repair_clock_nets
 
+# Trunk buffers beside their sinks
+# The upper levels of the tree are laid on an H pattern that ignores the
+# SRAM columns, so a buffer whose spot lies over a macro is legalized into
+# the next channel and drives its leaves across the macro. In route-7 the
+# level-4 buffer of channel 0's north half stood 73 um from its leaves, in
+# channel 1, and they came 60 ps after the mean at SS. Each buffer of the
+# core_clk register tree above the leaves that stands more than 20 um from
+# the centre of its sinks is moved there, the deepest level first.
+set moved_trunk 0
+foreach level {4 3 2 1} {
+    foreach inst [$block getInsts] {
+        if {![regexp "^clkbuf_${level}_.*core_clk_regs\$" [$inst getName]]} {
+            continue
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set box [[$iterm getInst] getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+        }
+        if {$count < 2} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {$sum_x / $count - ([$box xMax] - [$box xMin]) / 2.0}]
+        set y [expr {$sum_y / $count - ([$box yMax] - [$box yMin]) / 2.0}]
+        set distance [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / $dbu}]
+        if {$distance > 20.0} {
+            puts [format "Trunk buffer %s moved %.1f um to %.1f %.1f" [$inst getName] $distance \
+                [expr {$x / $dbu}] [expr {$y / $dbu}]]
+            $inst setLocation [expr {round($x)}] [expr {round($y)}]
+            incr moved_trunk
+        }
+    }
+}
+if {$moved_trunk} {
+    set_cell_padding
+    detailed_placement
+}
+
 # West strip tap
 # The group's own tree latency is read on the build clock. The tap is the
 # core_clk tree net nearest the group root whose arrival at SS, with 0.45 ps
