@@ -79,13 +79,25 @@ whose buffers are named ``clkbuf_*_core_clk``, and a register tree, named
 clock pin on a BUFx4 of its own, ``sram_clk_feed_*``, placed at the pin,
 because the pin's 25 fF would slow a whole leaf. The feed's input joins the
 net of the ungated tree whose fast-corner arrival, with the feed and an
-Elmore estimate of its wire, lands the pin at its planned latency. Feeds
-that miss by more than 8 ps at either corner are moved in up to two more
-passes, and each keeps the best source it has seen. A feed wire is slower
+Elmore estimate of its wire, lands the pin at its planned latency. The
+feed with its wire to the pin takes about 33 ps at FF. Feeds that miss by
+more than 8 ps at either corner are moved in up to four more passes, and
+each keeps the best source it has seen, where an early miss counts only
+beyond the 30 ps that up to four BUFx2 (SLVT) buffers ahead of the feed can
+then take up. A feed wire is slower
 at SS than the buffers around it, so a feed tuned at FF alone landed up to
 36 ps late at SS in ``route-5``. The source is now judged at both corners,
 and a micron of feed wire weighs 0.5 ps of error instead of 0.2 ps, which
 favours sources near the pin.
+
+The upper levels of the register tree are laid on an H pattern that does
+not see the SRAM columns. A trunk buffer whose spot falls over a macro is
+legalized into the next channel and then drives its leaves across the
+macro, and in ``route-7`` the leaves of channel 0 came up to 62 ps after
+the mean at SS that way. The stage therefore moves every trunk buffer that
+stands more than 20 um from the centre of its sinks to that centre, the
+deepest level first, before it reads any arrival (``runs/closure.rst``,
+section "Route-7").
 
 Clusters of at most 40 um replace the 60 um of the earlier trees. On
 ``route-5``'s placement they cut the latest ``core_clk`` register by 30 ps at

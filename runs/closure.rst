@@ -302,3 +302,71 @@ its strap, and the east region already read 17.6 mV at that pitch on the
 stock grid.
 
 .. image:: ../doc/images/route6_markers_round1.png
+
+Route-7
+-------
+
+``route-7`` is ``make signoff`` on the flow of route-6 with three changes:
+M5 over standard cells at one VDD and one VSS strap per 8.1 um
+(``power_grid.rst``), the whole west strip on the crossbar group's tree,
+and the constraints read after the first parasitic estimate in every stage
+after the trees. Synthesis was reused (same netlist as route-6). Every
+stage ran on 12 threads, because the detailed route's thread count was set
+for that target and make passed it on to every stage built for it. The
+flow now sets 12 for every stage (CI: 8).
+
+Global placement took 27 min 4 s, and repair after placement ended at
++0.8 ps. The trees and the repairs after them then had to be run three
+times.
+
+SRAM feeds
+   The first tree stage left two bank pins far late at SS, ``u_bank0_hi``
+   by 88.8 ps and ``u_bank2_lo`` by 67.1 ps, and its hold repair took 6,295
+   buffers. The stage took the feed buffer at 13 ps, where with its wire
+   it measured 33 to 42 ps at FF, so its first picks were all late, and its
+   corrections overshot to sources 50 to 110 ps early. The best-source rule
+   then kept the late source. The stage now starts from 33 ps, corrects four
+   times instead of twice, and counts an early miss only beyond the 30 ps
+   that its delay buffers can take. On a copy of the tree database all 18
+   pins landed within 12.4 ps of the register mean at both corners, and
+   the second pass of the stage gave the same figures. Its hold repair took
+   5,055 buffers.
+
+Trunk buffers
+   The second global route read -399.2 ps setup on 681 endpoints before
+   repair (route-6: -281.5 ps on 797), with the launch clock of the worst
+   path at 410.8 ps. A global route of the same database on its own gave
+   the register clock pins a mean of 355.4 ps and 1,360 registers 40 to
+   80 ps after it. On the placement estimate the same tail stood 30 to
+   62 ps after a mean of 336.0 ps, on 56 leaves in channel 0, the south of
+   channel 2 and a few east. Their level-4 buffers stood in the next
+   channel, across an SRAM column:
+
+   ::
+
+      clknet_4_5__leaf_core_clk_regs   n=17 driver (132,139) sinks' centre (78,159)
+      clknet_4_2__leaf_core_clk_regs   n=14 driver (145,56)  sinks' centre (190,40)
+      clknet_4_1__leaf_core_clk_regs   n=17 driver (126,55)  sinks' centre (95,60)
+
+   ``clkbuf_leaf_70``'s input arrived at 355.0 ps at SS, against 285.5 ps
+   for a leaf fed from a level-4 buffer beside it. The tree stage now moves
+   every trunk buffer of the register tree that stands more than 20 um
+   from the centre of its sinks to that centre, deepest level first
+   (16 buffers here). On a copy of the placement:
+
+   ==========================================  ============  ============
+   core_clk registers at SS, placement RC      before        after
+   ==========================================  ============  ============
+   mean                                        336.0 ps      332.4 ps
+   latest                                      398.3 ps      380.3 ps
+   earliest                                    306.6 ps      308.9 ps
+   more than 30 ps after the mean              1,308         33
+   ==========================================  ============  ============
+
+   The latest register is still 30 ps over the 350 ps insertion limit on
+   this estimate, before the routed wires add about 20 ps. The first 75 ps
+   at SS are spent between the ``core_clk`` pin on the north edge and the
+   tree root at the centre of the block, and the tree then has five levels
+   of buffers. Neither was changed in this run.
+
+The third pass of the tree stages runs with both fixes.

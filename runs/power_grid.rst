@@ -157,8 +157,18 @@ Grid     VDD     VSS     M5 share in the channels
 
 That variant also had M6 over the banks at 21.6 um and the metadata M7 at
 4.32 um, where the flow keeps 10.8 um and 4.2 um, so its figures stand for
-the change of pitch and not for the flow's grid. The flow's grid at 8.1 um
-is estimated on ``route-7``'s own placement below, once it exists.
+the change of pitch and not for the flow's grid. The estimate was also
+run on ``route-7``'s database after the SRAM clock stage, and stopped as
+it should:
+
+::
+
+   ir_estimate: 101.90 of 115.69 mW matched to instances, 149.90 mW with the macro figures
+   Error: ir_estimate.tcl, 88 ir_estimate: less than 99% of the listed power matches the database
+
+The new trees and repair buffers carry new names, so route-5's power no
+longer fits, and the flow's grid at 8.1 um is measured first by the
+sign-off run on ``route-7``.
 
 What was not checked
 --------------------
