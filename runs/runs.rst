@@ -26,7 +26,8 @@ sign-1   (j)      6      sign-off            -314.9    -77.8     -10.2  0       
 eco-1    (k)      6      detailed route                                                       90,149   346.5 x 192.2
 route-5  (l)      6      detailed route (3)  -14.2     -0.1      +7.9   0         1,773       90,787   349.0 x 192.2
 sign-2   (m)      6      sign-off            -9.9      -0.02     -0.3   0         1,429       90,787   349.0 x 192.2
-route-6  (n)      6      global route        -25.5     -0.08     +4.2   0                     90,591   348.9 x 192.2
+route-6  (n)      6      detailed route (3)  -25.5     -0.08     +4.2   0         2,548       90,591   348.9 x 192.2
+route-7  (o)      6      global route        -384.2    -31.7     -24.7  0                     90,591   348.9 x 192.2
 =======  =======  =====  ==================  ========  ========  =====  ========  ==========  =======  =============
 
 (a) The RTL of commit 183cd02 with ``FIFO_DEPTH`` 8, before the flow
@@ -95,7 +96,14 @@ taken back.
 (n) ``make`` from synthesis on the flow of commit 01aa755, the frozen
 outline with every fix that ``sign-2`` pointed to (``closure.rst``). WNS,
 TNS and hold are those after repair at global route. Its detailed route
-runs without a round cap from the global-route database of that flow.
+runs without a round cap from the global-route database of that flow,
+and was stopped in its fourth round.
+
+(o) ``make signoff`` on the flow of commit d2e75c0 with the netlist of
+``route-6``: M5 at 8.1 um, the whole west strip on the crossbar group's
+tree, SRAM feeds and trunk buffers as in ``closure.rst`` (section
+"Route-7"), whose tree stages ran three times. WNS, TNS and hold are those
+at global route before its repair, with global-route RC.
 
 ``ci-1`` ended in a failed early sign-off (11 cells of the unlegalized
 placement over 30 um from a tap, on the blocked bank bands). ``ci-2`` is the
