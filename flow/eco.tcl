@@ -20,8 +20,7 @@ set eco_setup_margin 5
 set eco_hold_margin 8
 set eco_slew_margin 10
 set eco_max_rerouted_percent 3.0
-set eco_route_rounds 0
-set eco_route_attempts 3
+set eco_route_rounds 5
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -149,6 +148,229 @@ proc is_signal_net {net} {
     return [expr {$net ne "NULL" && ![$net isSpecial]
                   && [$net getSigType] ni {POWER GROUND}
                   && [$net getTermCount] > 1}]
+}
+
+# Wire decoding
+# The router reads a special net from its special wiring only, so a routed
+# net that must stay as it is gets a copy of its wire as special boxes. The
+# walk follows odb's dbWireShapeItr, which Tcl cannot reach, over the raw
+# opcodes (odb/dbWireCodec.h). Extraction orders the wires, so they hold
+# junctions and terminal marks too.
+proc wire_point {wire index} {
+    set block [$wire getBlock]
+    set tech [$block getTech]
+    set look_x 1
+    set look_y 1
+    set look_layer 1
+    set x 0
+    set y 0
+    set layer NULL
+    while 1 {
+        set opcode [$wire getOpcode $index]
+        set operand [$wire getData $index]
+        switch [expr {$opcode & 0x1F}] {
+            0 - 1 {
+                if {$look_layer} {
+                    set layer [odb::dbTechLayer_getTechLayer $tech $operand]
+                    if {!$look_x && !$look_y} {
+                        return [list $x $y $layer]
+                    }
+                    set look_layer 0
+                }
+                incr index -1
+            }
+            2 {
+                set index $operand
+            }
+            4 {
+                if {$look_x} {
+                    set look_x 0
+                    set x $operand
+                    if {!$look_y && !$look_layer} {
+                        return [list $x $y $layer]
+                    }
+                }
+                incr index -1
+            }
+            5 {
+                if {$look_y} {
+                    set look_y 0
+                    set y $operand
+                    if {!$look_x && !$look_layer} {
+                        return [list $x $y $layer]
+                    }
+                }
+                incr index -1
+            }
+            7 - 8 {
+                if {$look_layer} {
+                    set via [wire_via $wire $opcode $operand]
+                    if {$opcode & 0x80} {
+                        set layer [$via getTopLayer]
+                    } else {
+                        set layer [$via getBottomLayer]
+                    }
+                    if {!$look_x && !$look_y} {
+                        return [list $x $y $layer]
+                    }
+                    set look_layer 0
+                }
+                incr index -1
+            }
+            default {
+                incr index -1
+            }
+        }
+    }
+}
+
+proc wire_via {wire opcode operand} {
+    set block [$wire getBlock]
+    if {($opcode & 0x1F) == 7} {
+        return [odb::dbVia_getVia $block $operand]
+    }
+    return [odb::dbTechVia_getTechVia [$block getTech] $operand]
+}
+
+# Special boxes for every segment, via and patch of a net's wire. The router
+# reads a special box as a centre line and a width, so a box is laid along
+# an even side, and a box odd both ways is laid as two.
+proc hold_wire {net} {
+    set wire [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set shape [odb::dbShape]
+    set length [$wire length]
+    set layer NULL
+    set half_width 0
+    set rule_width 0
+    set points 0
+    set x 0
+    set y 0
+    set extension 0
+    set has_extension 0
+    set boxes 0
+    set index 0
+    while {$index < $length} {
+        set opcode [$wire getOpcode $index]
+        set operand [$wire getData $index]
+        incr index
+        set segment 0
+        switch [expr {$opcode & 0x1F}] {
+            0 - 1 - 13 {
+                set layer [odb::dbTechLayer_getTechLayer [[$wire getBlock] getTech] $operand]
+                set points 0
+                set half_width [expr {[$layer getWidth] >> 1}]
+            }
+            2 {
+                lassign [wire_point $wire $operand] x y layer
+                set extension 0
+                set has_extension 0
+                set points 0
+                set half_width [expr {[$layer getWidth] >> 1}]
+            }
+            3 {
+                set rule [[$net getNonDefaultRule] getLayerRule $layer]
+                set half_width [expr {[$rule getWidth] >> 1}]
+                set rule_width 1
+            }
+            4 - 5 {
+                if {($opcode & 0x1F) == 4} {
+                    set next_x $operand
+                    if {$points == 0} {
+                        set opcode [$wire getOpcode $index]
+                        set next_y [$wire getData $index]
+                        incr index
+                    } else {
+                        set next_y $y
+                    }
+                    set across VERTICAL
+                } else {
+                    set next_x $x
+                    set next_y $operand
+                    set across HORIZONTAL
+                }
+                set next_extension 0
+                set next_has_extension 0
+                if {$opcode & 0x80} {
+                    set next_extension [$wire getData $index]
+                    set next_has_extension 1
+                    incr index
+                }
+                if {[incr points] > 1} {
+                    set width $half_width
+                    if {!$rule_width && [$layer getDirection] eq $across} {
+                        set width [expr {[$layer getWrongWayWidth] / 2}]
+                    }
+                    $shape setSegment $x $y $extension $has_extension $next_x $next_y \
+                        $next_extension $next_has_extension $width $half_width $layer
+                    set segment 1
+                }
+                set x $next_x
+                set y $next_y
+                set extension $next_extension
+                set has_extension $next_has_extension
+            }
+            6 {
+                incr points
+                if {$opcode & 0x80} {
+                    set extension $operand
+                    set has_extension 1
+                } elseif {$has_extension} {
+                    set extension 0
+                    set has_extension 0
+                } elseif {$points > 1} {
+                    $shape setSegment $x $y $extension 0 $x $y 0 0 $half_width $half_width $layer
+                    set segment 1
+                }
+            }
+            7 - 8 {
+                set via [wire_via $wire $opcode $operand]
+                if {$opcode & 0x80} {
+                    set layer [$via getTopLayer]
+                } else {
+                    set layer [$via getBottomLayer]
+                }
+                if {!$rule_width} {
+                    set half_width [expr {[$layer getWidth] >> 1}]
+                }
+                set extension 0
+                set has_extension 0
+                odb::dbSBox_create $swire $via $x $y COREWIRE
+                incr boxes
+            }
+            14 {
+                set offsets [list $operand]
+                for {set i 0} {$i < 3} {incr i} {
+                    lappend offsets [$wire getData $index]
+                    incr index
+                }
+                lassign $offsets left bottom right top
+                $shape setSegmentFromRect [expr {$x + $left}] [expr {$y + $bottom}] \
+                    [expr {$x + $right}] [expr {$y + $top}] $layer
+                set segment 1
+            }
+        }
+        if {!$segment} {
+            continue
+        }
+        set box_layer [$shape getTechLayer]
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        set dx [expr {$x1 - $x0}]
+        set dy [expr {$y1 - $y0}]
+        if {$dy % 2 == 0 && ($dy <= $dx || $dx % 2)} {
+            odb::dbSBox_create $swire $box_layer $x0 $y0 $x1 $y1 COREWIRE 1
+        } elseif {$dx % 2 == 0} {
+            odb::dbSBox_create $swire $box_layer $x0 $y0 $x1 $y1 COREWIRE 2
+        } else {
+            odb::dbSBox_create $swire $box_layer $x0 $y0 [expr {$x1 - 1}] $y1 COREWIRE 2
+            odb::dbSBox_create $swire $box_layer [expr {$x0 + 1}] $y0 $x1 $y1 COREWIRE 2
+        }
+        incr boxes
+    }
+    return $boxes
 }
 
 # Router markers by kind, layer and box in database units
@@ -334,33 +556,24 @@ dict for {name signature} $signatures_before {
     }
 }
 
-# Only the touched nets keep guides. The router never rips up a net
-# without guides, so every other net keeps its wires as they are. Their
-# guides are kept aside for a net that the router later needs to reroute.
+# Touched nets lose their wires, and every other routed net is held
 set touched {}
+set held {}
 set wires_destroyed 0
-array set kept_guides {}
 foreach net [$block getNets] {
-    if {![is_signal_net $net]} {
+    if {[$net isSpecial]} {
         continue
     }
     set name [$net getName]
-    if {[dict exists $touched_names $name] || [$net getWire] eq "NULL"} {
+    if {[is_signal_net $net] && ([dict exists $touched_names $name] || [$net getWire] eq "NULL")} {
         lappend touched $net
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr wires_destroyed
         }
-        continue
+    } elseif {[$net getWire] ne "NULL"} {
+        lappend held $net
     }
-    set guides {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    set kept_guides($name) $guides
-    $net clearGuides
 }
 
 set unguided {}
@@ -379,60 +592,94 @@ if {$rerouted_percent > $eco_max_rerouted_percent} {
     error "eco: [llength $touched] nets to route, over $eco_max_rerouted_percent% of the design"
 }
 
-# Incremental detailed route
-# Each of the first three rounds visits the whole block while other nets
-# have wires, so only the first one is run. Pin access is redone for the
-# whole block, and a pin of an untouched net can lose its last access point
-# beside a new cell (DRT-1231). That net's wires are then destroyed and its
-# guides given back, and the route starts again.
-set route_start [clock seconds]
-set attempt 1
-while 1 {
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route \
-            -output_drc $build_dir/reports/5_3_route_drc.rpt \
-            -output_maze $build_dir/logs/5_3_maze.log \
-            -droute_end_iter $eco_route_rounds \
-            -verbose 1
-    } message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-        break
+# Held nets
+# The router rewrites every regular net that has a wire, and its first
+# rounds then visit the whole block with every net (eco-2). A held net is
+# made special for the route, with a copy of its wire as special boxes,
+# which the router keeps as fixed shapes. Its own wire is detached, since
+# the router destroys every wire that is not FIXED before it writes its
+# nets back, and its guides are set aside, since the router reads guides
+# of regular nets only. The preferred access points of its pins are
+# cleared too, or the write-back of the new access points crashes on them.
+set hold_start [clock seconds]
+set held_wires [dict create]
+set held_lengths [dict create]
+set held_boxes 0
+foreach net $held {
+    set name [$net getName]
+    set wire [$net getWire]
+    incr held_boxes [hold_wire $net]
+    dict set held_wires $name $wire
+    dict set held_lengths $name [$wire length]
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
     }
-    set pins {}
-    foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-        lappend pins $pin
+    set kept_guides($name) $guides
+    $net clearGuides
+    foreach iterm [$net getITerms] {
+        $iterm clearPrefAccessPoints
     }
-    if {![llength $pins] || [incr attempt] > $eco_route_attempts} {
-        error "eco: detailed route failed: $message"
-    }
-    foreach pin [lsort -unique $pins] {
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-            set net [[$block findBTerm $pin] getNet]
-        } else {
-            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        }
-        set name [$net getName]
-        eco_note "ECO DRT-1231 on $pin: net $name rerouted"
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        if {[info exists kept_guides($name)]} {
-            foreach guide $kept_guides($name) {
-                lassign $guide layer via_layer x0 y0 x1 y1
-                odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
-            }
-            unset kept_guides($name)
-            lappend touched $net
-        }
-    }
+    $wire detach
+    $net setSpecial
 }
+eco_note [format "ECO hold: %d nets held as %d special boxes in %d s" \
+    [llength $held] $held_boxes [expr {[clock seconds] - $hold_start}]]
+
+# The timer is cleared for the route to keep the peak under 20 GB. The
+# figures after the reroute read the constraints and parasitics again.
+sta::clear_sta
+
+# Detailed route of the touched nets
+# The first two rounds, and every few rounds after them one that rips up
+# every net in its workers, visit the whole block however few nets are
+# routed, 3.5 to 6.5 min each on four threads here, so the rounds are
+# capped.
+set route_start [clock seconds]
+detailed_route \
+    -output_drc $build_dir/reports/5_3_route_drc.rpt \
+    -output_maze $build_dir/logs/5_3_maze.log \
+    -droute_end_iter $eco_route_rounds \
+    -verbose 1
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
 
-# New router markers
+# Release the held nets
+foreach net $held {
+    set name [$net getName]
+    $net destroySWires
+    $net clearSpecial
+    [dict get $held_wires $name] attach $net
+    foreach guide $kept_guides($name) {
+        lassign $guide layer via_layer x0 y0 x1 y1 congested
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+    }
+}
+array unset kept_guides
+
+# Bad inputs from tests/cases (ECO_PATCH), laid over the routed database
+if {[info exists ::env(ECO_PATCH)]} {
+    foreach patch $::env(ECO_PATCH) {
+        source $patch
+    }
+}
+
+# Checks of the route
+# A held net whose wire changed or vanished counts as rewritten.
+set rewritten {}
+foreach net $held {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$wire length] != [dict get $held_lengths [$net getName]]} {
+        lappend rewritten [$net getName]
+    }
+}
+set unrouted {}
+foreach net $touched {
+    if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
 set markers_after [marker_keys_from_report $build_dir/reports/5_3_route_drc.rpt]
 set new_markers {}
 dict for {key sources} $markers_after {
@@ -440,23 +687,37 @@ dict for {key sources} $markers_after {
         lappend new_markers [list {*}$key $sources]
     }
 }
-eco_note [format "ECO route: %d nets routed in %.1f min over %d attempts; %d markers before, %d after, %d new" \
-    [llength $touched] $route_minutes $attempt [dict size $markers_before] \
-    [dict size $markers_after] [llength $new_markers]]
+eco_note [format "ECO route: %d nets routed in %.1f min; %d markers before, %d after, %d new; %d held wires rewritten, %d touched nets unrouted" \
+    [llength $touched] $route_minutes [dict size $markers_before] [dict size $markers_after] \
+    [llength $new_markers] [llength $rewritten] [llength $unrouted]]
 foreach marker [lrange $new_markers 0 19] {
     eco_note "ECO new marker: $marker"
 }
 
 check_antennas -report_file $build_dir/reports/5_3_antennas.rpt
 
+set failures {}
 if {[llength $new_markers]} {
-    write_db $results_dir/5_3_eco_failed.odb
-    error "eco: the reroute left [llength $new_markers] new router markers"
+    lappend failures "the reroute left [llength $new_markers] new router markers"
 }
-write_db $results_dir/5_3_eco.odb
+if {[llength $rewritten]} {
+    lappend failures "[llength $rewritten] held nets were rewritten: [lrange $rewritten 0 9]"
+}
+if {[llength $unrouted]} {
+    lappend failures "[llength $unrouted] touched nets have no wires: [lrange $unrouted 0 9]"
+}
+if {[llength $failures]} {
+    foreach failure $failures {
+        eco_note "ECO failed: $failure"
+    }
+    write_db $results_dir/5_3_eco_failed.odb
+    set spef_file $results_dir/5_3_eco_failed.spef
+} else {
+    write_db $results_dir/5_3_eco.odb
+    set spef_file $results_dir/5_3_eco.spef
+}
 
-# Extracted timing after the reroute
-set spef_file $results_dir/5_3_eco.spef
+# Extracted timing after the reroute, of a failed route too
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef_file
 read_mode func
@@ -464,3 +725,7 @@ report_figures "func after reroute"
 write_clocked_report 5_3_eco
 read_mode shift
 report_shift_figures "shift after reroute"
+
+if {[llength $failures]} {
+    error "eco: [join $failures {; }]"
+}

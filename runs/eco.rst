@@ -4,12 +4,15 @@ Post-route ECO stage
 The ECO stage (``flow/eco.tcl``) sits between detailed route and the final
 stage. It reads the routed database, extracts it, repairs slews, setup and
 hold on the extracted parasitics, legalizes only the cells that the repair
-added or changed, and reroutes only the nets that those cells touch. Every
-other net keeps its wires. The figures below come from the trial ``eco-2``
-on a copy of ``route-5`` in ``build/eco_dev``, on four threads. In that
-trial the repair and the global side of the reroute worked, but the
-detailed router broke the wires of untouched nets, so the stage has not yet
-written a database (section "Detailed route in eco-2").
+added or changed, and reroutes only the nets that those cells touch. For
+that route every other routed net is held: it is made special for the
+route and carries a copy of its wire as special wiring, which the router
+keeps as fixed shapes, and it gets its own wire back afterwards. The
+figures below come from ``eco-3``, the stage as it now stands, on a copy
+of ``route-5`` in ``build/eco_dev``, on four threads. In that run the repair and the
+route worked, but the route left 14 shorts that the routed database did not
+have, so the stage failed its marker check and has not yet written
+``5_3_eco.odb`` (section "eco-3 on route-5").
 
 =========  ============================================  ==============================
 Direction  File                                          Note
@@ -21,13 +24,30 @@ work       ``$(RESULTS)/5_3_eco_before.spef``            extraction before the r
 report     ``reports/5_3_eco_steps.rpt``                 figures after each step
 report     ``reports/5_3_eco.rpt``                       timing report after the reroute
 report     ``reports/5_3_route_drc.rpt``                 router markers after the reroute
+report     ``reports/5_3_antennas.rpt``                  antenna check after the reroute
+report     ``reports/5_3_congestion.rpt``                incremental global route
+log        ``logs/5_3_maze.log``                         router maze log
 =========  ============================================  ==============================
 
 The stage fails when the reroute leaves a router marker that the routed
-database did not have, when more than 3% of the signal nets would be
-rerouted, when a touched net has no guides, and when the legalized
-placement fails any check but padding. A failed reroute is written to
-``5_3_eco_failed.odb`` for inspection.
+database did not have, when a held net comes back with a different wire,
+when a touched net is left without wires, when more than 3% of the signal
+nets would be rerouted, when a touched net has no guides, and when the
+legalized placement fails any check but padding. A failed reroute is
+written to ``5_3_eco_failed.odb`` with its extraction
+(``5_3_eco_failed.spef``) and its timing figures, for inspection.
+
+The environment variable ``ECO_PATCH`` names bad inputs from
+``tests/cases``, which the stage sources after the route and before its
+checks. Each must make its own check fail:
+
+==============================  =================================================
+Case                            Check that must fail
+==============================  =================================================
+``eco_marker_moved.tcl``        new router marker (one input marker, 1 nm over)
+``eco_held_rewritten.tcl``      held net rewritten (its wire removed)
+``eco_touched_unrouted.tcl``    touched net without wires
+==============================  =================================================
 
 How OpenROAD 26Q2 reroutes a routed block
 ------------------------------------------
@@ -35,7 +55,7 @@ How OpenROAD 26Q2 reroutes a routed block
 We read the global router, detailed router and resizer sources and the
 command bodies of the installed ``openroad`` (``info body``). The public
 sources read are not tagged 26Q2, so each point below was checked against
-what the trial printed.
+what the trials printed.
 
 Global route. ``global_route -start_incremental`` on a database with wires
 builds the router afresh, but hands FastRoute only the nets without wires
@@ -52,31 +72,57 @@ written only for the nets that it routed (``saveGuides``).
 
 Detailed route does not remove guides, so the routed database still holds
 the guides of the first global route on every net, 1,204,804 guides on all
-102,799 signal nets of ``route-5``. The detailed router reads the guides of
-every net (``src/drt/src/io/GuideProcessor.cpp``, ``readGuides``), and
-track assignment lays a wire along every guide
-(``src/drt/src/ta/FlexTA_init.cpp``, ``FlexTAWorker::initIroutes``). That is
-what made ``eco-1`` route the whole block again (record "Detailed route,
-global-route trials and the first full pass", section "eco-1"). Its
-detailed route read 1,263,996 guides, the old ones and the new ones.
+102,799 signal nets of ``route-5``. Track assignment lays a wire along
+every guide (``src/drt/src/ta/FlexTA_init.cpp``,
+``FlexTAWorker::initIroutes``), which is what made ``eco-1`` route the
+whole block again (record "Detailed route, global-route trials and the
+first full pass", section "eco-1").
 
-Detailed route. A net whose wire is ``ROUTED`` or ``FIXED`` is read with
-initial routing (``src/drt/src/io/io.cpp``). If any net has it, the first
-three iterations run in the ``INCR`` rip-up mode, which routes only the
-nets without it (``src/drt/src/dr/FlexDR.cpp``, ``FlexDR::main``, and the
-worker's ``route_queue_init_queue``). A worker never rips up a net without
-guides in any mode (``canRipup``, in the worker sources
-``src/drt/src/dr/FlexDR_init.cpp`` and ``FlexDR_maze.cpp``). The stage
-therefore clears the guides of every untouched net before the detailed
-route, and the router can then move only the touched ones. Pin access runs
-again for the whole block unless ``-no_pin_access`` is given. The
-incremental global route asks the detailed router for the pin access of
-changed cells, but only in a session where pin access has already run
-(``TritonRoute::updateDirtyPAData``), so the stage lets the detailed route
-do it. In ``eco-2`` it took 49 s. A pin with no access point in a worker
-stops the router with ``DRT-1231`` (``FlexDRWorker::initNet_term``). The
-stage then destroys that net's wires, gives it back its old guides and
-routes again, at most twice.
+Detailed route. A regular net whose wire is ``ROUTED`` is read with
+initial routing, a ``FIXED`` one as fixed, and a special net from its
+special wiring only (``src/drt/src/io/io.cpp``, ``updateNetRouting``). If
+any net has initial routing, the first three rounds run in the ``INCR``
+rip-up mode, in which every worker of the whole block loads the wires of
+every routed net in its area but routes only the nets without them
+(``src/drt/src/dr/FlexDR_init.cpp``, ``initNetObjs`` and
+``initNets_searchRepair``, and ``FlexDR_maze.cpp``,
+``route_queue_init_queue``). When it ends, the router destroys every wire
+that is not ``FIXED``, held by a special net or not, and writes back every
+regular net from its own copy (``io::Writer::updateDb`` and
+``updateDbConn``). A special net is left out of that write-back, and its
+special wiring stands in every worker as fixed shapes. That is what the
+stage uses. A held net has its wire detached during the route
+(``dbWire::detach``, ``attach`` afterwards), since the write-back would
+destroy it otherwise.
+
+The router misreads wires that extraction has ordered. ``extract_parasitics``
+rewrites every wire with junctions and terminal marks. In the database
+written just before the detailed route of ``eco-2``
+(``5_3_pre_route.odb``), 43,748 nets hold junctions, against none in the
+routed database. The router's own check (``drt::check_drc``) over a box of
+14 by 12 um at (0, 160) um found no marker in the routed database and
+25,038 in the one after extraction, among them 9,110 shorts, 8,401
+``Rect Only`` and 4,180 ``Min Area``. Of the shorts, 250 are against the
+supply rails and 109 against cells. Extraction changes the encoding of the
+wires and not their shapes, so we take these for shapes that the router
+reads into ordered wires, and that as the cause of the markers by the
+million and the 501 broken nets of ``eco-2``, whose router loaded every
+routed net in that form. The stage therefore
+never lets the router read a held wire. Its copy as special wiring is laid
+shape by shape from odb's own decoding of the wire (``dbWireShapeItr``,
+followed over the raw opcodes of ``odb/dbWireCodec.h``, since Tcl cannot
+reach the iterator). Where the router goes wrong inside its reader was not
+traced.
+
+Pin access runs for the changed cells inside the detailed route and writes
+the new access points back. With held nets, that write-back stopped the
+router with ``DRT-0300`` (first run of ``eco-3``) and crashed in
+``dbITerm::setAccessPoint`` when ``pin_access`` ran on its own. Once the
+preferred access points of the held nets' pins were cleared before the
+route, it wrote back cleanly (trial ``hold-3``), so the stage does that. Running ``pin_access`` first and the route with ``-no_pin_access``
+avoids that too, but each worker then loads the access points of every
+pin, and the first tenth of the first round took 5 min instead of 36 s
+(trial ``hold-2``, stopped).
 
 Resizer. ``repair_timing`` on a routed design sets the parasitics source to
 ``detailed_routing`` (its command body), and the estimator then updates the
@@ -126,11 +172,15 @@ The steps, in order:
    ``global_route -end_incremental -allow_congestion`` routes the dirty nets.
 #. The touched nets are those of new, removed, moved or resized cells, the
    old and new nets of each reconnected pin, and every signal net left
-   without wires. Their wires are destroyed, and every other net loses its
-   guides (kept in memory for ``DRT-1231``).
-#. ``detailed_route`` with ``-droute_end_iter`` 0 (one round), the marker
-   check, ``check_antennas`` and ``write_db``, then a new extraction with
-   func and shift figures.
+   without wires. Their wires are destroyed.
+#. Every other net with a wire is held. It gets its wire copied as special
+   boxes, its guides are set aside, the preferred access points of its pins
+   are cleared, its wire is detached and the net is made special. The
+   timer is cleared to keep the peak of the route under 20 GB.
+#. ``detailed_route`` with ``-droute_end_iter 5`` (six rounds). The held
+   nets then lose their special boxes and get back their wires and guides.
+#. The checks of the route, ``check_antennas`` and ``write_db``, then a new
+   extraction with func and shift figures.
 
 The SDC helper that ``func.sdc`` and ``shift.sdc`` source refuses a second
 input delay with a reference pin on a port, and keeps that record in Tcl,
@@ -138,165 +188,177 @@ so the stage clears the record together with the timer. The SPEF read in
 steps 3 and 4 is the one from before the repair, so the nets that the
 repair made have no parasitics there until the reroute.
 
-The figures of the two corners differ from sign-off's on port paths. The
-SDC helper picks as reference the register nearest the mean arrival at
-every loaded corner, and sign-off loads one corner at a time. At FF the
-sign-off hold miss into ``u_port0/pending_seq[1]`` (-0.27 ps) reads
-+5.8 ps in the stage, and the shift hold of ``u_write_port.in_mask[3]``
-reads -13.3 ps against sign-off's -8.1 ps. The hold margin of 8 ps covers
-that difference.
+A special box is read by the router as a centre line and a width, so each
+box is laid along a side of even length. A patch of 18 by 3 nm, which the
+router writes on M3, is therefore laid upright. A box odd both ways would
+be laid as two overlapping boxes, and none was met.
 
-eco-2 on route-5
+The rounds are capped because the first two, and every few rounds after
+them one that rips up all nets of its workers, visit the whole block however
+few nets are routed. In ``eco-3`` they took 9:00, 10:07, 0:19, 0:09, 0:08 and 4:36
+(min:s), 24:22 in all, with pin access of the changed cells in 25 s.
+
+Route trials of this round
+--------------------------
+
+``eco-2`` cleared the guides of every untouched net and ran one round of
+``detailed_route``, which walked the whole block in the ``INCR`` mode,
+counted markers by the million, broke 501 untouched nets and crashed after
+100 minutes and 22.3 GB. The trials below ran on ``5_3_pre_route.odb``,
+the database that ``eco-2`` wrote just before its detailed route (602
+nets to route), on four threads.
+
+=========  ==========================================  =========================================
+Trial      Route                                       Printed
+=========  ==========================================  =========================================
+guides-1   old guides put back on all 102,493 routed   like ``eco-2``: 10% with 0 markers at
+           nets, plain ``detailed_route``, one round   5:07 (10.0 GB), 20% at 15:36 (18.0 GB),
+                                                       stopped at 21.1 GB after 20.6 min
+hold-1     every routed net held, pin access in the    269, 35, 24, 19, 19, 17 markers, rounds
+           route, rounds to the router's own end       of 6:39 and 6:29, then 8 to 17 s with
+                                                       3:51 and 3:18 among them, stopped at
+                                                       17 markers after 23 min (15.0 GB)
+hold-2     as hold-1, ``pin_access`` first and the     10% with 0 markers at 5:00 (9.3 GB),
+           route with ``-no_pin_access``               against 0:36 in hold-1, stopped
+hold-3     as hold-1, held wires detached and their    269 markers in 9.3 min (9.8 GB), all
+           pins' access points cleared, one round      602 nets routed, no held wire changed
+hold-4     as hold-3, and the 362 held nets whose M1   1,832 markers (529 shorts) in 17.5 min
+           or M2 shapes cross a changed cell rerouted  (13.4 GB), against 269 (153 shorts)
+=========  ==========================================  =========================================
+
+``guides-1`` read 1,206,312 guides and behaved as ``eco-2`` did with
+4,257, so clearing the guides was not what made the round walk the whole
+block. The plain recipe with ``-no_pin_access``, or with ``pin_access``
+run first, was not tried in the ``INCR`` form. Each such run takes 20
+minutes to the 20 GB limit, and by then the ordered wires explained the
+markers (section "How OpenROAD 26Q2 reroutes a routed block"). Whether the
+plain recipe works on wires that were never ordered, with the SPEF
+extracted in another session, is open.
+
+The first run of the stage as it now stands, before the write-back fix,
+routed in six rounds (322, 35, 21, 15, 15 and 14 markers, 20.0 min, 19.9
+GB at its peak) and then stopped with ``DRT-0300``. All 14 markers left were M2 shorts
+between a net that the repair made and a held net.
+
+eco-3 on route-5
 ----------------
 
-The repair ran as follows (``5_3_eco_steps.rpt``). Setup is at SS, hold at
-FF and SS, and slews and loads count pins over their limit.
+The input figures differ from those of ``eco-2`` because the stages after
+the tree now estimate wire parasitics before they read the constraints
+(commit d1c1feb), which moves the port budgets. The repair ran as follows
+(``5_3_eco_steps.rpt``). Setup is at SS, hold at FF and SS, and slews count
+pins over their limit.
 
 ========================  =========  ========  =============  =============  ==========
 Step                      Setup      Failing   Hold FF        Hold SS        Slews SS/FF
 ========================  =========  ========  =============  =============  ==========
-before (func)             -8.86 ps   2         -0.16 ps (1)   +15.82 ps      8 / 2
-repair_design             -8.86 ps   2         -0.16 ps (1)   +15.82 ps      0 / 0
-setup, sizing             +7.37 ps   0         -0.16 ps (1)   +15.82 ps      0 / 0
-setup, buffers            +7.37 ps   0         -0.16 ps (1)   +15.82 ps      0 / 0
-func hold                 +7.37 ps   0         +8.02 ps       +18.70 ps      0 / 0
-shift, before                                  -9.42 ps (39)  +13.21 ps      2 / 0
+before (func)             -11.22 ps  3         -1.71 ps (2)   +15.29 ps      8 / 2
+repair_design             -11.22 ps  3         -1.71 ps (2)   +15.29 ps      0 / 0
+setup, sizing             +5.02 ps   0         -1.71 ps (2)   +15.29 ps      0 / 0
+setup, buffers            +5.02 ps   0         -1.71 ps (2)   +15.29 ps      0 / 0
+func hold                 +5.02 ps   0         +8.01 ps       +24.28 ps      0 / 0
+shift, before                                  -6.74 ps (32)  +23.50 ps      2 / 0
 shift hold                                     +8.05 ps       +24.28 ps      2 / 0
-func after repair         +7.37 ps   0         +8.02 ps       +18.70 ps      2 / 0
+func after repair         +2.24 ps   0         +7.55 ps       +24.28 ps      2 / 0
+func after reroute        +0.45 ps   0         +5.25 ps       +24.28 ps      0 / 0
+shift after reroute                            +7.58 ps       +24.28 ps      0 / 0
 ========================  =========  ========  =============  =============  ==========
 
 ::
 
    [INFO RSZ-0034] Found 15 slew violations.
-   [INFO RSZ-0038] Inserted 17 buffers in 15 nets.
-   [INFO RSZ-0051] Resized 15 instances: 0 up, 0 up match, 0 down, 15 VT
-   [INFO RSZ-0098] No setup violations found
-   [INFO RSZ-0046] Found 104 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 110 hold buffers.
+   [INFO RSZ-0038] Inserted 18 buffers in 15 nets.
+   [INFO RSZ-0051] Resized 3 instances: 0 up, 0 up match, 0 down, 3 VT
+   [INFO RSZ-0032] Inserted 144 hold buffers.
    ECO shift before             output hold SS  -68.68 ps, 771 of 838 outputs failing
-   [INFO RSZ-0046] Found 134 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 169 hold buffers.
+   [INFO RSZ-0032] Inserted 152 hold buffers.
 
-The slews and the setup miss into ``u_write_port.write_data[71]`` were
-closed by 17 buffers and 15 Vt swaps, so the buffered setup pass found
-nothing to do. Hold took 110 buffers in func and 169 in shift. Shift output
-hold stands at -68.7 ps on 771 of 838 outputs, where sign-off read -77.2 ps
-on 772, and is left to the clock trees. The two slews after the mode changes
-are on nets that the repair reconnected, which keep the stale parasitics of
-the SPEF until the reroute (``STA-1651``).
+Three Vt swaps closed the setup misses, and hold took 144 buffers in func
+and 152 in shift. Shift output hold stands at -68.7 ps on 771 of 838
+outputs and is left to the clock trees. The two slews after the mode
+changes are on nets that the repair reconnected, which keep the stale
+parasitics of the SPEF until the reroute (``STA-1651``).
 
-The legalizer moved 311 cells by 17.9 um at most. The incremental global
-route then routed the dirty nets.
+The legalizer moved cells by 18.9 um at most, and the incremental global
+route routed the dirty nets. The route then ran on the held block:
 
 ::
 
-   [INFO GRT-0009] rerouting 571 nets.
-   [INFO GRT-0018] Total wirelength: 5767 um
-   ECO reroute: 311 cells added, removed, moved or resized, 319 reconnected; 602 of 102799 signal nets to route (0.59%), 0 wires destroyed
+   [INFO GRT-0009] rerouting 598 nets.
+   ECO reroute: 317 cells added, removed, moved or resized, 334 reconnected; 617 of 102799 signal nets to route (0.60%), 0 wires destroyed
+   ECO hold: 102496 nets held as 2161035 special boxes in 82 s
+   [INFO DRT-0199]   Number of violations = 322.
+   [INFO DRT-0199]   Number of violations = 35.
+   [INFO DRT-0199]   Number of violations = 21.
+   [INFO DRT-0199]   Number of violations = 15.
+   [INFO DRT-0199]   Number of violations = 15.
+   [INFO DRT-0199]   Number of violations = 14.
+   ECO route: 617 nets routed in 25.0 min; 1773 markers before, 14 after, 14 new; 0 held wires rewritten, 0 touched nets unrouted
+   ECO new marker: Short M2 237163 25416 237227 25434 {net:net13232 net:net25530}
+   ECO failed: the reroute left 14 new router markers
 
-All 602 touched nets had already lost their wires to the global router's
-updates, so the stage destroyed none itself. The first run of the stage
-also counted every net of a reconnected cell and gave 1,647 nets (1.60%).
-The count above is that of the stage as it now stands.
+Every touched net was routed and every held net came back with the wire it
+had, but all 14 markers left are M2 shorts between a net that the repair
+made (named ``net25470`` to ``net25722``) and a held net, the same 14 as
+in the first run. The router cannot move a held net, and in six rounds it
+found no way around them. ``check_antennas`` found 0 net and 0 pin
+violations. The stage then wrote ``5_3_eco_failed.odb`` and
+its extraction, and timed them.
 
-Detailed route in eco-2
------------------------
+======================  ==================  =================  =================  ==================
+Figure                  route-5, sign-off   before the repair  after the repair   after the reroute
+======================  ==================  =================  =================  ==================
+setup at SS             -9.9 ps (2)         -11.22 ps (3)      +2.24 ps           +0.45 ps
+hold at FF, func        -0.27 ps (2)        -1.71 ps (2)       +7.55 ps           +5.25 ps
+hold at FF, shift       -8.1 ps (19)        -6.74 ps (32)      +8.05 ps           +7.58 ps
+output hold, shift, SS  -77.2 ps (772)      -68.7 ps (771)     not repaired       -68.5 ps (771)
+slews over 320 ps       8 SS, 2 TT/FF       8 SS, 2 FF         2 SS               0
+router markers          1,429 (sign-off)    1,773                                 14 new
+======================  ==================  =================  =================  ==================
 
-The first run of the stage, set then for two rounds, reached the detailed
-route after 18 minutes. The router read only the guides of the touched
-nets, and pin access and track assignment were short.
-
-::
-
-   [INFO DRT-0267] cpu time = 00:03:02, elapsed time = 00:00:49, memory = 7724.57 (MB), peak = 7812.91 (MB)
-   [INFO DRT-0157] Number of guides:     26681
-   [INFO DRT-0184] Done with 10999 vertical wires in 13 frboxes and 9805 horizontal wires in 7 frboxes.
-
-Its first round, however, counted markers by the million while it walked
-the whole block.
-
-::
-
-       Completing 30% with 1480202 violations.
-       elapsed time = 00:29:06, memory = 26371.77 (MB).
-
-It was stopped there, at 27 GB, with 52 minutes spent in all. The stage
-written up to the reroute (602 nets) was then run again, its database
-written just before the detailed route, and one round of detailed route
-was run on that database alone.
-
-::
-
-   [INFO DRT-0157] Number of guides:     4257
-       Completing 30% with 1514224 violations.
-       elapsed time = 00:26:07, memory = 20161.24 (MB).
-       Completing 100% with 3867429 violations.
-       elapsed time = 01:39:07, memory = 21244.62 (MB).
-   Error: checkConnectivity break, net bank_read_data\[908\]
-   Error: checkConnectivity break, net core_clk
-   Command terminated by signal 11
-
-The router's own connectivity check then found 501 nets broken, none of
-them among the 602 that it routed (296 are ``bank_read_data`` bits, the
-others include ``core_clk`` and the ``cfg_`` ports), and printed 14,887
-lines ``pin not visited``. It then crashed, after 100 minutes and 22.3 GB.
-In this round the router rewrote untouched nets it was never meant to
-route. The routed database itself reads clean to the router: its own
-check (``drt::check_drc``) over a 50 um square at (100, 60) um found 126
-markers where the database stores 110, and the same after ``pin_access``.
-The cause inside the router was not found. A worker dumped with
-``detailed_route_debug -dump_dr`` could not be replayed by
-``detailed_route_run_worker`` (``input stream error``), since its run had
-been stopped.
-
-What each round costs follows from the same runs. While other nets have
-wires, the router takes its first three rounds in the ``INCR`` mode over
-the whole block. The first took 99 minutes on four threads here, against
-42 minutes on twelve for ``route-5``'s first full round, and the next two
-visit every worker the same way. The stage therefore runs one round.
-
-======================  ==================  =================  ==================
-Figure                  route-5, sign-off   before the repair  after the repair
-======================  ==================  =================  ==================
-setup at SS             -9.9 ps (2)         -8.86 ps (2)       +7.37 ps
-hold at FF, func        -0.27 ps (2)        -0.16 ps (1)       +8.02 ps
-hold at FF, shift       -8.1 ps (19)        -9.42 ps (39)      +8.05 ps
-output hold, shift, SS  -77.2 ps (772)      -68.7 ps (771)     not repaired
-slews over 320 ps       8 SS, 2 TT/FF       8 SS, 2 FF         0
-router markers          1,429 (sign-off)    1,773              not routed
-======================  ==================  =================  ==================
-
-The figures after the repair are the stage's own, on the SPEF from before
-the repair with the new nets unextracted. Sign-off's shift figures come from
-its later run of the timing checks alone on ``route-5``. The stage took
-18 min 19 s up to the reroute (1,099 s, 7.1 GB).
+The figures before and after the repair are the stage's own, on the SPEF
+from before the repair with the new nets unextracted, and those after the
+reroute on its new extraction. Sign-off's shift figures come from its later
+run of the timing checks alone on ``route-5``. The stage took 62.5 min on
+four threads (3,752 s) with a peak of 18.9 GB, about 24 min of it up to
+the hold, 25.0 min in the route and 11 min for the extraction and timing
+of the failed database.
 
 What failed or went unchecked
 -----------------------------
 
-- The detailed route breaks untouched nets and crashes, so the stage wrote
-  no ``5_3_eco.odb`` and its checks after the route (new markers, antennas,
-  extraction after the reroute) never ran on a real result. Two ways are
-  left to try: wires marked ``FIXED``, which the router reads as fixed nets
-  (``src/drt/src/io/io.cpp``), or a full detailed route of every net from
-  the old guides, which is no ECO.
-- The marker comparison was run on ``route-5``'s own marker report against
-  its database (1,773 markers, none new), on a copy with one marker moved
-  by one database unit (one new) and on a copy with a garbled line (the
-  stage stops). These bad inputs are not kept in ``tests/cases``, which
-  this change does not touch. The
-  limit of 3% rerouted nets, the check for touched nets without guides and
-  the ``DRT-1231`` retry were never triggered.
+- The stage does not pass yet. Its route leaves 14 M2 shorts between new
+  nets and held nets, which its marker check reports, so no
+  ``5_3_eco.odb`` was written and the final stage still reads
+  ``5_2_detail_route.odb``.
+- Why the router found no way around the 14 held nets was not examined.
+  The next step is a second route in which the held nets named by a new
+  marker lose their wires and are routed as well, as the sign-off notes do
+  for ``DRT-1231``. It was not written, since each full run of the stage
+  takes about 50 minutes.
+- The finding on ordered wires rests on one box of 14 by 12 um, compared
+  between the routed database and the one after the repair and
+  extraction. A database that differs from the routed one by the ordering
+  alone was not checked, and the plain recipe was not tried on wires that
+  were never ordered.
+- The special copy of the wires was compared with the copy of the first
+  version of the converter on 20,000 nets (no difference), not with an
+  independent decoding. The layout written after the reroute was not
+  streamed, nor checked by sign-off.
+- The held nets come back without the preferred access points of their
+  pins, which only a later detailed route would use.
+- Of the stage's checks, only the marker check was seen to fail, on the
+  real result of ``eco-3``. The cases ``eco_held_rewritten.tcl`` and
+  ``eco_touched_unrouted.tcl`` (and ``eco_marker_moved.tcl``) were written
+  but not run, since each run of the stage takes about 50 minutes. The
+  marker comparison itself was seen in ``eco-2`` to find one marker moved
+  by one database unit and to stop on a garbled line.
 - The placement check fails its padding test on 3,110 cells after the
   locked legalization, although the same check passes on ``route-5`` and
   after a legalization with every cell locked. The stage lets that one
   check through. Why the neighbours of moved cells fail it was not found.
-- ``sta::clear_sta`` between modes ran twice in each run without fault.
-  The SDC helper warns that OpenSTA can crash some time after an input
-  delay with a reference pin is deleted, and that was not ruled out.
-- Between the mode changes the repaired nets have stale or no parasitics,
-  so the figures after the repair are estimates until the reroute is
-  extracted.
-- A round of the detailed route held 20 to 27 GB, on a machine that other
-  runs share. Nothing was run on twelve threads, and no sign-off run has
-  seen an ECO'd database.
+- ``sta::clear_sta`` ran five times in ``eco-3`` without fault. The SDC
+  helper warns that OpenSTA can crash some time after an input delay with
+  a reference pin is deleted, and that was not ruled out.
+- Nothing was run on twelve threads, and no sign-off run has seen an
+  ECO'd database.
