@@ -369,4 +369,26 @@ Trunk buffers
    tree root at the centre of the block, and the tree then has five levels
    of buffers. Neither was changed in this run.
 
-The third pass of the tree stages runs with both fixes.
+The third pass of the tree stages ran with both fixes. All 18 SRAM clock
+pins landed within 11.5 ps of the register mean at SS and FF, the tree
+repair put in 5,604 hold buffers and ended at +5.3 ps setup and +7.7 ps
+hold, and shift-mode hold read +22.9 ps at SS and +8.0 ps at FF, each
+corner on its own.
+
+Global route took 33 min 49 s, against 2 h 15 min in ``route-6``. It needed
+12 extra rounds and ended without overflow. Repair then took setup from
+-384.2 ps to +4.1 ps and put in 470 hold buffers:
+
+=========================  ==================  ==================
+core_clk at global route   before repair       after repair
+=========================  ==================  ==================
+setup at SS                -384.2 ps (292)     +4.1 ps
+after ``repair_design``    -150.1 ps (259)
+hold at FF                 -24.7 ps (62)       +7.4 ps
+=========================  ==================  ==================
+
+The worst paths before repair were weak cells in the sequencers driving 20
+to 27 fF of global-route wire to the ring and bank address pins, which
+``repair_design`` and 135 resized cells with 20 buffers closed. Without the
+late leaves of ``route-6`` the hold repair had 435 endpoints to mend
+instead of 779, and the route did not stall on it.

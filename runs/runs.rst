@@ -27,7 +27,7 @@ eco-1    (k)      6      detailed route                                         
 route-5  (l)      6      detailed route (3)  -14.2     -0.1      +7.9   0         1,773       90,787   349.0 x 192.2
 sign-2   (m)      6      sign-off            -9.9      -0.02     -0.3   0         1,429       90,787   349.0 x 192.2
 route-6  (n)      6      detailed route (3)  -25.5     -0.08     +4.2   0         2,548       90,591   348.9 x 192.2
-route-7  (o)      6      global route        -384.2    -31.7     -24.7  0                     90,591   348.9 x 192.2
+route-7  (o)      6      global route        +4.1      0         +7.4   0                     90,591   348.9 x 192.2
 =======  =======  =====  ==================  ========  ========  =====  ========  ==========  =======  =============
 
 (a) The RTL of commit 183cd02 with ``FIFO_DEPTH`` 8, before the flow
@@ -103,7 +103,8 @@ and was stopped in its fourth round.
 ``route-6``: M5 at 8.1 um, the whole west strip on the crossbar group's
 tree, SRAM feeds and trunk buffers as in ``closure.rst`` (section
 "Route-7"), whose tree stages ran three times. WNS, TNS and hold are those
-at global route before its repair, with global-route RC.
+after repair at global route, with global-route RC (-384.2 ps, -31.7 ns
+and -24.7 ps before it).
 
 ``ci-1`` ended in a failed early sign-off (11 cells of the unlegalized
 placement over 30 um from a tap, on the blocked bank bands). ``ci-2`` is the

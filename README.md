@@ -4,7 +4,7 @@ Baikal-RPB is the zero-copy transmit buffer and replay engine of one PCIe switch
 
 ![Routed layout of run route-5, drawn from its final DEF by flow/layout_image.py: the six bank SRAMs in three mirrored columns, the metadata and ring columns, the standard-cell density in grey, M6 signal wires in blue and long M4 and M5 signal wires in orange](doc/images/layout_routed.png)
 
-The block is not signed off. The latest whole sign-off run (`sign-2`, on run `route-5`, the flow of commit 5aacb2b on the RTL of commit 101479d) gave SIGNOFF FAIL, and every miss stands in `signoff/pending` with its figure and cause. Run `route-6`, the flow of commit 01aa755 on the frozen outline with the fixes that `sign-2` pointed to, was stopped in its fourth detailed-routing round (2,548 markers after the third). Run `route-7` (`make signoff` on the flow of commit d2e75c0) carries the fixes that route-6 pointed to and has reached global route; no sign-off run has been made on it yet. No release has been made.
+The block is not signed off. The latest whole sign-off run (`sign-2`, on run `route-5`, the flow of commit 5aacb2b on the RTL of commit 101479d) gave SIGNOFF FAIL, and every miss stands in `signoff/pending` with its figure and cause. Run `route-6`, the flow of commit 01aa755 on the frozen outline with the fixes that `sign-2` pointed to, was stopped in its fourth detailed-routing round (2,548 markers after the third). Run `route-7` (`make signoff` on the flow of commit d2e75c0) carries the fixes that route-6 pointed to and has reached detailed routing, with setup +4.1 ps and hold +7.4 ps after repair at global route; no sign-off run has been made on it yet. No release has been made.
 
 ## Targets and results
 
@@ -26,7 +26,7 @@ Each figure names its run; `runs/runs.rst` gives each run's commit and `runs/` i
 | core_clk registers after the tree (SS, placement RC) | latest at most 350 ps | mean 332.4 ps, latest 380.3 ps (copy of `route-7`'s placement, same tree stage) | `route-7` |
 | shift-mode hold after the tree (placement RC, one corner at a time) | 0 | +22.9 ps at SS, +8.0 ps at FF (`route-5` sign-off: -77.2 ps) | `route-7` |
 | global-route overflow | none | 0 | `route-7` |
-| setup and hold at global route after repair (SS, FF) | 0 | -25.5 ps on 8 core_clk endpoints (bank 0 address), ports positive, after -281.5 ps before repair; hold +4.2 ps, 605 hold buffers. `route-7` before repair: -384.2 ps on 292 endpoints, hold -24.7 ps | `route-6` |
+| setup and hold at global route after repair (SS, FF) | 0 | +4.1 ps, every clock positive, after -384.2 ps on 292 endpoints before repair; hold +7.4 ps, 470 hold buffers (`route-6`: -25.5 ps after repair) | `route-7` |
 | detailed-route markers | none; a first round below a few thousand | 43,171, 4,628 and 2,548 after the first three rounds (`route-5`: 36,855, 3,615 and 1,773, where it was capped); stopped in the fourth | `route-6`, `route-5` |
 | setup, signoff, func (SS) | 0 | -9.9 ps on 2 endpoints | `sign-2` |
 | hold, signoff, func (FF) | 0 | -0.27 ps on 2 endpoints | `sign-2` |
@@ -145,7 +145,7 @@ Open (each stands in `signoff/pending` with its figure; `runs/closure.rst` recor
 
 - Sign-off: `route-7` must be routed, taken through the final stage and signed off. Its figures so far are in the table above.
 - Routing, DRC and LVS (`sign-2`: 1,429 router markers and 97 shorts, 47 DRC markers, 78 LVS shorts). `route-6`'s rounds ended with 43,171, 4,628 and 2,548 markers against `route-5`'s 36,855, 3,615 and 1,773. M2 end-of-line keep-out leads, and its third round named a supply net in 349 markers against 170, most of them M3 spacing to the pads of the via stacks under the 5.4 um M5 pairs. `route-7` runs on M5 at 8.1 um. The routing is not ready by the measure of a first round below a few thousand.
-- Setup: `route-7` reads -384.2 ps on 292 endpoints at global route before its repair (`route-6`: -281.5 ps on 797, -25.5 ps after repair). The worst paths are weak cells driving 20 to 27 fF of global-route wire in the sequencers, ending on the ring and bank address pins.
+- Setup and hold after routing: `route-7` ends global-route repair at +4.1 ps setup and +7.4 ps hold; the routed and extracted figures are not in yet.
 - Clock tree: after the trunk buffer move the latest `core_clk` register is 380.3 ps at SS on the placement estimate, against 350 ps, at a mean of 332.4 ps. About 75 ps of it lies between the `core_clk` pin on the north edge and the tree root at the block's centre, and the tree has five levels below the root. The root path and the levels are not yet planned for the limit.
 - IR drop: the grid at 8.1 um must be measured by sign-off on `route-7`.
 - Post-route repair stage (`flow/eco.tcl`, not in `make`): on a copy of `route-5` it repairs setup, slews and hold in both modes (setup +7.4 ps, hold +8.0 ps at FF in func and shift, no slew over its limit) and reroutes only the 602 touched nets globally. The detailed route of the touched nets alone has not yet left every other net's wires as they were (`runs/eco.rst`).
@@ -194,10 +194,10 @@ CI places without the placer's timing-driven passes (`GPL_TIMING_DRIVEN=0`), whi
 | legalization, scan stitching, repair, detailed placement | 7 min 58 s | 11 min 44 s |
 | clock trees | 10 min 50 s (third pass) | 27 min 59 s |
 | SRAM clocks, scan reorder, tree repair | 19 min 13 s | 11 min 22 s |
-| global route with repair | running | 2 h 15 min 2 s |
-| detailed route | not reached | 47 min 56 s, 56 min 13 s and 28 min 18 s for the first three rounds; stopped in the fourth |
+| global route with repair | 33 min 49 s | 2 h 15 min 2 s |
+| detailed route | running | 47 min 56 s, 56 min 13 s and 28 min 18 s for the first three rounds; stopped in the fourth |
 
-The route-5 run took 2 h 2 min for three capped rounds of detailed routing, and 59 minutes for the whole `signoff` run. Up to global route, `route-7` takes 1 h 10 min. A `make signoff` within six hours needs global route with its repair well under two hours and a detailed route that ends in about two; neither has been shown yet.
+The route-5 run took 2 h 2 min for three capped rounds of detailed routing, and 59 minutes for the whole `signoff` run. Up to detailed route, `route-7` takes 1 h 44 min. A `make signoff` within six hours then needs a detailed route that ends in about three hours, which has not been shown yet.
 
 ## Make targets
 
