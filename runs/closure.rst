@@ -392,3 +392,33 @@ to 27 fF of global-route wire to the ring and bank address pins, which
 ``repair_design`` and 135 resized cells with 20 buffers closed. Without the
 late leaves of ``route-6`` the hold repair had 435 endpoints to mend
 instead of 779, and the route did not stall on it.
+
+The detailed route started at once. Its first round took 47 min 6 s on 12
+threads and ended with 39,568 markers:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 39568.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    729      0    757      0    135      0     17      0
+   EOL                  0   1713      0    160      0    236      0     87      0     18      0      2
+   Metal Spacing      148   1036      0    701      0   1220      0    360      0     99      0      2
+   Recheck              6   4814      0   3300      0   1410      0    439      0    121      0     16
+   Short                0   3542     70    683     23   1796    108    482     27    214      2      4
+   eolKeepOut           0  12633      0    655      0   1141      0    605      0     48      0      9
+
+=========================  ==========  ==========  ==========
+First round, by kind       route-5     route-6     route-7
+=========================  ==========  ==========  ==========
+M2 end-of-line keep-out    12,558      13,149      12,633
+M3 spacing and shorts      1,547       2,315       1,384
+M4 spacing and shorts      1,694       3,628       3,016
+M5, every kind             1,017       2,390       1,973
+V3 and V4 cut spacing      1,106       1,706       1,486
+total                      36,855      43,171      39,568
+=========================  ==========  ==========  ==========
+
+M3 came back below ``route-5``, as the 8.1 um pitch meant it to, but M4 and
+M5 kept most of route-6's growth, so the first round is still ten times
+the few thousand that mark a routing ready to finish.
+

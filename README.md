@@ -27,7 +27,7 @@ Each figure names its run; `runs/runs.rst` gives each run's commit and `runs/` i
 | shift-mode hold after the tree (placement RC, one corner at a time) | 0 | +22.9 ps at SS, +8.0 ps at FF (`route-5` sign-off: -77.2 ps) | `route-7` |
 | global-route overflow | none | 0 | `route-7` |
 | setup and hold at global route after repair (SS, FF) | 0 | +4.1 ps, every clock positive, after -384.2 ps on 292 endpoints before repair; hold +7.4 ps, 470 hold buffers (`route-6`: -25.5 ps after repair) | `route-7` |
-| detailed-route markers | none; a first round below a few thousand | 43,171, 4,628 and 2,548 after the first three rounds (`route-5`: 36,855, 3,615 and 1,773, where it was capped); stopped in the fourth | `route-6`, `route-5` |
+| detailed-route markers | none; a first round below a few thousand | 39,568 after the first round, the router running on (`route-6`: 43,171, 4,628 and 2,548 after three rounds, then stopped; `route-5`: 36,855, 3,615 and 1,773, where it was capped) | `route-7` |
 | setup, signoff, func (SS) | 0 | -9.9 ps on 2 endpoints | `sign-2` |
 | hold, signoff, func (FF) | 0 | -0.27 ps on 2 endpoints | `sign-2` |
 | hold, signoff, shift | 0 | outputs -77.2 ps at SS on 772 of 838; inputs -8.1 ps at FF on 19 | timing checks on `route-5`, constraints of commit c596bc3 |
@@ -195,7 +195,7 @@ CI places without the placer's timing-driven passes (`GPL_TIMING_DRIVEN=0`), whi
 | clock trees | 10 min 50 s (third pass) | 27 min 59 s |
 | SRAM clocks, scan reorder, tree repair | 19 min 13 s | 11 min 22 s |
 | global route with repair | 33 min 49 s | 2 h 15 min 2 s |
-| detailed route | running | 47 min 56 s, 56 min 13 s and 28 min 18 s for the first three rounds; stopped in the fourth |
+| detailed route | 47 min 6 s for the first round; running | 47 min 56 s, 56 min 13 s and 28 min 18 s for the first three rounds; stopped in the fourth |
 
 The route-5 run took 2 h 2 min for three capped rounds of detailed routing, and 59 minutes for the whole `signoff` run. Up to detailed route, `route-7` takes 1 h 44 min. A `make signoff` within six hours then needs a detailed route that ends in about three hours, which has not been shown yet.
 
