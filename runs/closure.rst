@@ -422,3 +422,61 @@ M3 came back below ``route-5``, as the 8.1 um pitch meant it to, but M4 and
 M5 kept most of route-6's growth, so the first round is still ten times
 the few thousand that mark a routing ready to finish.
 
+
+Attempts on the open items
+--------------------------
+
+Each item that ``signoff/pending`` still holds has had the following
+attempts, each in a run of its own, with the record that gives its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Attempt and its result
+     - Record
+   * - routing, drc, lvs
+     - M2 and M3 held back in global route (60% and 40%) and one site of padding a side: 1,773 markers after three capped rounds, 1,429 at sign-off
+     - ``route.rst`` (route-5), ``signoff.rst``
+   * - 
+     - Bank channels 3 um wider, crossbar pins spread, wide AND-OR cells padded by two sites, no round cap: first round 43,171, third 2,548
+     - this record, route-6
+   * - 
+     - M5 over standard cells at 8.1 um instead of 5.4 um pairs: first round 39,568
+     - this record, route-7
+   * - ir
+     - Stock grid: 6.98% at sign-off
+     - ``signoff.rst`` (sign-2)
+   * - 
+     - Grid from the current, M5 pairs at 5.4 um with row-end pairs, M8 at 10.8 um: 1.21% estimated
+     - ``power_grid.rst``
+   * - 
+     - M5 at 8.1 um: a study variant at 1.67%, not yet measured by sign-off
+     - ``power_grid.rst``
+   * - slack
+     - Repair at global route with margins: setup -9.9 ps and hold -0.27 ps at sign-off
+     - ``route.rst``, ``signoff.rst``
+   * - 
+     - Port roots delayed to the core_clk mean for shift hold: +22.9 ps at SS and +8.0 ps at FF after the tree (route-7, placement estimate)
+     - ``doc/skew_schedule.rst``, this record
+   * - 
+     - Post-route ECO on a copy of route-5: setup +0.45 ps, hold +5.25 ps (func) and +7.58 ps (shift) at FF, 14 new shorts
+     - ``eco.rst`` (eco-3)
+   * - clocks, clock report
+     - Clusters of at most 40 um: latest register 30 ps earlier on route-5's placement
+     - ``route.rst``
+   * - 
+     - West strip on the crossbar group's tree, tied in at the mean, and SRAM feeds judged at both corners
+     - this record, route-6
+   * - 
+     - Trunk buffers moved to their sinks and the SRAM feed estimate corrected: SRAM pins within 11.5 ps, latest register 380.3 ps at SS (placement estimate)
+     - this record, route-7
+   * - electrical
+     - ``repair_design`` at global route with 15% margins: 8 pins over 320 ps at SS at sign-off
+     - ``signoff.rst`` (sign-2)
+   * - 
+     - The same on route-7's global route: none left at global-route RC
+     - this record
+   * - 
+     - Post-route ECO on a copy of route-5: no slew over its limit after the reroute
+     - ``eco.rst`` (eco-3)
