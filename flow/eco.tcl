@@ -3,14 +3,24 @@
 source $::env(PROJECT_ROOT)/flow/settings.tcl
 source $::env(PROJECT_ROOT)/flow/common.tcl
 source $::env(PROJECT_ROOT)/flow/clocked.tcl
-read_db $results_dir/5_2_detail_route.odb
+
+# ECO_FROM_ROUTE starts at the checks, on the routed database that an
+# earlier run of the stage saved
+set from_route [info exists ::env(ECO_FROM_ROUTE)]
+if {$from_route} {
+    read_db $results_dir/5_3_eco_routed.odb
+} else {
+    read_db $results_dir/5_2_detail_route.odb
+}
 set ::clock_tree_built 1
 read_constraints
 
 set block [ord::get_db_block]
 set report_file $build_dir/reports/5_3_eco_steps.rpt
 set spef_file $results_dir/5_3_eco_before.spef
-close [open $report_file w]
+if {!$from_route} {
+    close [open $report_file w]
+}
 
 # Limits of the stage
 # Port paths read a few ps apart from sign-off, which times one corner at a
@@ -421,242 +431,274 @@ proc marker_keys_from_report {file} {
     return $keys
 }
 
-# Extracted parasitics
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef_file
-read_parasitics
-check_fast_corner
-report_figures "func before"
 
-set markers_before [marker_keys_from_db]
-set signatures_before [instance_signatures]
-set routable 0
-foreach net [$block getNets] {
-    if {[is_signal_net $net]} {
-        incr routable
+if {$from_route} {
+    source $results_dir/5_3_eco_routed.tcl
+    set touched_set [dict create]
+    foreach name $touched_names {
+        dict set touched_set $name 1
     }
-}
-eco_note "ECO input: $routable signal nets, [dict size $markers_before] router markers"
+    set held {}
+    set touched {}
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[dict exists $held_lengths $name]} {
+            lappend held $net
+        } elseif {[dict exists $touched_set $name]} {
+            lappend touched $net
+        }
+    }
+    eco_note "ECO checks from 5_3_eco_routed.odb: [llength $held] held nets, [llength $touched] touched nets"
+} else {
+    # Extracted parasitics
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef_file
+    read_parasitics
+    check_fast_corner
+    report_figures "func before"
 
-# Repair
-# Congestion is allowed from the start, since otherwise every incremental
-# reroute that meets an overflow also rips up the routed nets that cross it.
-global_route -start_incremental -allow_congestion
+    set markers_before [marker_keys_from_db]
+    set signatures_before [instance_signatures]
+    set routable 0
+    foreach net [$block getNets] {
+        if {[is_signal_net $net]} {
+            incr routable
+        }
+    }
+    eco_note "ECO input: $routable signal nets, [dict size $markers_before] router markers"
 
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-report_figures "func repair_design"
+    # Repair
+    # Congestion is allowed from the start, since otherwise every incremental
+    # reroute that meets an overflow also rips up the routed nets that cross it.
+    global_route -start_incremental -allow_congestion
 
-repair_timing -setup -setup_margin $eco_setup_margin -max_passes 400 \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal
-report_figures "func setup, sizing"
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    report_figures "func repair_design"
 
-repair_timing -setup -setup_margin $eco_setup_margin -max_passes 400 \
-    -skip_buffer_removal
-report_figures "func setup, buffers"
-
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
-report_figures "func hold"
-
-# Shift hold
-read_mode shift
-report_shift_figures "shift before"
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
-report_figures "shift hold"
-
-# Func setup once more, after the shift-mode buffers. The nets that the
-# repairs made have no parasitics here until the reroute.
-read_mode func
-report_figures "func after repair"
-lassign [slack_figures max slow] setup_worst
-if {$setup_worst < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin -max_passes 400 \
         -skip_buffering -skip_gate_cloning -skip_buffer_removal
-    report_figures "func setup, sizing again"
-}
+    report_figures "func setup, sizing"
 
-# Legalize new and changed cells
-# Unchanged cells are locked, so only the repair's own cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $signatures_before $name]} {
-        continue
+    repair_timing -setup -setup_margin $eco_setup_margin -max_passes 400 \
+        -skip_buffer_removal
+    report_figures "func setup, buffers"
+
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
+    report_figures "func hold"
+
+    # Shift hold
+    read_mode shift
+    report_shift_figures "shift before"
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
+    report_figures "shift hold"
+
+    # Func setup once more, after the shift-mode buffers. The nets that the
+    # repairs made have no parasitics here until the reroute.
+    read_mode func
+    report_figures "func after repair"
+    lassign [slack_figures max slow] setup_worst
+    if {$setup_worst < 0} {
+        repair_timing -setup -setup_margin $eco_setup_margin -max_passes 400 \
+            -skip_buffering -skip_gate_cloning -skip_buffer_removal
+        report_figures "func setup, sizing again"
     }
-    lassign [dict get $signatures_before $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-set_cell_padding
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
 
-# The padding check fails beside the locked neighbours of moved cells, even
-# with the padding set back to zero. Padding serves the router and is no
-# legality rule, so that one check is noted and any other stops the stage.
-utl::teeStringBegin
-set failed [catch {check_placement -verbose} message]
-set checks [regexp -all -inline {WARNING DPL-\d+\] [^(]+\(\d+\)} [utl::teeStringEnd]]
-if {$failed} {
-    if {[llength $checks] != 1 || ![string match "*DPL-0011*" [lindex $checks 0]]} {
-        error "eco: placement check failed: $message"
-    }
-    eco_note "ECO placement: [lindex $checks 0], other checks passed"
-}
-
-global_route -end_incremental -allow_congestion -verbose \
-    -congestion_report_file $build_dir/reports/5_3_congestion.rpt
-global_connect
-
-# Touched nets
-# Every net on a new, removed, moved or resized cell, the old and new nets
-# of each reconnected pin, and every net that the incremental global route
-# left without wires.
-set signatures_after [instance_signatures]
-set changed_cells 0
-set reconnected_cells 0
-set touched_names [dict create]
-dict for {name signature} $signatures_after {
-    set nets [lindex $signature 3]
-    if {[dict exists $signatures_before $name]} {
-        set old [dict get $signatures_before $name]
-        if {$old eq $signature} {
+    # Legalize new and changed cells
+    # Unchanged cells are locked, so only the repair's own cells move.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $signatures_before $name]} {
             continue
         }
-        set old_nets [lindex $old 3]
-        if {[lrange $old 0 2] eq [lrange $signature 0 2]} {
-            incr reconnected_cells
-            foreach old_net $old_nets net $nets {
-                if {$old_net ne $net} {
-                    dict set touched_names $old_net 1
-                    dict set touched_names $net 1
-                }
+        lassign [dict get $signatures_before $name] master location
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_cell_padding
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # The padding check fails beside the locked neighbours of moved cells, even
+    # with the padding set back to zero. Padding serves the router and is no
+    # legality rule, so that one check is noted and any other stops the stage.
+    utl::teeStringBegin
+    set failed [catch {check_placement -verbose} message]
+    set checks [regexp -all -inline {WARNING DPL-\d+\] [^(]+\(\d+\)} [utl::teeStringEnd]]
+    if {$failed} {
+        if {[llength $checks] != 1 || ![string match "*DPL-0011*" [lindex $checks 0]]} {
+            error "eco: placement check failed: $message"
+        }
+        eco_note "ECO placement: [lindex $checks 0], other checks passed"
+    }
+
+    global_route -end_incremental -allow_congestion -verbose \
+        -congestion_report_file $build_dir/reports/5_3_congestion.rpt
+    global_connect
+
+    # Touched nets
+    # Every net on a new, removed, moved or resized cell, the old and new nets
+    # of each reconnected pin, and every net that the incremental global route
+    # left without wires.
+    set signatures_after [instance_signatures]
+    set changed_cells 0
+    set reconnected_cells 0
+    set touched_names [dict create]
+    dict for {name signature} $signatures_after {
+        set nets [lindex $signature 3]
+        if {[dict exists $signatures_before $name]} {
+            set old [dict get $signatures_before $name]
+            if {$old eq $signature} {
+                continue
             }
+            set old_nets [lindex $old 3]
+            if {[lrange $old 0 2] eq [lrange $signature 0 2]} {
+                incr reconnected_cells
+                foreach old_net $old_nets net $nets {
+                    if {$old_net ne $net} {
+                        dict set touched_names $old_net 1
+                        dict set touched_names $net 1
+                    }
+                }
+                continue
+            }
+            foreach net_name $old_nets {
+                dict set touched_names $net_name 1
+            }
+        }
+        incr changed_cells
+        foreach net_name $nets {
+            dict set touched_names $net_name 1
+        }
+    }
+    dict for {name signature} $signatures_before {
+        if {![dict exists $signatures_after $name]} {
+            incr changed_cells
+            foreach net_name [lindex $signature 3] {
+                dict set touched_names $net_name 1
+            }
+        }
+    }
+
+    # Touched nets lose their wires, and every other routed net is held
+    set touched {}
+    set held {}
+    set wires_destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
             continue
         }
-        foreach net_name $old_nets {
-            dict set touched_names $net_name 1
+        set name [$net getName]
+        if {[is_signal_net $net] && ([dict exists $touched_names $name] || [$net getWire] eq "NULL")} {
+            lappend touched $net
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr wires_destroyed
+            }
+        } elseif {[$net getWire] ne "NULL"} {
+            lappend held $net
         }
     }
-    incr changed_cells
-    foreach net_name $nets {
-        dict set touched_names $net_name 1
-    }
-}
-dict for {name signature} $signatures_before {
-    if {![dict exists $signatures_after $name]} {
-        incr changed_cells
-        foreach net_name [lindex $signature 3] {
-            dict set touched_names $net_name 1
+
+    set unguided {}
+    foreach net $touched {
+        if {[llength [$net getGuides]] == 0} {
+            lappend unguided [$net getName]
         }
     }
-}
-
-# Touched nets lose their wires, and every other routed net is held
-set touched {}
-set held {}
-set wires_destroyed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
+    set rerouted_percent [expr {100.0 * [llength $touched] / $routable}]
+    eco_note [format "ECO reroute: %d cells added, removed, moved or resized, %d reconnected; %d of %d signal nets to route (%.2f%%), %d wires destroyed" \
+        $changed_cells $reconnected_cells [llength $touched] $routable $rerouted_percent $wires_destroyed]
+    if {[llength $unguided]} {
+        error "eco: [llength $unguided] touched nets have no guides: [lrange $unguided 0 9]"
     }
-    set name [$net getName]
-    if {[is_signal_net $net] && ([dict exists $touched_names $name] || [$net getWire] eq "NULL")} {
-        lappend touched $net
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr wires_destroyed
+    if {$rerouted_percent > $eco_max_rerouted_percent} {
+        error "eco: [llength $touched] nets to route, over $eco_max_rerouted_percent% of the design"
+    }
+
+    # Held nets
+    # The router rewrites every regular net that has a wire, and its first
+    # rounds then visit the whole block with every net (eco-2). A held net is
+    # made special for the route, with a copy of its wire as special boxes,
+    # which the router keeps as fixed shapes. Its own wire is detached, since
+    # the router destroys every wire that is not FIXED before it writes its
+    # nets back, and its guides are set aside, since the router reads guides
+    # of regular nets only. The preferred access points of its pins are
+    # cleared too, or the write-back of the new access points crashes on them.
+    set hold_start [clock seconds]
+    set held_wires [dict create]
+    set held_lengths [dict create]
+    set held_boxes 0
+    foreach net $held {
+        set name [$net getName]
+        set wire [$net getWire]
+        incr held_boxes [hold_wire $net]
+        dict set held_wires $name $wire
+        dict set held_lengths $name [$wire length]
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
         }
-    } elseif {[$net getWire] ne "NULL"} {
-        lappend held $net
+        set kept_guides($name) $guides
+        $net clearGuides
+        foreach iterm [$net getITerms] {
+            $iterm clearPrefAccessPoints
+        }
+        $wire detach
+        $net setSpecial
     }
-}
+    eco_note [format "ECO hold: %d nets held as %d special boxes in %d s" \
+        [llength $held] $held_boxes [expr {[clock seconds] - $hold_start}]]
 
-set unguided {}
-foreach net $touched {
-    if {[llength [$net getGuides]] == 0} {
-        lappend unguided [$net getName]
+    # The timer is cleared for the route to keep the peak under 20 GB. The
+    # figures after the reroute read the constraints and parasitics again.
+    sta::clear_sta
+
+    # Detailed route of the touched nets
+    # The first two rounds, and every few rounds after them one that rips up
+    # every net in its workers, visit the whole block however few nets are
+    # routed, 3.5 to 6.5 min each on four threads here, so the rounds are
+    # capped.
+    set route_start [clock seconds]
+    detailed_route \
+        -output_drc $build_dir/reports/5_3_route_drc.rpt \
+        -output_maze $build_dir/logs/5_3_maze.log \
+        -droute_end_iter $eco_route_rounds \
+        -verbose 1
+    set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
+
+    # Release the held nets
+    foreach net $held {
+        set name [$net getName]
+        $net destroySWires
+        $net clearSpecial
+        [dict get $held_wires $name] attach $net
+        foreach guide $kept_guides($name) {
+            lassign $guide layer via_layer x0 y0 x1 y1 congested
+            odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+        }
     }
-}
-set rerouted_percent [expr {100.0 * [llength $touched] / $routable}]
-eco_note [format "ECO reroute: %d cells added, removed, moved or resized, %d reconnected; %d of %d signal nets to route (%.2f%%), %d wires destroyed" \
-    $changed_cells $reconnected_cells [llength $touched] $routable $rerouted_percent $wires_destroyed]
-if {[llength $unguided]} {
-    error "eco: [llength $unguided] touched nets have no guides: [lrange $unguided 0 9]"
-}
-if {$rerouted_percent > $eco_max_rerouted_percent} {
-    error "eco: [llength $touched] nets to route, over $eco_max_rerouted_percent% of the design"
-}
+    array unset kept_guides
 
-# Held nets
-# The router rewrites every regular net that has a wire, and its first
-# rounds then visit the whole block with every net (eco-2). A held net is
-# made special for the route, with a copy of its wire as special boxes,
-# which the router keeps as fixed shapes. Its own wire is detached, since
-# the router destroys every wire that is not FIXED before it writes its
-# nets back, and its guides are set aside, since the router reads guides
-# of regular nets only. The preferred access points of its pins are
-# cleared too, or the write-back of the new access points crashes on them.
-set hold_start [clock seconds]
-set held_wires [dict create]
-set held_lengths [dict create]
-set held_boxes 0
-foreach net $held {
-    set name [$net getName]
-    set wire [$net getWire]
-    incr held_boxes [hold_wire $net]
-    dict set held_wires $name $wire
-    dict set held_lengths $name [$wire length]
-    set guides {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-    }
-    set kept_guides($name) $guides
-    $net clearGuides
-    foreach iterm [$net getITerms] {
-        $iterm clearPrefAccessPoints
-    }
-    $wire detach
-    $net setSpecial
+    # Routed database and what the checks need, so that they can be run again
+    # from here (ECO_FROM_ROUTE)
+    write_db $results_dir/5_3_eco_routed.odb
+    set channel [open $results_dir/5_3_eco_routed.tcl w]
+    puts $channel "# Written by flow/eco.tcl with 5_3_eco_routed.odb"
+    puts $channel [list set routable $routable]
+    puts $channel [list set route_minutes $route_minutes]
+    puts $channel [list set markers_before $markers_before]
+    puts $channel [list set held_lengths $held_lengths]
+    puts $channel [list set touched_names [lmap net $touched {$net getName}]]
+    close $channel
 }
-eco_note [format "ECO hold: %d nets held as %d special boxes in %d s" \
-    [llength $held] $held_boxes [expr {[clock seconds] - $hold_start}]]
-
-# The timer is cleared for the route to keep the peak under 20 GB. The
-# figures after the reroute read the constraints and parasitics again.
-sta::clear_sta
-
-# Detailed route of the touched nets
-# The first two rounds, and every few rounds after them one that rips up
-# every net in its workers, visit the whole block however few nets are
-# routed, 3.5 to 6.5 min each on four threads here, so the rounds are
-# capped.
-set route_start [clock seconds]
-detailed_route \
-    -output_drc $build_dir/reports/5_3_route_drc.rpt \
-    -output_maze $build_dir/logs/5_3_maze.log \
-    -droute_end_iter $eco_route_rounds \
-    -verbose 1
-set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
-
-# Release the held nets
-foreach net $held {
-    set name [$net getName]
-    $net destroySWires
-    $net clearSpecial
-    [dict get $held_wires $name] attach $net
-    foreach guide $kept_guides($name) {
-        lassign $guide layer via_layer x0 y0 x1 y1 congested
-        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
-    }
-}
-array unset kept_guides
 
 # Bad inputs from tests/cases (ECO_PATCH), laid over the routed database
 if {[info exists ::env(ECO_PATCH)]} {
@@ -709,6 +751,10 @@ if {[llength $unrouted]} {
 if {[llength $failures]} {
     foreach failure $failures {
         eco_note "ECO failed: $failure"
+    }
+    # A patched database is not worth timing
+    if {[info exists ::env(ECO_PATCH)]} {
+        error "eco: [join $failures {; }]"
     }
     write_db $results_dir/5_3_eco_failed.odb
     set spef_file $results_dir/5_3_eco_failed.spef

@@ -8,11 +8,13 @@ added or changed, and reroutes only the nets that those cells touch. For
 that route every other routed net is held: it is made special for the
 route and carries a copy of its wire as special wiring, which the router
 keeps as fixed shapes, and it gets its own wire back afterwards. The
-figures below come from ``eco-3``, the stage as it now stands, on a copy
-of ``route-5`` in ``build/eco_dev``, on four threads. In that run the repair and the
-route worked, but the route left 14 shorts that the routed database did not
-have, so the stage failed its marker check and has not yet written
-``5_3_eco.odb`` (section "eco-3 on route-5").
+figures below come from ``eco-3``, ``eco-4`` and ``eco-5`` on a copy of
+``route-5`` in ``build/eco_dev``, on four threads. The repair and the route
+work, but the route leaves 14 shorts between new nets and held nets, and
+the second route meant to clear them stopped with ``DRT-0218`` in
+``eco-4``. The stage as it now stands has no second route, fails its
+marker check, and has not yet written ``5_3_eco.odb`` (section "Second
+route").
 
 =========  ============================================  ==============================
 Direction  File                                          Note
@@ -21,6 +23,8 @@ in         ``$(RESULTS)/5_2_detail_route.odb``           the routed database
 out        ``$(RESULTS)/5_3_eco.odb``                    input of the final stage
 out        ``$(RESULTS)/5_3_eco.spef``                   extraction after the reroute
 work       ``$(RESULTS)/5_3_eco_before.spef``            extraction before the repair
+work       ``$(RESULTS)/5_3_eco_routed.odb``             the database after the reroute
+work       ``$(RESULTS)/5_3_eco_routed.tcl``             held and touched nets, input markers
 report     ``reports/5_3_eco_steps.rpt``                 figures after each step
 report     ``reports/5_3_eco.rpt``                       timing report after the reroute
 report     ``reports/5_3_route_drc.rpt``                 router markers after the reroute
@@ -37,9 +41,14 @@ legalized placement fails any check but padding. A failed reroute is
 written to ``5_3_eco_failed.odb`` with its extraction
 (``5_3_eco_failed.spef``) and its timing figures, for inspection.
 
-The environment variable ``ECO_PATCH`` names bad inputs from
+The route checks can be run again without the hour of repair and route.
+The stage writes ``5_3_eco_routed.odb`` just before them, with the lists
+that they need in ``5_3_eco_routed.tcl`` (a generated file, written by the
+stage). With ``ECO_FROM_ROUTE`` set, the stage reads those two files and
+goes straight to the checks. ``ECO_PATCH`` names bad inputs from
 ``tests/cases``, which the stage sources after the route and before its
-checks. Each must make its own check fail:
+checks. A patched database is not timed, so the stage stops once it has
+printed its checks. Each case must make its own check fail:
 
 ==============================  =================================================
 Case                            Check that must fail
@@ -48,6 +57,13 @@ Case                            Check that must fail
 ``eco_held_rewritten.tcl``      held net rewritten (its wire removed)
 ``eco_touched_unrouted.tcl``    touched net without wires
 ==============================  =================================================
+
+A case is run in a build folder of its own, which holds links to the two
+saved files and a copy of ``reports/5_3_route_drc.rpt``, since the marker
+case appends to that report. The environment is the one that
+``flow/flow.mk`` gives a stage (``STAGE_ENV``), with ``FLOW_BUILD`` set to
+the case folder, ``ECO_FROM_ROUTE=1`` and, for example,
+``ECO_PATCH=$PWD/tests/cases/eco_marker_moved.tcl``.
 
 How OpenROAD 26Q2 reroutes a routed block
 ------------------------------------------
@@ -179,6 +195,8 @@ The steps, in order:
    timer is cleared to keep the peak of the route under 20 GB.
 #. ``detailed_route`` with ``-droute_end_iter 5`` (six rounds). The held
    nets then lose their special boxes and get back their wires and guides.
+#. ``5_3_eco_routed.odb`` and ``5_3_eco_routed.tcl`` are written, for a
+   later run of the checks alone.
 #. The checks of the route, ``check_antennas`` and ``write_db``, then a new
    extraction with func and shift figures.
 
@@ -198,8 +216,8 @@ them one that rips up all nets of its workers, visit the whole block however
 few nets are routed. In ``eco-3`` they took 9:00, 10:07, 0:19, 0:09, 0:08 and 4:36
 (min:s), 24:22 in all, with pin access of the changed cells in 25 s.
 
-Route trials of this round
---------------------------
+Route trials
+------------
 
 ``eco-2`` cleared the guides of every untouched net and ran one round of
 ``detailed_route``, which walked the whole block in the ``INCR`` mode,
@@ -235,13 +253,13 @@ markers (section "How OpenROAD 26Q2 reroutes a routed block"). Whether the
 plain recipe works on wires that were never ordered, with the SPEF
 extracted in another session, is open.
 
-The first run of the stage as it now stands, before the write-back fix,
+The first run of ``eco-3``, before the write-back fix,
 routed in six rounds (322, 35, 21, 15, 15 and 14 markers, 20.0 min, 19.9
 GB at its peak) and then stopped with ``DRT-0300``. All 14 markers left were M2 shorts
 between a net that the repair made and a held net.
 
-eco-3 on route-5
-----------------
+eco-3 to eco-5 on route-5
+-------------------------
 
 The input figures differ from those of ``eco-2`` because the stages after
 the tree now estimate wire parasitics before they read the constraints
@@ -303,7 +321,9 @@ made (named ``net25470`` to ``net25722``) and a held net, the same 14 as
 in the first run. The router cannot move a held net, and in six rounds it
 found no way around them. ``check_antennas`` found 0 net and 0 pin
 violations. The stage then wrote ``5_3_eco_failed.odb`` and
-its extraction, and timed them.
+its extraction, and timed them. ``eco-4`` and ``eco-5`` repeated the
+repair and the first route to the last printed figure and marker, with the
+hold step in 80 s and 59 s and the route in 23.9 and 22.5 min.
 
 ======================  ==================  =================  =================  ==================
 Figure                  route-5, sign-off   before the repair  after the repair   after the reroute
@@ -314,15 +334,93 @@ hold at FF, shift       -8.1 ps (19)        -6.74 ps (32)      +8.05 ps         
 output hold, shift, SS  -77.2 ps (772)      -68.7 ps (771)     not repaired       -68.5 ps (771)
 slews over 320 ps       8 SS, 2 TT/FF       8 SS, 2 FF         2 SS               0
 router markers          1,429 (sign-off)    1,773                                 14 new
+nets rerouted                                                                    617 (0.60%)
 ======================  ==================  =================  =================  ==================
 
 The figures before and after the repair are the stage's own, on the SPEF
 from before the repair with the new nets unextracted, and those after the
-reroute on its new extraction. Sign-off's shift figures come from its later
+reroute on the new extraction of ``eco-3``. Sign-off's shift figures come from its later
 run of the timing checks alone on ``route-5``. The stage took 62.5 min on
 four threads (3,752 s) with a peak of 18.9 GB, about 24 min of it up to
 the hold, 25.0 min in the route and 11 min for the extraction and timing
 of the failed database.
+
+Second route
+------------
+
+The 14 shorts name 13 held nets (``u_allocator/_15181_`` is in two of
+them), among them the clock leaf net
+``clknet_leaf_8_u_fifo3\/g_entry\[4\].entry_clock``. The sign-off notes on
+``DRT-1231`` (``signoff help closing``, section "asap7, at 20,000 cells
+and more") destroy the wires of the
+nets that a detailed route cannot handle and run it again, so ``eco-4``
+tried a second route of that kind. After the first route, each held net
+named by a new marker lost its special copy and its detached wire, got its
+kept guides back and joined the touched nets, and a second
+``detailed_route`` with the same options ran with every other held net
+still held. It was a loop of at most three routes, which stopped once no
+new marker named a held net.
+
+``eco-4`` repeated the repair and the first route of ``eco-3`` to the last
+figure (617 nets, 102,496 held as 2,161,035 boxes in 80 s, the same 14
+shorts), with rounds of 8:13, 9:11, 0:27, 0:16, 0:11 and 5:32 (min:s). The
+second route read the 655 guides of the 13 freed nets and then stopped
+before its first round::
+
+   ECO route 2: 13 held nets freed: u_sequencer2/net10642 u_allocator/net11977 ...
+   [INFO DRT-0157] Number of guides:     4876
+   [WARNING DRT-0215] Pin u_fifo0/place15893/A not covered by guide.
+   [ERROR DRT-0218] Guide is not connected to design for net u_fifo0/net15893
+   Error: eco.tcl, 757 DRT-0218
+
+It warned ``DRT-0215`` 369 times on 123 pins of the freed nets and stopped
+with ``DRT-0218`` on 10 of the 13. The router also kept what it held after
+the first route. Its memory stood at 18.2 GB when the second pin access
+ran, against 8.6 GB for the first, so a second route in the same session
+would have passed 20 GB in its rounds in any case. The run took 45 min
+(2,700 s) with a peak of 18.9 GB and wrote no database.
+
+Two trials on ``5_2_detail_route.odb`` in a fresh session (``keep`` and
+``clear``, two threads each) freed the same 13 nets, destroying their
+wires and keeping their guides, and held every other routed net as the
+stage does. ``clear`` also cleared the preferred access points of the 13
+nets' pins, as the stage had done when they were held. Both read 655
+guides with no ``DRT-0215`` and no ``DRT-0218``, passed pin access at 2.6
+GB and reached track assignment, where they were stopped. So the guides
+and the cleared access points do not cause the error by themselves. The
+trials differ from ``eco-4`` in that their route is the first of its
+session and that the ECO's cells and nets are not there, and which of
+these gives ``DRT-0218`` was not settled.
+
+The second route was therefore taken out of the stage again. The next step
+is to run it in a session of its own, from ``5_3_eco_routed.odb``: hold
+every routed net but those named by a new marker, destroy their wires and
+route them. That also starts the router from the size of a fresh session.
+
+Bad inputs
+----------
+
+``eco-5`` ran the stage as it now stands, without the second route, to
+write ``5_3_eco_routed.odb`` and its lists. It stopped on the same 14
+markers as ``eco-3`` and was then stopped during the extraction of the
+failed database, after 42.5 min and a peak of 18.9 GB. Each case then
+ran from those files with ``ECO_FROM_ROUTE`` in a build folder of its own,
+on one thread, in about 8 min and 2.2 GB:
+
+==============================  ======================================================  ====
+Case                            Printed                                                 Exit
+==============================  ======================================================  ====
+``eco_marker_moved.tcl``        ``15 new router markers``, the 15th being               1
+                                ``Lef58CutSpacingTable V3 289189 29832 289207 29856``
+``eco_held_rewritten.tcl``      ``1 held nets were rewritten: _0000_``                  1
+``eco_touched_unrouted.tcl``    ``1 touched nets have no wires: _0039_``                1
+==============================  ======================================================  ====
+
+The routed database already fails the marker check on its 14 shorts, so
+each case printed that failure as well, and the marker case counts as
+failing only through its 15th marker, the input marker at
+(289188, 29832) moved one unit to the right. Every case found 0 antenna
+violations.
 
 What failed or went unchecked
 -----------------------------
@@ -331,11 +429,11 @@ What failed or went unchecked
   nets and held nets, which its marker check reports, so no
   ``5_3_eco.odb`` was written and the final stage still reads
   ``5_2_detail_route.odb``.
-- Why the router found no way around the 14 held nets was not examined.
-  The next step is a second route in which the held nets named by a new
-  marker lose their wires and are routed as well, as the sign-off notes do
-  for ``DRT-1231``. It was not written, since each full run of the stage
-  takes about 50 minutes.
+- The second route stopped with ``DRT-0218`` in ``eco-4`` and was taken
+  out again. Its cause was narrowed by two trials but not found, and a
+  second route in a session of its own was not tried.
+- The database was not saved just before the route, so every route
+  attempt of this round cost a whole run of the stage.
 - The finding on ordered wires rests on one box of 14 by 12 um, compared
   between the routed database and the one after the repair and
   extraction. A database that differs from the routed one by the ordering
@@ -347,12 +445,13 @@ What failed or went unchecked
   streamed, nor checked by sign-off.
 - The held nets come back without the preferred access points of their
   pins, which only a later detailed route would use.
-- Of the stage's checks, only the marker check was seen to fail, on the
-  real result of ``eco-3``. The cases ``eco_held_rewritten.tcl`` and
-  ``eco_touched_unrouted.tcl`` (and ``eco_marker_moved.tcl``) were written
-  but not run, since each run of the stage takes about 50 minutes. The
-  marker comparison itself was seen in ``eco-2`` to find one marker moved
-  by one database unit and to stop on a garbled line.
+- The three cases ran on a routed database that already fails the marker
+  check, so none of them was seen to fail alone. The database after a
+  clean route, and so the pass of every check, was not seen.
+- The stage file was changed after ``eco-4`` started (the extraction
+  corner was moved ahead of the resume branch and the stop after a
+  patched check was added). ``eco-5`` and the cases ran the file as it
+  now stands.
 - The placement check fails its padding test on 3,110 cells after the
   locked legalization, although the same check passes on ``route-5`` and
   after a legalization with every cell locked. The stage lets that one
