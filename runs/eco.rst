@@ -334,7 +334,7 @@ hold at FF, shift       -8.1 ps (19)        -6.74 ps (32)      +8.05 ps         
 output hold, shift, SS  -77.2 ps (772)      -68.7 ps (771)     not repaired       -68.5 ps (771)
 slews over 320 ps       8 SS, 2 TT/FF       8 SS, 2 FF         2 SS               0
 router markers          1,429 (sign-off)    1,773                                 14 new
-nets rerouted                                                                    617 (0.60%)
+nets rerouted                                                                     617 (0.60%)
 ======================  ==================  =================  =================  ==================
 
 The figures before and after the repair are the stage's own, on the SPEF
