@@ -148,7 +148,7 @@ Open (each stands in `signoff/pending` with its figure; `runs/closure.rst` recor
 - Setup and hold after routing: `route-7` ends global-route repair at +4.1 ps setup and +7.4 ps hold; the routed and extracted figures are not in yet.
 - Clock tree: after the trunk buffer move the latest `core_clk` register is 380.3 ps at SS on the placement estimate, against 350 ps, at a mean of 332.4 ps. About 75 ps of it lies between the `core_clk` pin on the north edge and the tree root at the block's centre, and the tree has five levels below the root. The root path and the levels are not yet planned for the limit.
 - IR drop: the grid at 8.1 um must be measured by sign-off on `route-7`.
-- Post-route repair stage (`flow/eco.tcl`, not in `make`): on a copy of `route-5` it repairs setup, slews and hold in both modes (setup +7.4 ps, hold +8.0 ps at FF in func and shift, no slew over its limit) and reroutes only the 602 touched nets globally. The detailed route of the touched nets alone has not yet left every other net's wires as they were (`runs/eco.rst`).
+- Post-route repair stage (`flow/eco.tcl`, not in `make`): on a copy of `route-5` it repairs setup, slews and hold in both modes and routes the 617 touched nets with every other net held as special wiring, which comes back unchanged (setup +0.45 ps, hold +5.25 ps in func and +7.58 ps in shift at FF, no slew over its limit, on its own extraction). The route leaves 14 M2 shorts against held nets, so the stage stops on its marker check and writes no database; a second route of the 13 nets named, in the same session, stopped with `DRT-0218` (`runs/eco.rst`). Each of its checks was seen to fail on its bad input in `tests/cases/`.
 - Shift mode in OpenROAD leaves the FIFO storage registers untimed (13,008 endpoints behind clock gates whose test enable is held at 1), so the flow's own shift reading covers only the other registers; sign-off times them all.
 - CI takes about 31 minutes (30.7 in the latest rehearsal, beside a flow run), against its 20-minute aim; synthesis and the flow to the stitched placement are its longest path.
 
