@@ -423,6 +423,23 @@ M5 kept most of route-6's growth, so the first round is still ten times
 the few thousand that mark a routing ready to finish.
 
 
+The second round took 54 min 52 s and left 3,787 markers (``route-6``:
+4,628, ``route-5``: 3,615). Those that name a supply net fell from 575 in
+``route-6`` to 293, and M2 end-of-line keep-out (1,833) leads again.
+
+=================  ==========  ==========  ==========
+Second round       route-5     route-6     route-7
+=================  ==========  ==========  ==========
+west strip         692         708         700
+channel 0          197         413         347
+channel 1          449         667         558
+channel 2          191         425         274
+metadata and ring  68          94          76
+east region        1,993       2,258       1,813
+with a supply net              575         293
+total              3,615       4,628       3,787
+=================  ==========  ==========  ==========
+
 Attempts on the open items
 --------------------------
 
@@ -442,7 +459,7 @@ attempts, each in a run of its own, with the record that gives its figures.
      - Bank channels 3 um wider, crossbar pins spread, wide AND-OR cells padded by two sites, no round cap: first round 43,171, third 2,548
      - this record, route-6
    * - 
-     - M5 over standard cells at 8.1 um instead of 5.4 um pairs: first round 39,568
+     - M5 over standard cells at 8.1 um instead of 5.4 um pairs: first round 39,568, second 3,787
      - this record, route-7
    * - ir
      - Stock grid: 6.98% at sign-off
