@@ -440,6 +440,11 @@ with a supply net              575         293
 total              3,615       4,628       3,787
 =================  ==========  ==========  ==========
 
+The third round took 25 min 38 s and left 2,019 markers (``route-6``:
+2,548, ``route-5``: 1,773 where it was capped), 120 of them beside a supply
+net (``route-6``: 349): 847 in the east region, 423 in the west strip, 369
+in channel 1, 203 and 148 in channels 0 and 2. The router runs on.
+
 Attempts on the open items
 --------------------------
 
@@ -459,7 +464,7 @@ attempts, each in a run of its own, with the record that gives its figures.
      - Bank channels 3 um wider, crossbar pins spread, wide AND-OR cells padded by two sites, no round cap: first round 43,171, third 2,548
      - this record, route-6
    * - 
-     - M5 over standard cells at 8.1 um instead of 5.4 um pairs: first round 39,568, second 3,787
+     - M5 over standard cells at 8.1 um instead of 5.4 um pairs: first round 39,568, second 3,787, third 2,019
      - this record, route-7
    * - ir
      - Stock grid: 6.98% at sign-off

@@ -27,7 +27,7 @@ Each figure names its run; `runs/runs.rst` gives each run's commit and `runs/` i
 | shift-mode hold after the tree (placement RC, one corner at a time) | 0 | +22.9 ps at SS, +8.0 ps at FF (`route-5` sign-off: -77.2 ps) | `route-7` |
 | global-route overflow | none | 0 | `route-7` |
 | setup and hold at global route after repair (SS, FF) | 0 | +4.1 ps, every clock positive, after -384.2 ps on 292 endpoints before repair; hold +7.4 ps, 470 hold buffers (`route-6`: -25.5 ps after repair) | `route-7` |
-| detailed-route markers | none; a first round below a few thousand | 39,568 and 3,787 after the first two rounds, the router running on (`route-6`: 43,171, 4,628 and 2,548 after three rounds, then stopped; `route-5`: 36,855, 3,615 and 1,773, where it was capped) | `route-7` |
+| detailed-route markers | none; a first round below a few thousand | 39,568, 3,787 and 2,019 after the first three rounds, the router running on (`route-6`: 43,171, 4,628 and 2,548 after three rounds, then stopped; `route-5`: 36,855, 3,615 and 1,773, where it was capped) | `route-7` |
 | setup, signoff, func (SS) | 0 | -9.9 ps on 2 endpoints | `sign-2` |
 | hold, signoff, func (FF) | 0 | -0.27 ps on 2 endpoints | `sign-2` |
 | hold, signoff, shift | 0 | outputs -77.2 ps at SS on 772 of 838; inputs -8.1 ps at FF on 19 | timing checks on `route-5`, constraints of commit c596bc3 |
@@ -144,7 +144,7 @@ Closed:
 Open (each stands in `signoff/pending` with its figure; `runs/closure.rst` records `route-6` and `route-7`):
 
 - Sign-off: `route-7` must be routed, taken through the final stage and signed off. Its figures so far are in the table above.
-- Routing, DRC and LVS (`sign-2`: 1,429 router markers and 97 shorts, 47 DRC markers, 78 LVS shorts). `route-6`'s rounds ended with 43,171, 4,628 and 2,548 markers against `route-5`'s 36,855, 3,615 and 1,773. M2 end-of-line keep-out leads, and its third round named a supply net in 349 markers against 170, most of them M3 spacing to the pads of the via stacks under the 5.4 um M5 pairs. `route-7` runs on M5 at 8.1 um: its rounds ended with 39,568 and 3,787 markers, 293 of them beside a supply net after the second against 575 in `route-6`. The routing is not ready by the measure of a first round below a few thousand.
+- Routing, DRC and LVS (`sign-2`: 1,429 router markers and 97 shorts, 47 DRC markers, 78 LVS shorts). `route-6`'s rounds ended with 43,171, 4,628 and 2,548 markers against `route-5`'s 36,855, 3,615 and 1,773. M2 end-of-line keep-out leads, and its third round named a supply net in 349 markers against 170, most of them M3 spacing to the pads of the via stacks under the 5.4 um M5 pairs. `route-7` runs on M5 at 8.1 um: its rounds ended with 39,568, 3,787 and 2,019 markers, 120 of them beside a supply net after the third against 349 in `route-6`. The routing is not ready by the measure of a first round below a few thousand.
 - Setup and hold after routing: `route-7` ends global-route repair at +4.1 ps setup and +7.4 ps hold; the routed and extracted figures are not in yet.
 - Clock tree: after the trunk buffer move the latest `core_clk` register is 380.3 ps at SS on the placement estimate, against 350 ps, at a mean of 332.4 ps. About 75 ps of it lies between the `core_clk` pin on the north edge and the tree root at the block's centre, and the tree has five levels below the root. The root path and the levels are not yet planned for the limit.
 - IR drop: the grid at 8.1 um must be measured by sign-off on `route-7`.
@@ -195,7 +195,7 @@ CI places without the placer's timing-driven passes (`GPL_TIMING_DRIVEN=0`), whi
 | clock trees | 10 min 50 s (third pass) | 27 min 59 s |
 | SRAM clocks, scan reorder, tree repair | 19 min 13 s | 11 min 22 s |
 | global route with repair | 33 min 49 s | 2 h 15 min 2 s |
-| detailed route | 47 min 6 s and 54 min 52 s for the first two rounds; running | 47 min 56 s, 56 min 13 s and 28 min 18 s for the first three rounds; stopped in the fourth |
+| detailed route | 47 min 6 s, 54 min 52 s and 25 min 38 s for the first three rounds; running | 47 min 56 s, 56 min 13 s and 28 min 18 s for the first three rounds; stopped in the fourth |
 
 The route-5 run took 2 h 2 min for three capped rounds of detailed routing, and 59 minutes for the whole `signoff` run. Up to detailed route, `route-7` takes 1 h 44 min. A `make signoff` within six hours then needs a detailed route that ends in about three hours, which has not been shown yet.
 
