@@ -443,7 +443,133 @@ total              3,615       4,628       3,787
 The third round took 25 min 38 s and left 2,019 markers (``route-6``:
 2,548, ``route-5``: 1,773 where it was capped), 120 of them beside a supply
 net (``route-6``: 349): 847 in the east region, 423 in the west strip, 369
-in channel 1, 203 and 148 in channels 0 and 2. The router runs on.
+in channel 1, 203 and 148 in channels 0 and 2. The fourth round took
+9 min 1 s and left 36 markers, and the fifth took 7 s and left none. The
+detailed route took 7,882.9 s in all, with a peak of 21.1 GB, restarted
+from the global-route database after the session that began it had
+ended. The final stage took 263.9 s and the GDS merge 26.9 s.
+
+``route-7`` is the first run whose routed database holds no router marker.
+
+Sign-off of route-7 (sign-3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/baikal_rpb.toml -j 8 --record`` on route-7's final
+database and GDS gave SIGNOFF FAIL. The figures below were read from its
+report before the machine that held the run was replaced; the report, the
+verdict line and the own scripts' results were not kept, and its
+``runs/signoff.csv`` rows were later written over by the next recorded
+run.
+
+==============================  ==============================================
+Item                            Result
+==============================  ==============================================
+lock, size, structure           pass
+placement, design, grid         pass
+equiv, crossings                pass
+bench, coverage                 pass (17 bench figures)
+parasitics, corners             pass
+macros                          pass (15)
+power                           pass (163.4 mW)
+gatesim                         pass (20)
+rebuilt, frozen, antenna        not applicable
+routing                         pass: no marker, no short
+lvs                             pass
+ir                              pass: VDD 1.27% (worst 8.87 mV), VSS 1.20%
+                                (8.40 mV), against 3% (21 mV)
+slack                           fail: func setup -39.7 ps at SS on 7
+                                endpoints, TNS 68.6 ps; func hold -1.1 ps
+                                at FF; shift hold -15.3 ps at SS on 3
+electrical                      fail: slew 355.7 ps at SS on 1 pin
+drc, clocks                     not read
+sdc, constrained, exceptions    not read
+mutants, record                 not read
+==============================  ==============================================
+
+The routing, LVS and IR rows of ``signoff/pending`` were taken out, since
+the run reported that nothing failed under them. The worst setup path runs
+from ``u_sequencer2/enq_seq[10]`` to ``u_sequencer2/desc_len[4]`` (+4.1 ps
+after repair at global route, with global-route RC); the worst func hold
+from ``u_metadata/ready[320]`` to the scan input of
+``u_fifo1/cell_data[1073]``, and the worst shift hold from ``scan_in[13]``
+to the scan input of ``u_fifo1/rd_entry[1]``. The slew miss stands on
+``u_sequencer2/_5745_/B``.
+
+The hand-off views of route-7 were built (14 views, 9 read-backs passed),
+and its SS timing view with routed parasitics gave mean arrivals of
+289.3 ps for ``core_clk``, 308.3 to 316.8 ps for ``pclk0`` to ``pclk3``
+and 297.0 ps for ``test_clk``. Route-7's clock report on the routed
+database was not read before the machine was replaced.
+
+Route-8
+-------
+
+``route-8`` is ``make signoff RECORD=--record`` on commit c0c63ea from an
+empty build folder, with the netlist of route-6 and route-7 and four
+changes to the ``core_clk`` trees, each from a path read on route-7's
+placement:
+
+Single-load stages
+   The tree builder hangs the registers behind a split buffer of their own
+   (``clkbuf_regs_0_core_clk``) that drives one buffer 4 um away, pads the
+   clock gates' tree with delay buffers to match it, and breaks each
+   level-2 branch with a repeater that drives one buffer. The split buffer
+   alone added 31 ps at SS to 7,600 registers, of the 75 ps between the
+   ``core_clk`` pin and the first level. Every buffer of the ``core_clk``
+   trees that drives a single buffer or clock gate is now taken out and
+   its load joined to its input.
+
+Clock gates
+   The builder clusters the 24 FIFO clock gates like registers, so one leaf
+   drove entries 1 and 3 of ``u_fifo1`` and entries 0 and 5 of
+   ``u_fifo3``, 85 um apart, and those entries held the latest FIFO
+   registers. The leaves that drive only gates are taken out, and each
+   gate takes its clock from the nearest buffer that then drives gates.
+
+Far leaves
+   The leaf of ``u_port1``'s ``core_clk`` registers at the east edge hung
+   135 um from its driver, a buffer that net repair had split off a
+   level-4 net, and its registers were the latest of the domain at
+   381.7 ps. A leaf more than 40 um from its driver now moves to the
+   nearest buffer of the deepest trunk level if that one is at least 20 um
+   nearer.
+
+West trunk
+   The ``u_bank0_hi`` feed was hung on the west strip group's trunk from
+   154 um away, and its wire took the group from 2.6 ps to 23.4 ps after
+   the ``core_clk`` mean at SS. The trunk nets of that group are no longer
+   a source for SRAM feeds, and the group's tap is the one with the
+   earliest estimate, since no tap may now leave it 30 ps early.
+
+On route-7's placement, with placement RC at SS, the tree and its repair
+then gave:
+
+==========================================  ============  ============
+core_clk registers at SS, placement RC      route-7       route-8 tree
+==========================================  ============  ============
+latest                                      381.7 ps      337.2 ps
+mean                                        336.4 ps      311.0 ps
+crossbar group mean                         359.8 ps      312.0 ps
+hold buffers after the tree repair          5,604         4,810
+setup after the tree repair                 +5.3 ps       +4.9 ps
+hold after the tree repair                  +7.7 ps       +7.6 ps
+==========================================  ============  ============
+
+A first run of route-8 reached its sign-off run, which wrote the figures
+below to ``runs/signoff.csv``, but the machine that held it was replaced
+before its reports were read, and every other result of it was lost. The
+run was made again from an empty build folder on the same commit and
+thread counts.
+
+==================  ==============
+Recorded figure     First run
+==================  ==============
+setup slack         -24.7 ps
+hold slack          -7.6 ps
+cell area           16,521 um2
+power               163.3 mW
+wire length         1.214 m
+==================  ==============
 
 Attempts on the open items
 --------------------------
@@ -464,8 +590,8 @@ attempts, each in a run of its own, with the record that gives its figures.
      - Bank channels 3 um wider, crossbar pins spread, wide AND-OR cells padded by two sites, no round cap: first round 43,171, third 2,548
      - this record, route-6
    * - 
-     - M5 over standard cells at 8.1 um instead of 5.4 um pairs: first round 39,568, second 3,787, third 2,019
-     - this record, route-7
+     - M5 over standard cells at 8.1 um instead of 5.4 um pairs: first round 39,568, second 3,787, third 2,019, fifth none; routing and LVS pass at sign-off
+     - this record, route-7 and sign-3
    * - ir
      - Stock grid: 6.98% at sign-off
      - ``signoff.rst`` (sign-2)
@@ -473,8 +599,8 @@ attempts, each in a run of its own, with the record that gives its figures.
      - Grid from the current, M5 pairs at 5.4 um with row-end pairs, M8 at 10.8 um: 1.21% estimated
      - ``power_grid.rst``
    * - 
-     - M5 at 8.1 um: a study variant at 1.67%, not yet measured by sign-off
-     - ``power_grid.rst``
+     - M5 at 8.1 um: a study variant at 1.67%; sign-off on route-7 measured VDD 1.27% and VSS 1.20%, a pass
+     - ``power_grid.rst``, this record (sign-3)
    * - slack
      - Repair at global route with margins: setup -9.9 ps and hold -0.27 ps at sign-off
      - ``route.rst``, ``signoff.rst``
@@ -493,6 +619,9 @@ attempts, each in a run of its own, with the record that gives its figures.
    * - 
      - Trunk buffers moved to their sinks and the SRAM feed estimate corrected: SRAM pins within 11.5 ps, latest register 380.3 ps at SS (placement estimate)
      - this record, route-7
+   * - 
+     - Single-load stages, gates' leaves and far leaves taken out of the trees, west trunk no feed source: latest register 337.2 ps at SS on route-7's placement (placement estimate)
+     - this record, route-8
    * - electrical
      - ``repair_design`` at global route with 15% margins: 8 pins over 320 ps at SS at sign-off
      - ``signoff.rst`` (sign-2)

@@ -27,7 +27,8 @@ eco-1    (k)      6      detailed route                                         
 route-5  (l)      6      detailed route (3)  -14.2     -0.1      +7.9   0         1,773       90,787   349.0 x 192.2
 sign-2   (m)      6      sign-off            -9.9      -0.02     -0.3   0         1,429       90,787   349.0 x 192.2
 route-6  (n)      6      detailed route (3)  -25.5     -0.08     +4.2   0         2,548       90,591   348.9 x 192.2
-route-7  (o)      6      global route        +4.1      0         +7.4   0                     90,591   348.9 x 192.2
+route-7  (o)      6      detailed route      +4.1      0         +7.4   0         0           90,591   348.9 x 192.2
+sign-3   (p)      6      sign-off            -39.7     -0.07     -1.1   0         0           90,591   348.9 x 192.2
 =======  =======  =====  ==================  ========  ========  =====  ========  ==========  =======  =============
 
 (a) The RTL of commit 183cd02 with ``FIFO_DEPTH`` 8, before the flow
@@ -104,7 +105,13 @@ and was stopped in its fourth round.
 tree, SRAM feeds and trunk buffers as in ``closure.rst`` (section
 "Route-7"), whose tree stages ran three times. WNS, TNS and hold are those
 after repair at global route, with global-route RC (-384.2 ps, -31.7 ns
-and -24.7 ps before it).
+and -24.7 ps before it). Its detailed route ended after five rounds with
+no router marker, restarted from the global-route database once.
+
+(p) ``signoff run`` on ``route-7``'s final database and GDS with extracted
+parasitics: setup at SS and hold at FF in ``func``; DRC is the routing
+check, which passed (``signoff.rst``). Shift-mode hold missed by 15.3 ps
+at SS. Part of its report was lost with the machine that held it.
 
 ``ci-1`` ended in a failed early sign-off (11 cells of the unlegalized
 placement over 30 um from a tap, on the blocked bank bands). ``ci-2`` is the
@@ -119,4 +126,5 @@ global route), ``route.rst`` (detailed route, the global-route trials and the fi
 full pass), ``signoff.rst`` (the first whole sign-off run), ``power_grid.rst`` (the
 grid designed from the current), ``closure.rst`` (``route-6``),
 ``eco.rst`` (the post-route repair stage), ``skew_offsets.rst`` (offsets
-read group by group on ``route-6``).
+read group by group on ``route-6``); ``closure.rst`` also holds ``route-7``,
+``sign-3`` and ``route-8``.

@@ -254,3 +254,26 @@ before the test clock's mean arrival, and the inputs that feed core_clk
 registers arrive against a mean that the port trees pull early. The flow
 repairs hold against the func constraints only, so a hold repair against
 the shift constraints is the fix; it has not been written.
+
+The third whole sign-off run (route-7)
+--------------------------------------
+
+``make signoff RECORD=--record`` on the flow of commit d2e75c0 took
+``route-7`` through five rounds of detailed routing to no router marker,
+the final stage and the GDS, and ran ``signoff run signoff/baikal_rpb.toml
+-j 8 --record`` on its final database (``sign-3``). It gave SIGNOFF FAIL.
+The machine that held the run was replaced before its whole report had
+been read, so the verdict line, the drc, clocks, sdc, constrained,
+exceptions, mutants and record results and the own scripts' results were
+not kept. ``closure.rst`` (section "Sign-off of route-7") gives what was
+read:
+
+- routing (no marker, no short), LVS and IR drop (VDD 1.27%, VSS 1.20%
+  against 3%) passed, and their rows left ``signoff/pending``;
+- slack failed: func setup -39.7 ps at SS on 7 endpoints in
+  ``u_sequencer2``, func hold -1.1 ps at FF, shift hold -15.3 ps at SS on
+  3 endpoints from ``scan_in[13]``;
+- electrical failed: one pin at 355.7 ps at SS against 320 ps.
+
+Its figures in ``signoff.csv`` were written over by the first run of
+``route-8``, whose other results were lost with the machine as well.
