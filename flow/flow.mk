@@ -53,7 +53,7 @@ define run_stage
 	@cat $(FLOW_BUILD)/logs/$(1).time
 endef
 
-.PHONY: FORCE synth floorplan place cts groute route gds flow-ci flow-clean check-floorplan check-floorplan-cases
+.PHONY: FORCE synth floorplan place cts groute route eco gds flow-ci flow-clean check-floorplan check-floorplan-cases
 FORCE:
 
 RTL_FILES := $(shell if [ -f design.json ]; then \
@@ -115,7 +115,11 @@ $(eval $(call stage_rule,5_2_detail_route,$(RESULTS)/5_1_global_route.odb,detail
 
 # Detailed routing runs to the router's own end
 $(RESULTS)/5_2_detail_route.odb: private STAGE_TIMEOUT := 4h
-$(eval $(call stage_rule,final,$(RESULTS)/5_2_detail_route.odb $(CLOCKED),final))
+
+# Post-route Vt swap on the routed database: cells of the same drawing in the
+# other Vt, so that no wire changes (runs/eco.rst)
+$(eval $(call stage_rule,5_3_vt_swap,$(RESULTS)/5_2_detail_route.odb $(CLOCKED) $(FLOW_DIR)/eco_common.tcl,eco_vt))
+$(eval $(call stage_rule,final,$(RESULTS)/5_3_vt_swap.odb $(CLOCKED),final))
 
 # GDS
 # The merge and the technology file generator are the platform's own, run
@@ -160,6 +164,7 @@ place: $(RESULTS)/3_5_detail_place.odb
 cts: $(RESULTS)/4_4_cts_repair.odb
 groute: $(RESULTS)/5_1_global_route.odb $(FLOW_BUILD)/reports/5_1_congestion_m6.png
 route: $(RESULTS)/5_2_detail_route.odb
+eco: $(RESULTS)/5_3_vt_swap.odb
 gds: $(RESULTS)/final.gds $(FLOW_BUILD)/reports/layout.png
 
 $(RESULTS)/final.v $(RESULTS)/final.def: $(RESULTS)/final.odb ;

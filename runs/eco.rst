@@ -461,3 +461,75 @@ What failed or went unchecked
   a reference pin is deleted, and that was not ruled out.
 - Nothing was run on twelve threads, and no sign-off run has seen an
   ECO'd database.
+
+Vt swap stage
+-------------
+
+The stage above still stops on its reroute. The misses that ``route-8``
+left after its detailed route are few: func setup -24.7 ps on 11 endpoints,
+func hold -7.6 ps at FF on 18, shift hold -12.1 ps at SS on 2 and -2.9 ps
+at FF on 8, and two pins over their slew limit at SS (the stage's own
+extraction; the setup and hold figures agree with those that the sign-off
+run of ``route-8`` recorded in ``signoff.csv`` to 0.01 ps). A repair that needs no route at all is tried first: the kit draws
+each LVT cell and its SLVT twin with the same outline, pins and
+obstructions on every routing and cut layer, and they differ only in their
+implant layers. ``flow/eco_vt.tcl`` swaps cells between the two:
+
+- it pairs every LVT and SLVT master of the design with its twin and stops
+  (``FAIL twin``) if any pair differs in outline, pins or routing and cut
+  obstructions (92 pairs, all alike);
+- on extracted parasitics, with both corners loaded, it takes the slowest
+  cells of each path that misses setup by less than 5 ps to SLVT, one at a
+  time, keeping a swap only if the path gains and hold through the cell
+  stays above 3 ps or no worse;
+- it takes the driver of each pin over its slew limit at SS to SLVT;
+- it takes the fastest SLVT cells of each path under 3 ps of hold margin,
+  at FF and SS in func and in shift, back to LVT, keeping a swap only if
+  setup through the cell stays above 5 ps or no worse; swaps for shift hold
+  are held against func setup afterwards;
+- it leaves the clock network alone, keeps SLVT under the 25% of the Vt mix
+  check, repeats up to four passes while anything changes, and stops
+  (``FAIL wires``) if any wire or cell place differs from the routed
+  database at the end.
+
+A trial on ``route-8``'s global route with the global-route estimate and
+wider margins (20 ps setup, 8 ps hold) ran the passes through: 52 swaps
+took the worst setup from +3.40 ps to +5.21 ps. On the routed database of
+``route-8`` (run ``vt-1``, four threads, 27 min, 5.4 GB):
+
+==========================  ====================  ====================
+Extracted, own timing       before                after 10 swaps
+==========================  ====================  ====================
+func setup at SS            -24.74 ps (11)        +5.10 ps
+func hold at FF             -7.59 ps (18)         -7.59 ps (17)
+func hold at SS             +14.76 ps             +14.76 ps
+shift hold at FF            -2.85 ps (8)          -2.85 ps (8)
+shift hold at SS            -12.12 ps (2)         -12.12 ps (2)
+pins over slew at SS        2                     1
+SLVT share                  14.1%                 14.1%
+==========================  ====================  ====================
+
+Eight cells went to SLVT, six of them on the worst setup path, which runs
+from ``u_allocator/clear_pending[0]`` through three ``BUFx6f`` repeaters
+to ``u_allocator/clear_mask[101]`` and whose capture clock arrives 47 ps
+before its launch clock; two went back to LVT. Setup is closed with the
+swaps alone.
+
+Hold is not: every cell on the failing hold paths is already LVT, the
+slowest Vt that the flow loads. The worst func hold path runs from
+``u_write_port.write_data[98]`` through its hold buffer and an inverter to
+``u_bank0_lo``'s ``wd_in[98]``, whose clock at FF arrives 22.5 ps after the
+launch register's, against a hold time of 55 ps in the SRAM's typical
+view. Slower cells in the same drawing exist only in RVT, which no stage,
+no GDS merge and no hand-off view loads yet; a buffer needs the reroute
+above.
+
+Bad inputs, on the CI placement (1.6 min together):
+
+==========================  ==================================================
+Case                        Printed
+==========================  ==================================================
+``eco_vt_twin.tcl``         ``FAIL twin: 2 pairs differ in outline, pins or
+                            obstructions: BUFx2_ASAP7_75t_L/BUFx4_ASAP7_75t_SL``
+``eco_vt_moved.tcl``        ``FAIL wires: 1 wires or places changed: inst:_1112_``
+==========================  ==================================================

@@ -9,7 +9,7 @@ LAYOUT_CHECK := openroad -python -no_init -no_splash -threads 2
 OWN_CHECKS := check-reset-x check-utilization check-hold-area check-vt-mix check-pin-order
 OWN_CASES := $(subst check-,case-,$(OWN_CHECKS))
 
-.PHONY: own-checks own-checks-cases pin-order $(OWN_CHECKS) $(OWN_CASES)
+.PHONY: own-checks own-checks-cases pin-order $(OWN_CHECKS) $(OWN_CASES) case-eco-vt
 
 check-reset-x:
 	$(PYTHON_EXE) scripts/check_reset_x.py --out $(CHECKS_BUILD)/reset_x
@@ -74,4 +74,16 @@ case-pin-order:
 		--edit tests/cases/pin_order_swap.py,west)
 
 own-checks-cases:
-	@$(call own_each,$(OWN_CASES))
+	@$(call own_each,$(OWN_CASES) case-eco-vt)
+
+# The post-route Vt swap stage on its bad inputs: a pair of masters drawn
+# apart must stop it at its twin check, and a moved cell at its check of
+# wires and places
+ECO_VT_CASE_BUILD := $(abspath $(OWN_CASES_BUILD))/eco_vt_twin
+case-eco-vt:
+	$(call own_case,eco_vt_twin,env PROJECT_ROOT=$(CURDIR) FLOW_BUILD=$(ECO_VT_CASE_BUILD) NUM_CORES=2 \
+		ECO_VT_DB=$(abspath $(CHECK_DB)) ECO_VT_CASE=tests/cases/eco_vt_twin.tcl \
+		openroad -no_init -no_splash -exit -threads 2 flow/eco_vt.tcl,twin)
+	$(call own_case,eco_vt_moved,env PROJECT_ROOT=$(CURDIR) FLOW_BUILD=$(ECO_VT_CASE_BUILD) NUM_CORES=2 \
+		ECO_VT_DB=$(abspath $(CHECK_DB)) ECO_VT_CASE=tests/cases/eco_vt_moved.tcl \
+		openroad -no_init -no_splash -exit -threads 2 flow/eco_vt.tcl,wires)
