@@ -555,21 +555,92 @@ setup after the tree repair                 +5.3 ps       +4.9 ps
 hold after the tree repair                  +7.7 ps       +7.6 ps
 ==========================================  ============  ============
 
-A first run of route-8 reached its sign-off run, which wrote the figures
-below to ``runs/signoff.csv``, but the machine that held it was replaced
-before its reports were read, and every other result of it was lost. The
-run was made again from an empty build folder on the same commit and
-thread counts.
+A first run of route-8 reached its sign-off run, which wrote its figures
+to ``runs/signoff.csv``, but the machine that held it was replaced before
+its reports were read, and every other result of it was lost. The run was
+made again from an empty build folder on the same commit and thread
+counts, and its sign-off run wrote the same 18 figures to the last digit,
+so the flow repeats exactly from synthesis to sign-off.
 
-==================  ==============
-Recorded figure     First run
-==================  ==============
-setup slack         -24.7 ps
-hold slack          -7.6 ps
-cell area           16,521 um2
-power               163.3 mW
-wire length         1.214 m
-==================  ==============
+The run took 3 h 2 min from synthesis to the last own check on this
+machine: synthesis 2 min 30 s, the floorplan stages 2 min 44 s, global
+placement 16 min 38 s, legalization to detailed placement 4 min 19 s, the
+trees 4 min 19 s, the SRAM feeds, scan reorder and tree repair 7 min 23 s,
+global route 20 min 43 s, detailed route 52 min 44 s, the final stage
+3 min 5 s, the GDS 13 s, the ``signoff`` command about 45 min and the own
+scripts about 20 min.
+
+The tree stages gave what the trial on route-7's placement gave: the
+single-load stages (7 of them), the gates' leaves (6) and 9 far leaves were
+taken out, the west strip group was tied in at 308.4 ps against a mean of
+309.3 ps at SS, each pclk root took 9 delay buffers, all 18 SRAM clock pins
+landed within 9.4 ps of the register mean at both corners, and the tree
+repair ended at +4.9 ps setup and +7.6 ps hold with 4,810 hold buffers.
+
+Global route needed 10 extra rounds and ended without overflow. Repair took
+setup from -289.2 ps on 313 endpoints (``route-7``: -384.2 ps on 292) to
++3.4 ps and hold from -27.4 ps to +3.3 ps with 726 hold buffers. The
+detailed route ran 8 rounds to no marker in 52 min 44 s with a peak of
+21.0 GB: 39,683, 3,849, 2,255, 59, 5, 4, 4 and 0.
+
+Sign-off of route-8 (sign-4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/baikal_rpb.toml -j 8 --record`` gave SIGNOFF FAIL:
+24 checks passed; drc failed only on its pending row, since nothing failed
+under it; slack, clocks and electrical stayed open on their rows; frozen,
+antenna, rebuilt, levels, faults and record were not applicable.
+
+==============================  ==============================================
+Item                            Result
+==============================  ==============================================
+routing                         pass: no marker
+drc                             pass on the deck (0 judged markers on 144 of
+                                720 windows; 61,712 markers in 18 rules that
+                                stock blocks break too, not judged); the
+                                pending row failed
+lvs                             pass
+ir                              pass: VDD 1.30% (9.07 mV), VSS 1.21%
+                                (8.44 mV), against 3%
+power                           pass: 163.3 mW
+slack                           func setup -24.7 ps at SS on 11 endpoints
+                                (TNS 151.9 ps); func hold -7.6 ps at FF on
+                                18; shift hold -7.4 ps at SS on 2 and
+                                -7.6 ps at FF on 19
+electrical                      slew at SS on 2 pins, 348.8 ps and 333.3 ps
+                                (limit 320)
+clocks                          clock slew at TT 62.7 ps on 2 of 22,463 pins
+                                (limit 60); core_clk port skew 22.5 ps
+                                (limit 47.05)
+==============================  ==============================================
+
+The worst setup path runs from ``u_allocator/clear_pending[0]`` through
+five buffers and seven gates to ``u_allocator/clear_mask[101]``; its launch clock arrives at 277.4 ps and
+its capture clock at 230.4 ps at SS, so 47 ps of the miss is skew inside
+the ``core_clk`` tree. The worst func hold path is a scan path from
+``u_metadata/ready[320]`` to the scan input of ``u_fifo1/cell_data[1073]``,
+the worst shift hold at SS runs from ``scan_in[13]`` to the scan input of
+``u_fifo1/rd_entry[1]``. The two clock pins over 60 ps at TT hang on
+``clkbuf_leaf_59_core_clk_xbar``, a ``BUFx16f`` in SLVT with 30 sinks.
+
+The own scripts on the final database: utilization 38.2% (bar 60%), hold
+buffers 2.44% of the standard-cell area (5,536 buffers, 403.6 of
+16,521 um2), SLVT 15.3% of 99,200 standard cells, pin order, four-state
+reset and the scan shift simulation (1,970 shift cycles) passed, and each
+bad input failed as it must. The clock report failed 14 items:
+
+- ``core_clk`` skew 80.2 ps at SS against 80 ps; insertion passes at
+  330.2 ps (``route-5``: 355.9 ps), mean 289.2 ps;
+- ``u_bank2_hi`` 21.2 ps late at SS, and ``u_meta_b0`` and ``u_meta_b1``
+  18.8 to 28.0 ps early at both corners, against 15 ps;
+- the four ``pclkN_root`` groups 17.3 to 26.7 ps late at SS against the
+  ``core_clk`` mean.
+
+The routed ``core_clk`` tree came out 20 ps faster than the placement
+estimate that the tree stage plans with (mean 289.2 ps against 309.3 ps at
+SS), while the pclk trees, built to that estimate with their delay
+buffers, did not: so the pclk roots stand late against the routed mean,
+and the SRAM feeds, sized against it too, miss in both directions.
 
 Attempts on the open items
 --------------------------
@@ -610,6 +681,9 @@ attempts, each in a run of its own, with the record that gives its figures.
    * - 
      - Post-route ECO on a copy of route-5: setup +0.45 ps, hold +5.25 ps (func) and +7.58 ps (shift) at FF, 14 new shorts
      - ``eco.rst`` (eco-3)
+   * - 
+     - Post-route Vt swap on route-8's routed database, no wire changed: setup -24.7 ps to +5.1 ps on the stage's own extraction; hold unchanged, every cell on its paths already LVT
+     - ``eco.rst`` (vt-1)
    * - clocks, clock report
      - Clusters of at most 40 um: latest register 30 ps earlier on route-5's placement
      - ``route.rst``
@@ -620,8 +694,8 @@ attempts, each in a run of its own, with the record that gives its figures.
      - Trunk buffers moved to their sinks and the SRAM feed estimate corrected: SRAM pins within 11.5 ps, latest register 380.3 ps at SS (placement estimate)
      - this record, route-7
    * - 
-     - Single-load stages, gates' leaves and far leaves taken out of the trees, west trunk no feed source: latest register 337.2 ps at SS on route-7's placement (placement estimate)
-     - this record, route-8
+     - Single-load stages, gates' leaves and far leaves taken out of the trees, west trunk no feed source: latest register 337.2 ps at SS on route-7's placement (placement estimate); routed, insertion 330.2 ps passes and port skew passes, but skew is 80.2 ps against 80, two clock pins are at 62.7 ps at TT, the pclk roots stand 17 to 27 ps late and three SRAMs miss their plan
+     - this record, route-8 and sign-4
    * - electrical
      - ``repair_design`` at global route with 15% margins: 8 pins over 320 ps at SS at sign-off
      - ``signoff.rst`` (sign-2)
@@ -631,3 +705,6 @@ attempts, each in a run of its own, with the record that gives its figures.
    * - 
      - Post-route ECO on a copy of route-5: no slew over its limit after the reroute
      - ``eco.rst`` (eco-3)
+   * - 
+     - Post-route Vt swap of the two drivers over the limit in route-8: one pin left over on the stage's own extraction
+     - ``eco.rst`` (vt-1)

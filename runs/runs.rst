@@ -29,6 +29,9 @@ sign-2   (m)      6      sign-off            -9.9      -0.02     -0.3   0       
 route-6  (n)      6      detailed route (3)  -25.5     -0.08     +4.2   0         2,548       90,591   348.9 x 192.2
 route-7  (o)      6      detailed route      +4.1      0         +7.4   0         0           90,591   348.9 x 192.2
 sign-3   (p)      6      sign-off            -39.7     -0.07     -1.1   0         0           90,591   348.9 x 192.2
+route-8  (q)      6      detailed route      +3.4      0         +3.3   0         0           90,591   348.9 x 192.2
+sign-4   (r)      6      sign-off            -24.7     -0.15     -7.6   0         0           90,591   348.9 x 192.2
+vt-1     (s)      6      Vt swap             +5.1      0         -7.6                          90,591   348.9 x 192.2
 =======  =======  =====  ==================  ========  ========  =====  ========  ==========  =======  =============
 
 (a) The RTL of commit 183cd02 with ``FIFO_DEPTH`` 8, before the flow
@@ -112,6 +115,21 @@ no router marker, restarted from the global-route database once.
 parasitics: setup at SS and hold at FF in ``func``; DRC is the routing
 check, which passed (``signoff.rst``). Shift-mode hold missed by 15.3 ps
 at SS. Part of its report was lost with the machine that held it.
+
+(q) ``make signoff RECORD=--record`` on commit c0c63ea from an empty build
+folder: the ``core_clk`` trees without single-load stages, gates' leaves
+and far leaves (``closure.rst``, section "Route-8"). WNS, TNS and hold are
+those after repair at global route; the detailed route ran eight rounds to
+no marker in 52 min 44 s. A first run of the same commit, whose results
+were lost with its machine, recorded the same sign-off figures.
+
+(r) ``signoff run`` on ``route-8``'s final database and GDS: setup at SS
+and hold at FF in ``func`` (shift hold -7.4 ps at SS, -7.6 ps at FF);
+routing, drc, lvs and ir pass (``signoff.rst``).
+
+(s) ``flow/eco_vt.tcl`` on a copy of ``route-8``'s routed database, on
+four threads, with its own extraction (``eco.rst``): ten cells swapped
+between LVT and SLVT, no wire changed.
 
 ``ci-1`` ended in a failed early sign-off (11 cells of the unlegalized
 placement over 30 um from a tap, on the blocked bank bands). ``ci-2`` is the

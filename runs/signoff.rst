@@ -277,3 +277,34 @@ read:
 
 Its figures in ``signoff.csv`` were written over by the first run of
 ``route-8``, whose other results were lost with the machine as well.
+
+The fourth whole sign-off run (route-8)
+---------------------------------------
+
+``make signoff RECORD=--record`` on commit c0c63ea from an empty build
+folder took ``route-8`` through the flow and ran ``signoff run
+signoff/baikal_rpb.toml -j 8 --record`` on its final database
+(``sign-4``, about 45 min). Its verdict:
+
+::
+
+   SIGNOFF FAIL baikal_rpb (not signed off): 24 passed; failed: drc; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+drc failed only on its pending row (``nothing fails under the pending row
+baikal_rpb:drc: remove the row``), and the row is gone. The open items, as
+the command printed them:
+
+::
+
+   fail setup/func/SS: -0.024743 ns (at least 0), u_allocator/clear_pending[0]$_SDFF_PP0_/QN to u_allocator/clear_mask[101]$_DFF_P_/D; 11 of 47052 endpoints miss, by 0.1519 ns in all
+   fail hold/func/FF: -0.007594 ns (at least 0), u_metadata/ready[320]$_SDFF_PP0_/QN to u_fifo1/cell_data[1073]$_DFF_P_/SI; 18 of 46983 endpoints miss, by 0.03992 ns in all
+   fail hold/shift/SS: -0.007446 ns (at least 0), scan_in[13] to u_fifo1/rd_entry[1]$_SDFFE_PP0P_/SI; 2 of 46931 endpoints miss, by 0.008343 ns in all
+   fail hold/shift/FF: -0.007594 ns (at least 0), u_metadata/ready[320]$_SDFF_PP0_/QN to u_fifo1/cell_data[1073]$_DFF_P_/SI; 19 of 46931 endpoints miss, by 0.04071 ns in all
+   fail slew/func/SS: 2 pins over; worst u_bank_arbiter/_1888_/A 0.3488 ns (at most 0.32), _1710_/A 0.3333 ns (at most 0.32)
+   fail slew/func/TT: 62.695 ps (at most 60), u_write_port.in_sop$_DFF_P_/CLK; 2 of 22463 pins over
+
+(electrical and clocks print the same lines for shift.) Routing, LVS, IR
+drop (VDD 1.30%, VSS 1.21%), power (163.3 mW), bench, coverage, mutants,
+gatesim, equiv, crossings, sdc, constrained and exceptions passed.
+``closure.rst`` (section "Sign-off of route-8") gives the causes and the
+own scripts' results.

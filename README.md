@@ -2,9 +2,9 @@
 
 Baikal-RPB is the zero-copy transmit buffer and replay engine of one PCIe switch station, in ASAP7. TLPs arrive from the switch crossbar on a 512-bit write channel in `core_clk` (1.0625 GHz) and are stored once, as linked 64-byte cells, in three banks of two 256x256 SRAMs. Four x4 ports, each in its own asynchronous 1.0 GHz `pclkN`, read them out through per-port FIFOs, add sequence numbers and LCRC, and replay them on NAK or timeout. A TLP stays in place until its port acknowledges it, so a replay is a second read, not a copy.
 
-![Routed layout of run route-5, drawn from its final DEF by flow/layout_image.py: the six bank SRAMs in three mirrored columns, the metadata and ring columns, the standard-cell density in grey, M6 signal wires in blue and long M4 and M5 signal wires in orange](doc/images/layout_routed.png)
+![Routed layout of run route-8, drawn from its final DEF by flow/layout_image.py: the six bank SRAMs in three mirrored columns, the metadata and ring columns, the standard-cell density in grey, M6 signal wires in blue and long M4 and M5 signal wires in orange](doc/images/layout_routed.png)
 
-The block is not signed off. The latest whole sign-off run (`sign-2`, on run `route-5`, the flow of commit 5aacb2b on the RTL of commit 101479d) gave SIGNOFF FAIL, and every miss stands in `signoff/pending` with its figure and cause. Run `route-6`, the flow of commit 01aa755 on the frozen outline with the fixes that `sign-2` pointed to, was stopped in its fourth detailed-routing round (2,548 markers after the third). Run `route-7` (`make signoff` on the flow of commit d2e75c0) carries the fixes that route-6 pointed to and has reached detailed routing, with setup +4.1 ps and hold +7.4 ps after repair at global route; no sign-off run has been made on it yet. No release has been made.
+The block is not signed off. The latest whole sign-off run, `sign-4`, is on run `route-8`: `make signoff RECORD=--record` on commit c0c63ea from an empty build folder, 3 h 2 min on this machine. It gave SIGNOFF FAIL with 24 checks passed, routing, DRC, LVS and IR drop among them; setup (-24.7 ps), hold (-7.6 ps), two slews at SS and two clock pins' slew at TT stay open, each in `signoff/pending` with its figure and cause. A first run of the same commit, whose other results were lost with the machine that held it, recorded the same sign-off figures. The Vt swap stage (`flow/eco_vt.tcl`, now between detailed route and the final stage) closes setup on `route-8`'s routed database by its own extraction (`vt-1`) but cannot reach the hold misses. Release 1.0 is described below.
 
 ## Targets and results
 
@@ -20,60 +20,59 @@ Each figure names its run; `runs/runs.rst` gives each run's commit and `runs/` i
 | mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20; every survivor has a written reason (`runs/bench.rst`) | bench, commit 101479d |
 | outline | die at most 69,500 um2, 1.8 to 1 at 52% | 353.268 x 196.560 um (69,438 um2), core 348.948 x 192.240 um, 52.0% after the scan swap | `route-6` |
 | cells at synthesis | planned about 50,000 | 90,591 at `FIFO_DEPTH` 6 (`doc/plan.rst` gives each unit) | `route-6` |
-| setup after placement repair (SS, ideal clocks) | 0 | +0.8 ps | `route-7` |
-| setup and hold after the tree and repair (SS, FF, placement RC) | 0 | +5.3 ps, hold +7.7 ps, 5,604 hold buffers | `route-7` |
-| SRAM clock pins against the register mean after the tree (placement RC) | within 15 ps | -8.4 to +11.5 ps at SS and FF, all 18 pins | `route-7` |
-| core_clk registers after the tree (SS, placement RC) | latest at most 350 ps | mean 332.4 ps, latest 380.3 ps (copy of `route-7`'s placement, same tree stage) | `route-7` |
-| shift-mode hold after the tree (placement RC, one corner at a time) | 0 | +22.9 ps at SS, +8.0 ps at FF (`route-5` sign-off: -77.2 ps) | `route-7` |
-| global-route overflow | none | 0 | `route-7` |
-| setup and hold at global route after repair (SS, FF) | 0 | +4.1 ps, every clock positive, after -384.2 ps on 292 endpoints before repair; hold +7.4 ps, 470 hold buffers (`route-6`: -25.5 ps after repair) | `route-7` |
-| detailed-route markers | none; a first round below a few thousand | 39,568, 3,787 and 2,019 after the first three rounds, the router running on (`route-6`: 43,171, 4,628 and 2,548 after three rounds, then stopped; `route-5`: 36,855, 3,615 and 1,773, where it was capped) | `route-7` |
-| setup, signoff, func (SS) | 0 | -9.9 ps on 2 endpoints | `sign-2` |
-| hold, signoff, func (FF) | 0 | -0.27 ps on 2 endpoints | `sign-2` |
-| hold, signoff, shift | 0 | outputs -77.2 ps at SS on 772 of 838; inputs -8.1 ps at FF on 19 | timing checks on `route-5`, constraints of commit c596bc3 |
-| routing, signoff | no marker | 1,429 rule markers, 97 shorts | `sign-2` |
-| DRC, signoff | none | 47 markers in 8 rules | `sign-2` |
-| LVS, signoff | no short or open | 78 shorts | `sign-2` |
-| core_clk port skew, signoff | at most 47.05 ps | 47.4 ps at FF on 4 of 616 | `sign-2` |
-| slew, signoff (SS) | at most 320 ps; clock pins 60 ps at TT | 8 pins over, worst 366 ps; clock pins 72.3 ps at TT on 8 | `sign-2` |
-| IR drop, static | at most 3% | 5.45% VDD, 6.98% VSS; the new grid estimates 1.21% and 1.07% on `route-5`'s placement (`runs/power_grid.rst`) | `sign-2` |
-| insertion delay, core_clk (own clock report) | at most 350 ps | 355.9 ps at SS | `route-5` final |
-| skew within a domain (own clock report) | at most 80 ps | core_clk 74.6 ps at SS, ports at most 19.8 ps | `route-5` final |
-| hold-buffer area (own check) | at most 10% of standard-cell area, hold clean at SS and FF in both modes | 2.91% (6,625 buffers, 483.0 of 16,604 um2); hold not clean | `route-5` final |
-| Vt mix (own check) | at most 25% SLVT | 14.6% | `route-5` final |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, drc, lvs, slack, clocks, electrical and ir open | `sign-2` |
+| setup after placement repair (SS, ideal clocks) | 0 | +0.8 ps | `route-8` |
+| setup and hold after the tree and repair (SS, FF, placement RC) | 0 | +4.9 ps, hold +7.6 ps, 4,810 hold buffers | `route-8` |
+| SRAM clock pins against the register mean after the tree (placement RC) | within 15 ps | -7.9 to +9.4 ps at SS and FF, all 18 pins | `route-8` |
+| global-route overflow | none | 0 | `route-8` |
+| setup and hold at global route after repair (SS, FF) | 0 | +3.4 ps, hold +3.3 ps, 726 hold buffers, after -289.2 ps on 313 endpoints before repair | `route-8` |
+| detailed-route markers | none | 0 after 8 rounds (39,683 after the first) | `route-8` |
+| setup, signoff, func (SS) | 0 | -24.7 ps on 11 endpoints; +5.1 ps by the Vt swap stage's own extraction (`vt-1`) | `sign-4` |
+| hold, signoff, func (FF) | 0 | -7.6 ps on 18 endpoints | `sign-4` |
+| hold, signoff, shift (SS, FF) | 0 | -7.4 ps at SS on 2, -7.6 ps at FF on 19 (`route-5`: -77.2 ps on 772 outputs) | `sign-4` |
+| routing, signoff | no marker | pass, no marker | `sign-4` |
+| DRC, signoff | none | pass, no judged marker | `sign-4` |
+| LVS, signoff | no short or open | pass | `sign-4` |
+| IR drop, static, signoff | at most 3% | 1.30% VDD (9.07 mV), 1.21% VSS (8.44 mV) | `sign-4` |
+| power, signoff (TT, workload) | none set | 163.3 mW | `sign-4` |
+| core_clk port skew, signoff | at most 47.05 ps | 22.5 ps at SS | `sign-4` |
+| slew, signoff (SS) | at most 320 ps; clock pins 60 ps at TT | 2 pins over, worst 348.8 ps; clock pins 62.7 ps at TT on 2 | `sign-4` |
+| insertion delay, core_clk (own clock report) | at most 350 ps | 330.2 ps at SS (`route-5`: 355.9 ps) | `route-8` final |
+| skew within a domain (own clock report) | at most 80 ps | core_clk 80.2 ps at SS, ports at most 21.1 ps | `route-8` final |
+| hold-buffer area (own check) | at most 10% of standard-cell area, hold clean at SS and FF in both modes | 2.44% (5,536 buffers, 403.6 of 16,521 um2); hold not clean | `route-8` final |
+| Vt mix (own check) | at most 25% SLVT | 15.3% | `route-8` final |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks and electrical open | `sign-4` |
 
 ## Skew schedule
 
-The schedule holds no offset: every group is planned at its domain's mean, and the pclk roots are delayed to the `core_clk` mean for shift mode. `doc/skew_schedule.rst` derives it, and `doc/skew_schedule_table.rst` (generated by `scripts/skew_table.py` from the clock report) gives each group's reason. The routed latencies below are those of `route-5`, whose trees had neither the crossbar group's own tree nor the delayed pclk roots, so its `pclkN_root` and crossbar rows miss by design of that run; the table will be made again from the routed database of `route-7`. The schedule holds no offset on the evidence of the path reports in `runs/skew_offsets.rst`.
+The schedule holds no offset: every group is planned at its domain's mean, and the pclk roots are delayed to the `core_clk` mean for shift mode. `doc/skew_schedule.rst` derives it, and `doc/skew_schedule_table.rst` (generated by `scripts/skew_table.py` from the clock report, `make skew-table CLOCK_RUN=route-8`) gives each group's reason. The routed latencies below are those of `route-8`. Its routed `core_clk` tree came out about 20 ps faster than the placement estimate that the tree stage plans with (mean 289.2 ps against 309.3 ps at SS), so the pclk roots, delayed to that estimate, stand 17 to 27 ps late at SS, and five SRAM pins at SS and four at FF miss their plan by more than 15 ps. The crossbar and FIFO groups and the port registers land within 15 ps. The schedule holds no offset on the evidence of the path reports in `runs/skew_offsets.rst`.
 
 | group | clock | mode | pins | planned FF / SS (ps) | mean FF / SS (ps) | within 15 ps FF / SS |
 |---|---|---|---|---|---|---|
-| `sram_with_registers` | core_clk | offset | 18 | 179.5 / 312.8 | 180.0 / 318.7 | no, 1 of 18 pins / no, 4 of 18 pins |
-| `xbar_inputs` | core_clk | report | 539 | 179.5 / 312.8 | 202.1 / 338.4 | no, mean 22.6 late / no, mean 25.6 late |
-| `xbar_outputs` | core_clk | report | 50 | 179.5 / 312.8 | 208.9 / 348.2 | no, mean 29.5 late / no, mean 35.3 late |
-| `fifo0_write` | core_clk | report | 3264 | 179.5 / 312.8 | 174.5 / 308.9 | yes / yes |
-| `fifo1_write` | core_clk | report | 3264 | 179.5 / 312.8 | 175.6 / 309.3 | yes / yes |
-| `fifo2_write` | core_clk | report | 3264 | 179.5 / 312.8 | 177.9 / 314.3 | yes / yes |
-| `fifo3_write` | core_clk | report | 3264 | 179.5 / 312.8 | 175.0 / 309.7 | yes / yes |
-| `port0_registers` | pclk0 | report | 193 | 60.6 / 109.3 | 61.5 / 110.5 | yes / yes |
-| `port1_registers` | pclk1 | report | 193 | 57.3 / 103.7 | 56.8 / 102.9 | yes / yes |
-| `port2_registers` | pclk2 | report | 193 | 62.7 / 112.9 | 62.9 / 112.9 | yes / yes |
-| `port3_registers` | pclk3 | report | 193 | 66.5 / 119.1 | 66.7 / 119.3 | yes / yes |
-| `pclk0_root` | pclk0 | report | 459 | 179.5 / 312.8 | 60.6 / 109.3 | no, mean 118.9 early / no, mean 203.6 early |
-| `pclk1_root` | pclk1 | report | 459 | 179.5 / 312.8 | 57.3 / 103.7 | no, mean 122.1 early / no, mean 209.2 early |
-| `pclk2_root` | pclk2 | report | 459 | 179.5 / 312.8 | 62.7 / 112.9 | no, mean 116.8 early / no, mean 200.0 early |
-| `pclk3_root` | pclk3 | report | 459 | 179.5 / 312.8 | 66.5 / 119.1 | no, mean 113.0 early / no, mean 193.8 early |
+| `sram_with_registers` | core_clk | offset | 18 | 166.4 / 289.2 | 165.6 / 288.2 | no, 4 of 18 pins / no, 5 of 18 pins |
+| `xbar_inputs` | core_clk | report | 539 | 166.4 / 289.2 | 168.0 / 282.4 | yes / yes |
+| `xbar_outputs` | core_clk | report | 50 | 166.4 / 289.2 | 165.0 / 277.9 | yes / yes |
+| `fifo0_write` | core_clk | report | 3264 | 166.4 / 289.2 | 170.8 / 300.3 | yes / yes |
+| `fifo1_write` | core_clk | report | 3264 | 166.4 / 289.2 | 166.2 / 293.9 | yes / yes |
+| `fifo2_write` | core_clk | report | 3264 | 166.4 / 289.2 | 160.7 / 283.3 | yes / yes |
+| `fifo3_write` | core_clk | report | 3264 | 166.4 / 289.2 | 171.1 / 303.9 | yes / yes |
+| `port0_registers` | pclk0 | report | 193 | 172.9 / 306.5 | 173.7 / 307.4 | yes / yes |
+| `port1_registers` | pclk1 | report | 193 | 173.8 / 306.5 | 174.4 / 307.4 | yes / yes |
+| `port2_registers` | pclk2 | report | 193 | 178.6 / 315.9 | 178.5 / 315.5 | yes / yes |
+| `port3_registers` | pclk3 | report | 193 | 175.8 / 311.1 | 175.4 / 310.6 | yes / yes |
+| `pclk0_root` | pclk0 | report | 459 | 166.4 / 289.2 | 172.9 / 306.5 | yes / no, mean 17.3 late |
+| `pclk1_root` | pclk1 | report | 459 | 166.4 / 289.2 | 173.8 / 306.5 | yes / no, mean 17.3 late |
+| `pclk2_root` | pclk2 | report | 459 | 166.4 / 289.2 | 178.6 / 315.9 | yes / no, mean 26.7 late |
+| `pclk3_root` | pclk3 | report | 459 | 166.4 / 289.2 | 175.8 / 311.1 | yes / no, mean 21.9 late |
 
 ## Hold-buffer result
 
-On the final database of `route-5`, hold buffers take 2.91% of the standard-cell area (6,625 buffers, 483.0 of 16,604 um2), against a limit of 10%. Hold is not yet clean: -0.27 ps at FF in func and the shift-mode misses above (`sign-2`). `route-6` placed 4,470 hold buffers after the tree and repairs hold again at global route.
+On the final database of `route-8`, hold buffers take 2.44% of the standard-cell area (5,536 buffers, 403.6 of 16,521 um2, by `scripts/check_hold_area.py`), against a limit of 10%. Hold is not clean: `sign-4` reads -7.6 ps at FF in func on 18 endpoints, and -7.4 ps at SS and -7.6 ps at FF in shift.
 
 ## Hand-off views
 
 `make handoff` builds the block's hand-off views from the final routed database into `build/handoff/` and reads every view back once with a tool that consumes it. A read-back that fails makes the target fail. The final database and GDS are used as they stand, and the flow runs first only when one of them is missing. `make -j2 handoff HANDOFF_THREADS=1` builds two corners at a time (25 minutes on `route-5`), and `make handoff-cases` runs every read-back on its bad input from `tests/cases/`.
 
-The results below are from the hand-off of `route-5`.
+The results below are from the hand-off of `route-5`. The hand-off of `route-7` built all 14 views, and its SS timing view gave the mean arrivals quoted in `runs/closure.rst`; the hand-off of `route-8` has not been built.
 
 | view | file | read back by | result |
 |---|---|---|---|
@@ -137,24 +136,33 @@ Closed:
 - Specification, interface, review table and protocol models (`doc/`), and the RTL of every unit, frozen at 363e8c9 and changed after the freeze in the allocator only (commits 2d7ebfa and 101479d, on the setup miss of `route-4`'s sign-off run).
 - Testbench: ten runs pass, and coverage (100% of lines and branches) and mutants (26 of 30, 18 of 20) meet their bars in CI. A case that held 511 cells did not kill the copy-B survivor, whose stuck bit lies in a byte count that copy B never reads; every survivor has a written reason in `runs/bench.rst`.
 - The outline is fixed at the frozen core (348.948 x 192.240 um), and the floorplan check holds it.
+- Routing, DRC and LVS: `route-7` and `route-8` route to no router marker, and `sign-4` passes routing, drc and lvs.
+- IR drop: the grid designed from the current reads 1.30% on VDD and 1.21% on VSS at sign-off (`sign-4`), against 3%.
+- `core_clk` insertion (330.2 ps at SS, own clock report) and port skew (22.5 ps, `sign-4`) are within their limits; shift-mode output hold no longer misses, with the pclk roots delayed.
+- `make signoff` from an empty build folder takes 3 h 2 min (`route-8`), and repeats exactly: two runs of commit c0c63ea recorded the same figures.
 - Flow in the project's own Tcl stages to GDS; `make handoff` builds and reads back every hand-off view; `doc/integration.rst` is written.
-- Own scripts, each seen to fail on its bad input in `tests/cases/`: four-state reset check, utilization, hold-buffer area, Vt mix, pin order, floorplan and outline (in CI), scan shift simulation, clock report with its scheduled groups, and the hand-off read-backs.
-- Shift-mode output hold is fixed at its cause in the trees: the pclk roots are delayed to the `core_clk` mean, and `route-7`'s tree stage reads shift-mode hold of +22.9 ps at SS and +8.0 ps at FF by the placement estimate (`runs/closure.rst`).
+- Own scripts, each seen to fail on its bad input in `tests/cases/`: four-state reset check, utilization, hold-buffer area, Vt mix, pin order, floorplan and outline (in CI), scan shift simulation, clock report with its scheduled groups, the hand-off read-backs, and the Vt swap stage's twin and wire checks (in CI).
 
-Open (each stands in `signoff/pending` with its figure; `runs/closure.rst` records `route-6` and `route-7`):
+Open (each stands in `signoff/pending` with its figure; `runs/closure.rst` records `route-6` to `route-8`, `runs/eco.rst` the post-route stages):
 
-- Sign-off: `route-7` must be routed, taken through the final stage and signed off. Its figures so far are in the table above.
-- Routing, DRC and LVS (`sign-2`: 1,429 router markers and 97 shorts, 47 DRC markers, 78 LVS shorts). `route-6`'s rounds ended with 43,171, 4,628 and 2,548 markers against `route-5`'s 36,855, 3,615 and 1,773. M2 end-of-line keep-out leads, and its third round named a supply net in 349 markers against 170, most of them M3 spacing to the pads of the via stacks under the 5.4 um M5 pairs. `route-7` runs on M5 at 8.1 um: its rounds ended with 39,568, 3,787 and 2,019 markers, 120 of them beside a supply net after the third against 349 in `route-6`. The routing is not ready by the measure of a first round below a few thousand.
-- Setup and hold after routing: `route-7` ends global-route repair at +4.1 ps setup and +7.4 ps hold; the routed and extracted figures are not in yet.
-- Clock tree: after the trunk buffer move the latest `core_clk` register is 380.3 ps at SS on the placement estimate, against 350 ps, at a mean of 332.4 ps. About 75 ps of it lies between the `core_clk` pin on the north edge and the tree root at the block's centre, and the tree has five levels below the root. The root path and the levels are not yet planned for the limit.
-- IR drop: the grid at 8.1 um must be measured by sign-off on `route-7`.
-- Post-route repair stage (`flow/eco.tcl`, not in `make`): on a copy of `route-5` it repairs setup, slews and hold in both modes and routes the 617 touched nets with every other net held as special wiring, which comes back unchanged (setup +0.45 ps, hold +5.25 ps in func and +7.58 ps in shift at FF, no slew over its limit, on its own extraction). The route leaves 14 M2 shorts against held nets, so the stage stops on its marker check and writes no database; a second route of the 13 nets named, in the same session, stopped with `DRT-0218` (`runs/eco.rst`). Each of its checks was seen to fail on its bad input in `tests/cases/`.
+- Setup: -24.7 ps at SS on 11 endpoints in `sign-4`, 47 ps of it skew between launch and capture clocks in the allocator. The Vt swap stage takes it to +5.1 ps on its own extraction (`vt-1`); a sign-off run on a database through that stage has not been read yet.
+- Hold: -7.6 ps at FF in func on 18 scan and SRAM write paths, -7.4 ps at SS and -7.6 ps at FF in shift. Every cell on those paths is LVT already, the slowest Vt that the flow loads, so the Vt swap stage cannot reach them; the ECO stage with buffers (`flow/eco.tcl`, not in `make`) stops on the M2 shorts that its reroute leaves against held nets.
+- Slew: two pins at SS over 320 ps (348.8 and 333.3 ps); the Vt stage leaves one. Two clock pins at 62.7 ps at TT behind one leaf buffer of the crossbar group, already SLVT with 30 sinks.
+- Clock report: `core_clk` skew 80.2 ps at SS against 80; the pclk roots 17 to 27 ps late against the routed `core_clk` mean at SS; `u_bank2_hi`, `u_meta_b0` and `u_meta_b1` 18.8 to 28.0 ps from plan. The tree stage plans on a placement estimate that reads the routed `core_clk` tree 20 ps slow.
 - Shift mode in OpenROAD leaves the FIFO storage registers untimed (13,008 endpoints behind clock gates whose test enable is held at 1), so the flow's own shift reading covers only the other registers; sign-off times them all.
-- CI takes about 31 minutes (30.7 in the latest rehearsal, beside a flow run), against its 20-minute aim; synthesis and the flow to the stitched placement are its longest path.
 
 ## Release 1.0
 
-No release has been made. Release 1.0 follows a clean `make signoff` that gives SIGNOFF PASS; until then the block is not signed off, and `signoff/pending` lists what stands open.
+Release 1.0 is the design and flow of commit c0c63ea, as built and judged by `make signoff` in `route-8` from an empty build folder, with the records of this README; the records commit is tagged `release-1.0`. The block is not signed off: `sign-4` gave SIGNOFF FAIL, and `signoff run signoff/baikal_rpb.toml --release` was not run, since its bars need every item to pass. What stands open is listed in `signoff/pending`:
+
+| item | figure (`sign-4`) |
+|---|---|
+| `slack` | func setup -24.7 ps at SS on 11; func hold -7.6 ps at FF on 18; shift hold -7.4 ps at SS on 2 and -7.6 ps at FF on 19 |
+| `clocks` | clock slew 62.7 ps at TT on 2 of 22,463 clock pins (limit 60) |
+| `electrical` | slew at SS 348.8 ps and 333.3 ps on 2 pins (limit 320) |
+| `clock_report` | `core_clk` skew 80.2 ps at SS (limit 80); pclk roots 17 to 27 ps late; three SRAMs beyond 15 ps of plan |
+
+Closed in this release: routing, DRC, LVS, IR drop, power, the outline, the grid, the bench, coverage, mutants, gate-level simulation, equivalence, crossings, constraints and exceptions, `core_clk` insertion and port skew, the hold-buffer share and the Vt mix. The skew schedule table and the hold-buffer result above come from `route-8`; the hand-off views were last built on `route-7`.
 
 ## Documents
 
@@ -168,7 +176,7 @@ No release has been made. Release 1.0 follows a clean `make signoff` that gives 
 | `doc/skew_schedule_table.rst` | every scheduled group with its plan, reason and routed latencies (generated) |
 | `doc/pin_order.rst` | the placed pin order on every edge (generated) |
 | `doc/integration.rst` | notes for the chip team that places the block |
-| `runs/` | the run table and a record of each run that decided something (`runs/closure.rst` for `route-6`, `runs/power_grid.rst` for the grid) |
+| `runs/` | the run table and a record of each run that decided something (`runs/closure.rst` for `route-6` to `route-8` and their sign-off runs, `runs/eco.rst` for the post-route stages, `runs/power_grid.rst` for the grid) |
 
 ## Tools
 
@@ -178,37 +186,41 @@ The project needs the installed `signoff` command, which is its sign-off. It als
 
     make -j2 -Otarget ci THREADS=7
 
-`.ci/run` calls it on a clean clone. The bench run and the flow run side by side (`-j2`), the bench's `signoff` run on 7 threads and the flow stages on 8, and `-Otarget` keeps each target's output together. The latest rehearsal with an empty HOME, at commit 4e6b31d under `nice -n 10` beside a flow run, took 30.7 minutes, of which synthesis took 12.8 minutes (6.6 minutes on an idle machine). It runs `signoff run signoff/baikal_rpb.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, legalization and scan stitching (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check `scripts/check_floorplan.tcl` on the stitched database, `signoff run --early` on it, the floorplan check on its three bad inputs, the four-state reset check, and every own check on its bad input.
+`.ci/run` calls it on a clean clone. The bench run and the flow run side by side (`-j2`), the bench's `signoff` run on 7 threads and the flow stages on 8, and `-Otarget` keeps each target's output together. The CI run of the latest landing before this session's work took 648 s on this machine. It runs `signoff run signoff/baikal_rpb.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, legalization and scan stitching (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check `scripts/check_floorplan.tcl` on the stitched database, `signoff run --early` on it, the floorplan check on its three bad inputs, the four-state reset check, and every own check on its bad input, the Vt swap stage's two among them (1.6 minutes on the placed database).
 
 CI places without the placer's timing-driven passes (`GPL_TIMING_DRIVEN=0`), which took 32 of its 64 minutes; global placement now takes 3 minutes there. Those passes move cells and add buffers for timing, but every check that CI makes on the placed database (constraints, macros, supplies, utilization within two points, keep-outs, pin sides, orientations, chains and routing layers) holds either way, and the stage's content stamp records the choice, so a CI database is never taken for a `make signoff` one.
 
 ## Build time
 
-`make signoff` runs each stage on 12 threads (`NUM_CORES`) and the `signoff` command with `-j 8`. The detailed route's 12 threads used to be set for its target alone, and make passed them on to every stage that it built for that target, so `route-7` already ran every stage on 12 threads; the flow now sets 12 for every stage, and CI sets 8. Stage times on this machine (15 cores, 48 GB), while other work shared it:
+`make signoff` runs each stage on 12 threads (`NUM_CORES`) and the `signoff` command with `-j 8`. Stage times on this machine (15 cores, 48 GB) for `route-8`, from an empty build folder on commit c0c63ea, with trials of the Vt swap stage on two to four threads beside it from global route on:
 
-| stage | `route-7` | `route-6` |
-|---|---|---|
-| synthesis | reused | 6 min 38 s |
-| floorplan, macros, pins, taps, power grid, scan swap | 5 min 0 s | 5 min 3 s |
-| global placement | 27 min 4 s | 35 min 29 s |
-| legalization, scan stitching, repair, detailed placement | 7 min 58 s | 11 min 44 s |
-| clock trees | 10 min 50 s (third pass) | 27 min 59 s |
-| SRAM clocks, scan reorder, tree repair | 19 min 13 s | 11 min 22 s |
-| global route with repair | 33 min 49 s | 2 h 15 min 2 s |
-| detailed route | 47 min 6 s, 54 min 52 s and 25 min 38 s for the first three rounds; running | 47 min 56 s, 56 min 13 s and 28 min 18 s for the first three rounds; stopped in the fourth |
+| stage | `route-8` |
+|---|---|
+| synthesis | 2 min 30 s |
+| floorplan, macros, pins, taps, power grid, scan swap | 2 min 44 s |
+| global placement | 16 min 38 s |
+| legalization, scan stitching, repair, detailed placement | 4 min 19 s |
+| clock trees | 4 min 19 s |
+| SRAM clocks, scan reorder, tree repair | 7 min 23 s |
+| global route with repair | 20 min 43 s |
+| detailed route, 8 rounds to no marker | 52 min 44 s |
+| final stage and GDS | 3 min 18 s |
+| `signoff` command | about 45 min |
+| own scripts, scan shift simulation and clock report with their bad inputs | about 22 min |
+| whole `make signoff` | 3 h 2 min |
 
-The route-5 run took 2 h 2 min for three capped rounds of detailed routing, and 59 minutes for the whole `signoff` run. Up to detailed route, `route-7` takes 1 h 44 min. A `make signoff` within six hours then needs a detailed route that ends in about three hours, which has not been shown yet.
+The Vt swap stage, which `route-8` did not have, took 27 min on four threads on its routed database (`vt-1`). Global placement took 27 min 4 s on the machine that ran `route-7`.
 
 ## Make targets
 
 | target | what it does |
 |---|---|
 | `make bench` | lock, design, bench, coverage and mutants through `signoff` |
-| `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `gds` | the flow stages into `build/flow/`; each stage reruns only when its inputs' content changes |
+| `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco`, `gds` | the flow stages into `build/flow/`; each stage reruns only when its inputs' content changes |
 | `make check-floorplan` | the floorplan and scan check on the stitched database |
 | `make signoff-early` | `signoff run --early` on the stitched database |
 | `make signoff` | the flow to GDS, the whole sign-off, then every own script and its bad input (`RECORD=--record` writes `runs/signoff.csv`) |
-| `make own-checks`, `own-checks-cases` | four-state reset, utilization, hold-buffer area, Vt mix and pin order on `CHECK_DB`, and each on its bad input |
+| `make own-checks`, `own-checks-cases` | four-state reset, utilization, hold-buffer area, Vt mix and pin order on `CHECK_DB`, and each on its bad input, with the Vt swap stage's two |
 | `make scan-shift`, `scan-shift-cases` | the scan shift simulation of the final netlist, and of a netlist with one chain cut |
 | `make clock-report`, `clock-report-cases` | insertion, skew and every scheduled group by domain and corner on `CLOCK_DB`, and its two bad inputs |
 | `make skew-table CLOCK_RUN=...` | `doc/skew_schedule_table.rst` and the README's table from the clock report |
