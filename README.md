@@ -153,7 +153,7 @@ Open (each stands in `signoff/pending` with its figure; `runs/closure.rst` recor
 
 ## Release 1.0
 
-Release 1.0 is the design and flow of commit c0c63ea, as built and judged by `make signoff` in `route-8` from an empty build folder, with the records of this README; the records commit is tagged `release-1.0`. The block is not signed off: `sign-4` gave SIGNOFF FAIL, and `signoff run signoff/baikal_rpb.toml --release` was not run, since its bars need every item to pass. What stands open is listed in `signoff/pending`:
+Release 1.0 is commit c0c63ea (tag `release-1.0`): its design and flow, as built and judged by `make signoff` in `route-8` from an empty build folder, with the records of this README. The Vt swap stage came after it and is not part of the release. The block is not signed off: `sign-4` gave SIGNOFF FAIL, and `signoff run signoff/baikal_rpb.toml --release` was not run, since its bars need every item to pass. What stands open is listed in `signoff/pending`:
 
 | item | figure (`sign-4`) |
 |---|---|
