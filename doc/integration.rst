@@ -9,12 +9,13 @@ north edge and the scan ports on the south edge. Inside are 14 SRAM macros
 and about 100,000 standard cells, routed on M2 to M7, with the supply
 brought out as straps on M9. The pins, packet formats and registers are
 given in "Baikal-RPB interface". This note covers what the chip around the
-block must provide, with the figures of the latest layout, run ``route-5``,
-and of its sign-off run (``sign-2`` in the run table).
+block must provide, with the figures of the latest layout, run ``route-8``,
+and of its sign-off run (``sign-4`` in the run table).
 
 The block is not signed off yet. Its outline, pins, supply straps and
-constraints are ready for the chip floorplan, but its GDS still has routing
-shorts and DRC markers (see Known limitations).
+constraints are ready for the chip floorplan, and its GDS passes the
+routing, DRC and LVS checks, but setup, hold and a few slews still miss
+(see Known limitations).
 
 .. list-table::
    :header-rows: 1
@@ -24,16 +25,16 @@ shorts and DRC markers (see Known limitations).
      - Source
    * - Outline
      - 353.268 x 196.56 um (69,438 um2), core inset by 2.16 um
-     - final database of ``route-5``
+     - final database of ``route-8``
    * - Macros
      - 6 ``fakeram7_256x256``, 4 ``fakeregfile_128x64``, 4 ``fakeram7_256x32``
      - netlist
    * - Standard cells
-     - 100,574, taps and fillers aside
-     - final database of ``route-5``
+     - 99,200, taps, fillers and decaps aside
+     - sign-off run on ``route-8``
    * - Power, workload run at TT
-     - 163.7 mW, of which 103.7 mW in the SRAMs (an estimate, see below)
-     - sign-off run on ``route-5``
+     - 163.3 mW, of which 103.8 mW in the SRAMs (an estimate, see below)
+     - sign-off run on ``route-8``
 
 The power is taken from the activity of the bench's workload run, which has
 no cell delays, so glitch power is left out.
@@ -75,18 +76,19 @@ crossing between them is made inside the block.
 The block was timed with these uncertainties, so jitter and chip-level skew
 beyond them are not covered. The port budgets below count from each clock's
 mean arrival at the block's registers, measured from the edge at its pin.
-The sign-off run on ``route-5`` gives these means (midway between the early
-and the late arrival):
+The sign-off run on ``route-8`` gives these means (midway between the early
+and the late arrival); the pclk roots are delayed to about the ``core_clk``
+mean, for shift mode:
 
 ================  ==========  ==========  ==========
 Clock             SS (ps)     TT (ps)     FF (ps)
 ================  ==========  ==========  ==========
-``core_clk``      290.5       232.5       203.1
-``pclk0``         101.0       80.2        69.7
-``pclk1``         95.7        75.8        65.8
-``pclk2``         104.4       82.8        71.9
-``pclk3``         110.2       87.6        76.3
-``test_clk``      275.2       220.1       192.3
+``core_clk``      267.6       216.1       190.1
+``pclk0``         287.8       223.7       188.8
+``pclk1``         287.8       224.4       189.9
+``pclk2``         296.8       230.8       195.0
+``pclk3``         292.2       227.2       191.8
+``test_clk``      269.6       217.0       190.2
 ================  ==========  ==========  ==========
 
 The trees themselves are described in "Clock trees and skew schedule",
@@ -238,10 +240,10 @@ A weaker driver or a larger load at chip level takes time from the block's
 side. In ``func`` mode ``scan_en`` is held at 0.
 
 An input must reach the pin no later than its maximum after the mean
-arrival. At SS in ``route-5`` that is 290.5 + 423 = 713.5 ps after the
+arrival. At SS in ``route-8`` that is 267.6 + 423 = 690.6 ps after the
 ``core_clk`` edge enters its pin for ``xbar_data``. The minimum of 0 means
 that the data must not change at the pin before that mean, which at FF is
-203.1 ps after the edge enters the pin. A crossbar register clocked from the
+190.1 ps after the edge enters the pin. A crossbar register clocked from the
 same chip node as ``core_clk`` with a short path to the pin will therefore
 need hold delay on these nets, or a clock delayed by about the block's
 insertion. An output is valid at the pin by the period less its maximum and
@@ -314,12 +316,10 @@ and the M9 straps keep the count and pitch above.
 
 The block's share of static IR drop is 3% on each rail, measured from its M9
 straps. The drop in the chip grid up to the straps adds to it. The sign-off
-run on ``route-5`` gives 6.98% (48.8 mV) on ``VSS``, worst at a ``core_clk``
-tree buffer in the channel east of bank 0, and 5.45% (38.2 mV) on ``VDD``,
-worst at the metadata SRAM ``u_meta_a0``, so the share is not met on that
-run's grid. An estimate of the new grid on the same placement and power
-gives 1.21% on ``VDD`` and 1.07% on ``VSS``; the sign-off figure awaits a
-routed run.
+run on ``route-8`` gives 1.30% (9.07 mV) on ``VDD``, worst at a
+``core_clk`` leaf buffer, and 1.21% (8.44 mV) on ``VSS``, worst at a
+``core_clk`` trunk buffer, so the share is met with room for the chip grid
+(on the platform's stock grid, ``route-5`` read 6.98% on ``VSS``).
 
 Shift mode
 ----------
@@ -373,55 +373,40 @@ the kit's cells. These figures rest on those views and are estimates:
 Known limitations
 -----------------
 
-The sign-off run on ``route-5`` failed, and each miss below stands in the
-project's pending list with its figure. The constraints described here are
-those that passed the sdc, constrained and exceptions checks in a later run
-of the timing checks alone on the same database. The whole sign-off has not
-been run again with them.
+The sign-off run on ``route-8`` failed, and each miss below stands in the
+project's pending list with its figure.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Figure (``route-5``)
+     - Figure (``route-8``)
      - Effect at chip level
-   * - Routing, DRC, LVS
-     - 1,429 router rule markers and 97 shorts, 47 DRC markers in 8 rules,
-       78 LVS shorts, most of them near the crossbar pins, in the channel
-       east of bank 1 and over the east region
-     - The GDS cannot be merged into the chip yet. Outline, pins and
-       straps can be used.
    * - Setup, func
-     - -9.9 ps at SS on 2 endpoints, ``xbar_data[71]`` into its input
-       register
-     - Until it is fixed, that input has about 413 ps outside instead of
-       423 ps.
+     - -24.7 ps at SS on 11 endpoints, the worst inside the allocator, 47 ps of it
+       skew between launch and capture clocks
+     - Inside the block; no port path misses. A post-route Vt swap closes
+       it on the flow's own extraction, not yet in a sign-off run.
    * - Hold, func
-     - -0.27 ps at FF on 2 endpoints, ``port0_dllp_seq`` into its register,
-       in both modes
-     - ``port0_dllp_seq`` needs a minimum input delay of 0.27 ps instead of
-       0.
+     - -7.6 ps at FF on 18 endpoints, scan paths and SRAM write data
+       inside the block
+     - Inside the block.
    * - Hold, shift
-     - Output hold -77.2 ps at SS on 772 of 838 outputs, because the port
-       slices launch on their short trees. Input hold up to -8.1 ps at FF
-       on 19 endpoints and -1.1 ps at TT on 1, ``scan_in`` to SI among them.
-     - A chip register that captures block outputs while shifting needs
-       77.2 ps of hold margin of its own. The flow repairs hold against the
-       func constraints only.
+     - -7.4 ps at SS on 2 endpoints, ``scan_in[13]`` into its first scan
+       flop, and -7.6 ps at FF on 19 inside the block
+     - ``scan_in[13]`` needs a minimum input delay of 7.4 ps instead of 0
+       in shift mode.
    * - Clocks
-     - ``core_clk`` port skew 47.4 ps at FF on 4 of 616 port registers
-       (limit 47.05 ps), clock slew 72.3 ps at TT on 8 clock pins (limit
-       60 ps), latest register 355.9 ps at SS (limit 350 ps), four SRAM clock
-       pins 17.9 to 36.1 ps late against their plan
+     - Clock slew 62.7 ps at TT on 2 clock pins of the write channel's
+       registers (limit 60 ps); ``core_clk`` skew 80.2 ps at SS on the
+       project's clock report (limit 80 ps)
      - None beyond the slacks above.
    * - Electrical
-     - 8 slews over 320 ps at SS (worst 366 ps, in the allocator), 2 at TT
-       and FF
+     - 2 slews over 320 ps at SS (348.8 and 333.3 ps), in the bank arbiter
+       and in the top-level logic
      - Inside the block.
-   * - IR drop
-     - See Supply pins and IR drop.
-     - The chip grid's own drop comes on top.
 
-No repair runs after detailed routing yet, so the hold and slew misses stay
-until a post-route repair stage exists. The causes and the tool's lines are
-in the sign-off record, "The second whole sign-off run (route-5)".
+The hold and slew misses stay until the post-route repair can add buffers:
+its reroute leaves shorts against the held nets. The causes and the tool's
+lines are in the sign-off record, "The fourth whole sign-off run
+(route-8)".
