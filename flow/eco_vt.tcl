@@ -17,11 +17,11 @@ source $::env(PROJECT_ROOT)/flow/common.tcl
 source $::env(PROJECT_ROOT)/flow/clocked.tcl
 
 # ECO_VT_DB names another input, for a trial of the stage
+set vt_input $results_dir/5_2_detail_route.odb
 if {[info exists ::env(ECO_VT_DB)]} {
-    read_db $::env(ECO_VT_DB)
-} else {
-    read_db $results_dir/5_2_detail_route.odb
+    set vt_input $::env(ECO_VT_DB)
 }
+read_db $vt_input
 set db [ord::get_db]
 set block [ord::get_db_block]
 set report_file $build_dir/reports/5_3_vt_swap_steps.rpt
@@ -115,21 +115,20 @@ read_constraints
 # would say so again
 suppress_message STA 1010
 
-# Wires and places as routed, to be held against the database after the swaps
-proc routed_state {} {
+# Wires and places of a block, to be held against the routed database
+proc routed_state {block} {
     set state [dict create]
-    foreach net [[ord::get_db_block] getNets] {
+    foreach net [$block getNets] {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             dict set state net:[$net getName] [$wire length]
         }
     }
-    foreach inst [[ord::get_db_block] getInsts] {
+    foreach inst [$block getInsts] {
         dict set state inst:[$inst getName] [list [$inst getLocation] [$inst getOrient]]
     }
     return $state
 }
-set state_before [routed_state]
 
 # Clock network cells are left alone, as are cells without a twin
 set clock_cells [dict create]
@@ -430,15 +429,28 @@ dict for {name masters} [lsort -stride 2 $swaps] {
 }
 close $channel
 
-# Wires and places
-# A swap changes no net and moves no cell, so every wire and every place
-# must be as routed
+# Output
+# Extraction reorders the wires of this session's database, so the swaps are
+# laid on a fresh copy of the routed database, which the stage writes. A
+# swap changes no net and moves no cell, so every wire and every place of
+# that copy must stay as routed.
+set fresh [odb::dbDatabase_create]
+odb::read_db $fresh $vt_input
+set fresh_block [[$fresh getChip] getBlock]
+set state_before [routed_state $fresh_block]
+dict for {name masters} $swaps {
+    set inst [$fresh_block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne [lindex $masters 0]} {
+        error "eco_vt: $name is not a [lindex $masters 0] in $vt_input"
+    }
+    $inst swapMaster [$fresh findMaster [lindex $masters 1]]
+}
 # Bad inputs from tests/cases lay their change here
 if {[llength [info procs vt_patch]]} {
-    vt_patch
+    vt_patch $fresh_block
 }
 set changed {}
-set state_after [routed_state]
+set state_after [routed_state $fresh_block]
 dict for {key value} $state_before {
     if {![dict exists $state_after $key] || [dict get $state_after $key] ne $value} {
         lappend changed $key
@@ -449,4 +461,11 @@ if {[dict size $state_after] != [dict size $state_before] || [llength $changed]}
     error "eco_vt: the swaps changed wires or places"
 }
 eco_note "VT wires: [dict size $state_before] wires and places as routed"
-write_db $results_dir/5_3_vt_swap.odb
+# odb::write_db only prints a failure to open its file
+set output $results_dir/5_3_vt_swap.odb
+file mkdir $results_dir
+file delete $output
+odb::write_db $fresh $output
+if {![file exists $output] || [file size $output] == 0} {
+    error "eco_vt: $output was not written"
+}
