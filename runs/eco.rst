@@ -524,6 +524,17 @@ view. Slower cells in the same drawing exist only in RVT, which no stage,
 no GDS merge and no hand-off view loads yet; a buffer needs the reroute
 above.
 
+The stage then went into ``make`` between detailed route and the final
+stage. Its first run there (``route-9``, on ``route-8``'s routed database)
+made the same ten swaps and then stopped on its own wire check, with
+101,415 nets read as changed: extraction reorders the wires of the
+database that it extracts, and the check compared their encoding. The
+swaps are now laid on a copy of the routed database read afresh, which is
+the stage's output and whose wires and places the check holds; extraction
+only serves the timing. A trial with the placement estimate and a 30 ps
+setup margin made 33 swaps on that copy and kept all 209,056 wires and
+places, and ``route-9`` was started again.
+
 Bad inputs, on the CI placement (1.6 min together):
 
 ==========================  ==================================================
