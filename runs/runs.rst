@@ -32,6 +32,8 @@ sign-3   (p)      6      sign-off            -39.7     -0.07     -1.1   0       
 route-8  (q)      6      detailed route      +3.4      0         +3.3   0         0           90,591   348.9 x 192.2
 sign-4   (r)      6      sign-off            -24.7     -0.15     -7.6   0         0           90,591   348.9 x 192.2
 vt-1     (s)      6      Vt swap             +5.1      0         -7.6                          90,591   348.9 x 192.2
+route-9  (t)      6      Vt swap, final      +5.1      0         -7.3   0         0           90,591   348.9 x 192.2
+sign-5   (u)      6      sign-off            +5.1      0         -7.6   0         0           90,591   348.9 x 192.2
 =======  =======  =====  ==================  ========  ========  =====  ========  ==========  =======  =============
 
 (a) The RTL of commit 183cd02 with ``FIFO_DEPTH`` 8, before the flow
@@ -130,6 +132,16 @@ routing, drc, lvs and ir pass (``signoff.rst``).
 (s) ``flow/eco_vt.tcl`` on a copy of ``route-8``'s routed database, on
 four threads, with its own extraction (``eco.rst``): ten cells swapped
 between LVT and SLVT, no wire changed.
+
+(t) ``make signoff RECORD=--record`` on commit 952342e, continuing from
+``route-8``'s stages, whose inputs it left unchanged: the Vt swap stage
+(19 min 22 s on 12 threads, ten swaps), then the final stage and the GDS.
+WNS and hold are the final stage's extracted figures. Its first start, on
+commit 326a911, stopped at the stage's wire check (``eco.rst``).
+
+(u) ``signoff run`` on ``route-9``'s final database and GDS: SIGNOFF OPEN,
+every failure on a pending row; setup passes, hold and one slew stay open
+(``signoff.rst``).
 
 ``ci-1`` ended in a failed early sign-off (11 cells of the unlegalized
 placement over 30 um from a tap, on the blocked bank bands). ``ci-2`` is the

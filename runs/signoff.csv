@@ -12,8 +12,8 @@ baikal_rpb,exceptions,12
 baikal_rpb,hold_slack_ns,-0.007594
 baikal_rpb,max_delays_ns,0.94
 baikal_rpb,period_ns,0.941
-baikal_rpb,power_mw,163.321
-baikal_rpb,setup_slack_ns,-0.024743
+baikal_rpb,power_mw,163.323
+baikal_rpb,setup_slack_ns,0.005097
 baikal_rpb,synth_cells,90577
 baikal_rpb,timed_endpoints,95780
 baikal_rpb,wire_length_um,1.21388e+06

@@ -308,3 +308,31 @@ drop (VDD 1.30%, VSS 1.21%), power (163.3 mW), bench, coverage, mutants,
 gatesim, equiv, crossings, sdc, constrained and exceptions passed.
 ``closure.rst`` (section "Sign-off of route-8") gives the causes and the
 own scripts' results.
+
+The fifth whole sign-off run (route-9)
+--------------------------------------
+
+``make signoff RECORD=--record`` on commit 952342e continued from
+``route-8``'s stages, ran the Vt swap stage on its routed database, then
+the final stage and the GDS, and ``signoff run signoff/baikal_rpb.toml -j 8
+--record`` on the result (``sign-5``, about 42 min). Its verdict:
+
+::
+
+   SIGNOFF OPEN baikal_rpb (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every failure stood on a pending row. Setup passed at every corner (func
++5.1 ps at SS, ``u_sequencer2/send_seq[0]`` to ``u_sequencer2/desc_len[0]``),
+and routing, drc, lvs, ir (VDD 1.30%), power (163.3 mW) and the rest passed
+as in ``sign-4``, so the swaps left the layout checks as they were. What
+stays open:
+
+::
+
+   fail hold/func/FF: -0.007594 ns (at least 0), u_metadata/ready[320]$_SDFF_PP0_/QN to u_fifo1/cell_data[1073]$_DFF_P_/SI; 17 of 46983 endpoints miss, by 0.03886 ns in all
+   fail hold/shift/SS: -0.007446 ns (at least 0), scan_in[13] to u_fifo1/rd_entry[1]$_SDFFE_PP0P_/SI; 2 of 46931 endpoints miss, by 0.008343 ns in all
+   fail hold/shift/FF: -0.007594 ns (at least 0), u_metadata/ready[320]$_SDFF_PP0_/QN to u_fifo1/cell_data[1073]$_DFF_P_/SI; 18 of 46931 endpoints miss, by 0.03965 ns in all
+   fail slew/func/SS: 1 pins over; worst u_bank_arbiter/_1888_/A 0.3317 ns (at most 0.32)
+   fail slew/func/TT: 62.695 ps (at most 60), u_write_port.in_sop$_DFF_P_/CLK; 2 of 22463 pins over
+
+(electrical and clocks print the same lines for shift.)

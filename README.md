@@ -4,7 +4,7 @@ Baikal-RPB is the zero-copy transmit buffer and replay engine of one PCIe switch
 
 ![Routed layout of run route-8, drawn from its final DEF by flow/layout_image.py: the six bank SRAMs in three mirrored columns, the metadata and ring columns, the standard-cell density in grey, M6 signal wires in blue and long M4 and M5 signal wires in orange](doc/images/layout_routed.png)
 
-The block is not signed off. The latest whole sign-off run, `sign-4`, is on run `route-8`: `make signoff RECORD=--record` on commit c0c63ea from an empty build folder, 3 h 2 min on this machine. It gave SIGNOFF FAIL with 24 checks passed, routing, DRC, LVS and IR drop among them; setup (-24.7 ps), hold (-7.6 ps), two slews at SS and two clock pins' slew at TT stay open, each in `signoff/pending` with its figure and cause. A first run of the same commit, whose other results were lost with the machine that held it, recorded the same sign-off figures. The Vt swap stage (`flow/eco_vt.tcl`, now between detailed route and the final stage) closes setup on `route-8`'s routed database by its own extraction (`vt-1`) but cannot reach the hold misses. Release 1.0 is described below.
+The block is not signed off. The latest whole sign-off run, `sign-4`, is on run `route-8`: `make signoff RECORD=--record` on commit c0c63ea from an empty build folder, 3 h 2 min on this machine. It gave SIGNOFF FAIL with 24 checks passed, routing, DRC, LVS and IR drop among them; setup (-24.7 ps), hold (-7.6 ps), two slews at SS and two clock pins' slew at TT stay open, each in `signoff/pending` with its figure and cause. A first run of the same commit, whose other results were lost with the machine that held it, recorded the same sign-off figures. Run `route-9` (`make signoff RECORD=--record` on commit 952342e, continuing from `route-8`'s stages) adds the post-route Vt swap stage (`flow/eco_vt.tcl`), which swaps ten cells between LVT and SLVT without changing a wire. Its sign-off run `sign-5` gave SIGNOFF OPEN: 25 checks passed, setup among them at +5.1 ps, and every failure stands on a pending row: hold (-7.6 ps), one slew at SS (331.7 ps) and two clock pins' slew at TT (62.7 ps). Release 1.0 is described below.
 
 ## Targets and results
 
@@ -26,21 +26,21 @@ Each figure names its run; `runs/runs.rst` gives each run's commit and `runs/` i
 | global-route overflow | none | 0 | `route-8` |
 | setup and hold at global route after repair (SS, FF) | 0 | +3.4 ps, hold +3.3 ps, 726 hold buffers, after -289.2 ps on 313 endpoints before repair | `route-8` |
 | detailed-route markers | none | 0 after 8 rounds (39,683 after the first) | `route-8` |
-| setup, signoff, func (SS) | 0 | -24.7 ps on 11 endpoints; +5.1 ps by the Vt swap stage's own extraction (`vt-1`) | `sign-4` |
-| hold, signoff, func (FF) | 0 | -7.6 ps on 18 endpoints | `sign-4` |
-| hold, signoff, shift (SS, FF) | 0 | -7.4 ps at SS on 2, -7.6 ps at FF on 19 (`route-5`: -77.2 ps on 772 outputs) | `sign-4` |
+| setup, signoff, func (SS) | 0 | +5.1 ps after the Vt swap stage (`sign-4`, before it: -24.7 ps on 11 endpoints) | `sign-5` |
+| hold, signoff, func (FF) | 0 | -7.6 ps on 17 endpoints | `sign-5` |
+| hold, signoff, shift (SS, FF) | 0 | -7.4 ps at SS on 2, -7.6 ps at FF on 18 (`route-5`: -77.2 ps on 772 outputs) | `sign-5` |
 | routing, signoff | no marker | pass, no marker | `sign-4` |
 | DRC, signoff | none | pass, no judged marker | `sign-4` |
 | LVS, signoff | no short or open | pass | `sign-4` |
 | IR drop, static, signoff | at most 3% | 1.30% VDD (9.07 mV), 1.21% VSS (8.44 mV) | `sign-4` |
 | power, signoff (TT, workload) | none set | 163.3 mW | `sign-4` |
 | core_clk port skew, signoff | at most 47.05 ps | 22.5 ps at SS | `sign-4` |
-| slew, signoff (SS) | at most 320 ps; clock pins 60 ps at TT | 2 pins over, worst 348.8 ps; clock pins 62.7 ps at TT on 2 | `sign-4` |
+| slew, signoff (SS) | at most 320 ps; clock pins 60 ps at TT | 1 pin over, 331.7 ps (`sign-4`: 2, worst 348.8 ps); clock pins 62.7 ps at TT on 2 | `sign-5` |
 | insertion delay, core_clk (own clock report) | at most 350 ps | 330.2 ps at SS (`route-5`: 355.9 ps) | `route-8` final |
 | skew within a domain (own clock report) | at most 80 ps | core_clk 80.2 ps at SS, ports at most 21.1 ps | `route-8` final |
 | hold-buffer area (own check) | at most 10% of standard-cell area, hold clean at SS and FF in both modes | 2.44% (5,536 buffers, 403.6 of 16,521 um2); hold not clean | `route-8` final |
 | Vt mix (own check) | at most 25% SLVT | 15.3% | `route-8` final |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks and electrical open | `sign-4` |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: hold (slack), clock slew (clocks) and one slew (electrical) open, each on its pending row | `sign-5` |
 
 ## Skew schedule
 
@@ -138,29 +138,29 @@ Closed:
 - The outline is fixed at the frozen core (348.948 x 192.240 um), and the floorplan check holds it.
 - Routing, DRC and LVS: `route-7` and `route-8` route to no router marker, and `sign-4` passes routing, drc and lvs.
 - IR drop: the grid designed from the current reads 1.30% on VDD and 1.21% on VSS at sign-off (`sign-4`), against 3%.
+- Setup: `sign-4` read -24.7 ps on 11 endpoints, 47 ps of it skew between launch and capture clocks in the allocator; the post-route Vt swap stage, now in `make`, closes it (+5.1 ps in `sign-5`) without changing a wire.
 - `core_clk` insertion (330.2 ps at SS, own clock report) and port skew (22.5 ps, `sign-4`) are within their limits; shift-mode output hold no longer misses, with the pclk roots delayed.
 - `make signoff` from an empty build folder takes 3 h 2 min (`route-8`), and repeats exactly: two runs of commit c0c63ea recorded the same figures.
 - Flow in the project's own Tcl stages to GDS; `make handoff` builds and reads back every hand-off view; `doc/integration.rst` is written.
 - Own scripts, each seen to fail on its bad input in `tests/cases/`: four-state reset check, utilization, hold-buffer area, Vt mix, pin order, floorplan and outline (in CI), scan shift simulation, clock report with its scheduled groups, the hand-off read-backs, and the Vt swap stage's twin and wire checks (in CI).
 
-Open (each stands in `signoff/pending` with its figure; `runs/closure.rst` records `route-6` to `route-8`, `runs/eco.rst` the post-route stages):
+Open (each stands in `signoff/pending` with its figure; `runs/closure.rst` records `route-6` to `route-8`, `runs/eco.rst` the post-route stages and `route-9`):
 
-- Setup: -24.7 ps at SS on 11 endpoints in `sign-4`, 47 ps of it skew between launch and capture clocks in the allocator. The Vt swap stage takes it to +5.1 ps on its own extraction (`vt-1`); a sign-off run on a database through that stage has not been read yet.
 - Hold: -7.6 ps at FF in func on 18 scan and SRAM write paths, -7.4 ps at SS and -7.6 ps at FF in shift. Every cell on those paths is LVT already, the slowest Vt that the flow loads, so the Vt swap stage cannot reach them; the ECO stage with buffers (`flow/eco.tcl`, not in `make`) stops on the M2 shorts that its reroute leaves against held nets.
-- Slew: two pins at SS over 320 ps (348.8 and 333.3 ps); the Vt stage leaves one. Two clock pins at 62.7 ps at TT behind one leaf buffer of the crossbar group, already SLVT with 30 sinks.
+- Slew: one pin at SS over 320 ps (331.7 ps, `sign-5`), after the Vt stage took its driver to SLVT. Two clock pins at 62.7 ps at TT behind one leaf buffer of the crossbar group, already SLVT with 30 sinks.
 - Clock report: `core_clk` skew 80.2 ps at SS against 80; the pclk roots 17 to 27 ps late against the routed `core_clk` mean at SS; `u_bank2_hi`, `u_meta_b0` and `u_meta_b1` 18.8 to 28.0 ps from plan. The tree stage plans on a placement estimate that reads the routed `core_clk` tree 20 ps slow.
 - Shift mode in OpenROAD leaves the FIFO storage registers untimed (13,008 endpoints behind clock gates whose test enable is held at 1), so the flow's own shift reading covers only the other registers; sign-off times them all.
 
 ## Release 1.0
 
-Release 1.0 is commit c0c63ea (tag `release-1.0`): its design and flow, as built and judged by `make signoff` in `route-8` from an empty build folder, with the records of this README. The Vt swap stage came after it and is not part of the release. The block is not signed off: `sign-4` gave SIGNOFF FAIL, and `signoff run signoff/baikal_rpb.toml --release` was not run, since its bars need every item to pass. What stands open is listed in `signoff/pending`:
+Release 1.0 is commit c0c63ea (tag `release-1.0`): its design and flow, as built and judged by `make signoff` in `route-8` from an empty build folder, with the records of this README. The Vt swap stage came after it and is not part of the release. The block is not signed off: `sign-4` gave SIGNOFF FAIL, and `signoff run signoff/baikal_rpb.toml --release` was not run, since its bars need every item to pass. After the release, `route-9` (commit 952342e, the release with the Vt swap stage) gave SIGNOFF OPEN in `sign-5`. What stands open is listed in `signoff/pending`:
 
-| item | figure (`sign-4`) |
-|---|---|
-| `slack` | func setup -24.7 ps at SS on 11; func hold -7.6 ps at FF on 18; shift hold -7.4 ps at SS on 2 and -7.6 ps at FF on 19 |
-| `clocks` | clock slew 62.7 ps at TT on 2 of 22,463 clock pins (limit 60) |
-| `electrical` | slew at SS 348.8 ps and 333.3 ps on 2 pins (limit 320) |
-| `clock_report` | `core_clk` skew 80.2 ps at SS (limit 80); pclk roots 17 to 27 ps late; three SRAMs beyond 15 ps of plan |
+| item | figure (`sign-4`, the release) | figure (`sign-5`) |
+|---|---|---|
+| `slack` | func setup -24.7 ps at SS on 11; func hold -7.6 ps at FF on 18; shift hold -7.4 ps at SS on 2 and -7.6 ps at FF on 19 | setup passes (+5.1 ps); func hold -7.6 ps at FF on 17; shift hold -7.4 ps at SS on 2 and -7.6 ps at FF on 18 |
+| `clocks` | clock slew 62.7 ps at TT on 2 of 22,463 clock pins (limit 60) | the same |
+| `electrical` | slew at SS 348.8 ps and 333.3 ps on 2 pins (limit 320) | 331.7 ps on 1 pin |
+| `clock_report` | `core_clk` skew 80.2 ps at SS (limit 80); pclk roots 17 to 27 ps late; three SRAMs beyond 15 ps of plan | see the own scripts of `route-9` in `runs/eco.rst` |
 
 Closed in this release: routing, DRC, LVS, IR drop, power, the outline, the grid, the bench, coverage, mutants, gate-level simulation, equivalence, crossings, constraints and exceptions, `core_clk` insertion and port skew, the hold-buffer share and the Vt mix. The skew schedule table and the hold-buffer result above come from `route-8`; the hand-off views were last built on `route-7`.
 
@@ -209,7 +209,7 @@ CI places without the placer's timing-driven passes (`GPL_TIMING_DRIVEN=0`), whi
 | own scripts, scan shift simulation and clock report with their bad inputs | about 22 min |
 | whole `make signoff` | 3 h 2 min |
 
-The Vt swap stage, which `route-8` did not have, took 27 min on four threads on its routed database (`vt-1`). Global placement took 27 min 4 s on the machine that ran `route-7`.
+The Vt swap stage, which `route-8` did not have, took 19 min 22 s on 12 threads in `route-9`, and the final stage then 2 min 31 s. Global placement took 27 min 4 s on the machine that ran `route-7`.
 
 ## Make targets
 
