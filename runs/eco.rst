@@ -544,3 +544,12 @@ Case                        Printed
                             obstructions: BUFx2_ASAP7_75t_L/BUFx4_ASAP7_75t_SL``
 ``eco_vt_moved.tcl``        ``FAIL wires: 1 wires or places changed: inst:_1112_``
 ==========================  ==================================================
+
+``route-9`` ran the stage in ``make`` on 12 threads in 19 min 22 s (peak
+6.1 GB), with the same ten swaps and all 209,056 wires and places of the
+routed database kept. The final stage read +5.1 ps setup and -7.3 ps hold
+on its own extraction, and the sign-off run on the result (``sign-5``)
+gave SIGNOFF OPEN: setup passed at every corner (+5.1 ps at SS in func),
+routing, drc and lvs passed as before the swaps, one pin stayed over its
+slew limit at SS (331.7 ps, ``sign-4``: 348.8 ps and 333.3 ps), and hold
+read as in ``sign-4`` (-7.6 ps at FF on 17 endpoints in func).
