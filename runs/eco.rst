@@ -553,3 +553,8 @@ gave SIGNOFF OPEN: setup passed at every corner (+5.1 ps at SS in func),
 routing, drc and lvs passed as before the swaps, one pin stayed over its
 slew limit at SS (331.7 ps, ``sign-4``: 348.8 ps and 333.3 ps), and hold
 read as in ``sign-4`` (-7.6 ps at FF on 17 endpoints in func).
+The own scripts on ``route-9``'s final database gave what they gave on
+``route-8``'s: utilization 38.2%, hold buffers 2.44% (5,536), SLVT 15.3%
+(15,200 of 99,200 cells, six more than before the swaps), pin order,
+four-state reset and scan shift passed, and the clock report failed the
+same 14 items, since the stage leaves the clock network alone.

@@ -66,7 +66,7 @@ The schedule holds no offset: every group is planned at its domain's mean, and t
 
 ## Hold-buffer result
 
-On the final database of `route-8`, hold buffers take 2.44% of the standard-cell area (5,536 buffers, 403.6 of 16,521 um2, by `scripts/check_hold_area.py`), against a limit of 10%. Hold is not clean: `sign-4` reads -7.6 ps at FF in func on 18 endpoints, and -7.4 ps at SS and -7.6 ps at FF in shift.
+On the final databases of `route-8` and `route-9` alike, hold buffers take 2.44% of the standard-cell area (5,536 buffers, 403.6 of 16,521 um2, by `scripts/check_hold_area.py`), against a limit of 10%. Hold is not clean: `sign-4` reads -7.6 ps at FF in func on 18 endpoints, and -7.4 ps at SS and -7.6 ps at FF in shift (`sign-5` the same, on 17 and 18 endpoints).
 
 ## Hand-off views
 
@@ -160,7 +160,7 @@ Release 1.0 is commit c0c63ea (tag `release-1.0`): its design and flow, as built
 | `slack` | func setup -24.7 ps at SS on 11; func hold -7.6 ps at FF on 18; shift hold -7.4 ps at SS on 2 and -7.6 ps at FF on 19 | setup passes (+5.1 ps); func hold -7.6 ps at FF on 17; shift hold -7.4 ps at SS on 2 and -7.6 ps at FF on 18 |
 | `clocks` | clock slew 62.7 ps at TT on 2 of 22,463 clock pins (limit 60) | the same |
 | `electrical` | slew at SS 348.8 ps and 333.3 ps on 2 pins (limit 320) | 331.7 ps on 1 pin |
-| `clock_report` | `core_clk` skew 80.2 ps at SS (limit 80); pclk roots 17 to 27 ps late; three SRAMs beyond 15 ps of plan | see the own scripts of `route-9` in `runs/eco.rst` |
+| `clock_report` | `core_clk` skew 80.2 ps at SS (limit 80); pclk roots 17 to 27 ps late; three SRAMs beyond 15 ps of plan | the same 14 items on `route-9`'s final database |
 
 Closed in this release: routing, DRC, LVS, IR drop, power, the outline, the grid, the bench, coverage, mutants, gate-level simulation, equivalence, crossings, constraints and exceptions, `core_clk` insertion and port skew, the hold-buffer share and the Vt mix. The skew schedule table and the hold-buffer result above come from `route-8`; the hand-off views were last built on `route-7`.
 
