@@ -4,7 +4,7 @@ Baikal-RPB is the zero-copy transmit buffer and replay engine of one PCIe switch
 
 ![Routed layout of run route-8, drawn from its final DEF by flow/layout_image.py: the six bank SRAMs in three mirrored columns, the metadata and ring columns, the standard-cell density in grey, M6 signal wires in blue and long M4 and M5 signal wires in orange](doc/images/layout_routed.png)
 
-The block is not signed off. The latest whole sign-off run, `sign-4`, is on run `route-8`: `make signoff RECORD=--record` on commit c0c63ea from an empty build folder, 3 h 2 min on this machine. It gave SIGNOFF FAIL with 24 checks passed, routing, DRC, LVS and IR drop among them; setup (-24.7 ps), hold (-7.6 ps), two slews at SS and two clock pins' slew at TT stay open, each in `signoff/pending` with its figure and cause. A first run of the same commit, whose other results were lost with the machine that held it, recorded the same sign-off figures. Run `route-9` (`make signoff RECORD=--record` on commit 952342e, continuing from `route-8`'s stages) adds the post-route Vt swap stage (`flow/eco_vt.tcl`), which swaps ten cells between LVT and SLVT without changing a wire. Its sign-off run `sign-5` gave SIGNOFF OPEN: 25 checks passed, setup among them at +5.1 ps, and every failure stands on a pending row: hold (-7.6 ps), one slew at SS (331.7 ps) and two clock pins' slew at TT (62.7 ps). Release 1.0 is described below.
+The block is not signed off. The latest sign-off run from an empty build folder, `sign-4`, is on run `route-8`: `make signoff RECORD=--record` on commit c0c63ea from an empty build folder, 3 h 2 min on this machine. It gave SIGNOFF FAIL with 24 checks passed, routing, DRC, LVS and IR drop among them; setup (-24.7 ps), hold (-7.6 ps), two slews at SS and two clock pins' slew at TT stayed open. A first run of the same commit, whose other results were lost with the machine that held it, recorded the same sign-off figures. Run `route-9` (`make signoff RECORD=--record` on commit 952342e, continuing from `route-8`'s stages) adds the post-route Vt swap stage (`flow/eco_vt.tcl`), which swaps ten cells between LVT and SLVT without changing a wire. Its sign-off run `sign-5` gave SIGNOFF OPEN: 25 checks passed, setup among them at +5.1 ps, and every failure stands on a pending row: hold (-7.6 ps), one slew at SS (331.7 ps) and two clock pins' slew at TT (62.7 ps). Release 1.0 is described below.
 
 ## Targets and results
 
