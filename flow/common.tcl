@@ -10,17 +10,33 @@ source $platform_dir/liberty_suppressions.tcl
 
 # Liberty by corner
 # The SRAMs ship one typical view, so both corners load it and the SDC
-# derates it.
+# derates it. RVT is loaded for the Vt stage alone (dont_use_cells keeps it
+# out of the other stages). The kit links its RVT FF SIMPLE library under a
+# second date, and a link to a file that is read anyway is skipped.
 define_corners slow fast
 foreach corner {slow fast} tag {SS FF} {
-    foreach vt {LVT SLVT} {
-        foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*]] {
+    foreach vt {LVT RVT SLVT} {
+        set libs [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*]]
+        foreach lib $libs {
+            if {[file type $lib] eq "link"
+                && [file join [file dirname $lib] [file readlink $lib]] in $libs} {
+                continue
+            }
             read_liberty -corner $corner $lib
         }
     }
     foreach master {fakeram7_256x256 fakeregfile_128x64 fakeram7_256x32} {
         read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
     }
+}
+
+# Clock wire model
+# Clock nets route on M4 to M7. Against sign-off's extraction of route-9,
+# the M5 figures read every core_clk group 17 to 31 ps late at SS, with
+# trunk capacitance 40% high and trunk resistance right. With this
+# capacitance each group's mean came within 5.2 ps at SS (runs/closure.rst).
+proc set_clock_wire_rc {} {
+    set_wire_rc -clock -resistance 0.0193 -capacitance 0.130
 }
 
 # Wire models and the functional constraints, once the design is loaded
@@ -37,9 +53,9 @@ proc read_constraints {} {
     # arrival, which the SDC picks while it is read. Picked without wire
     # parasitics, that register lay up to 190 ps from the mean once they
     # were estimated (route-6), so once the trees exist the wires are
-    # estimated first, clock nets on M5, as sign-off reads its SPEF first.
+    # estimated first, as sign-off reads its SPEF first.
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-        set_wire_rc -clock -layer M5
+        set_clock_wire_rc
         estimate_parasitics -placement
     }
 

@@ -1,16 +1,17 @@
 # Post-route Vt swap: setup, slews and hold repaired on extracted parasitics
 # by the same cell in the other Vt
 #
-# The kit draws each LVT cell and its SLVT twin with the same outline, pins
-# and obstructions on every routing and cut layer; they differ only in their
-# implant layers. A swap therefore leaves every wire, via and access point as
-# routed, and nothing is routed again. The stage checks that sameness for
-# every pair that it may use before it swaps anything.
+# The kit draws each cell in RVT, LVT and SLVT with the same outline, pins
+# and obstructions on every routing and cut layer; the three differ only in
+# their implant layers. A swap therefore leaves every wire, via and access
+# point as routed, and nothing is routed again. The stage checks that
+# sameness for every pair that it may use before it swaps anything.
 #
-# Setup and slews take SLVT on the cells of the failing paths, hold takes
-# LVT on the cells of its failing paths where their setup allows, in both
-# modes at both corners. Every swap is kept only if no check that it touches
-# gets worse than its margin.
+# Setup and slews take the cells of the failing paths one Vt faster (RVT to
+# LVT, LVT to SLVT), hold takes the cells of its failing paths one Vt slower
+# (SLVT to LVT, LVT to RVT) where their setup and slews allow, in both modes
+# at both corners. Every swap is kept only if no check that it touches gets
+# worse than its margin.
 
 source $::env(PROJECT_ROOT)/flow/settings.tcl
 source $::env(PROJECT_ROOT)/flow/common.tcl
@@ -52,20 +53,42 @@ if {[info exists ::env(ECO_VT_PARASITICS)]} {
 }
 
 # Twins
-# Every LVT and SLVT master of the design with its twin
+# Every master of the design and its twins in the other Vts, each kept as
+# a list of twins. The flavours go by name suffix, the slowest first.
+set vt_order {R L SL}
+# The kit's RVT FF library of SIMPLE cells (dated 250407) gives XOR2, XNOR2
+# and HAxp5 a non-unate arc that its SS library lacks (STA-1111), so these
+# cells never go to RVT.
+set vt_rvt_left_out {XOR2* XNOR2* HAxp5}
+proc left_out_of_rvt {base} {
+    global vt_rvt_left_out
+    foreach pattern $vt_rvt_left_out {
+        if {[string match $pattern $base]} {
+            return 1
+        }
+    }
+    return 0
+}
 set vt_twins [dict create]
 set used_masters [dict create]
 foreach inst [$block getInsts] {
     dict set used_masters [[$inst getMaster] getName] 1
 }
 foreach name [dict keys $used_masters] {
-    if {[regexp {^(.*)_ASAP7_75t_(L|SL)$} $name -> base vt]} {
-        set twin_vt [expr {$vt eq "L" ? "SL" : "L"}]
-        set twin ${base}_ASAP7_75t_$twin_vt
-        if {[$db findMaster $twin] ne "NULL"} {
-            dict set vt_twins $name $twin
-            dict set vt_twins $twin $name
+    if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $name -> base]} {
+        continue
+    }
+    set family {}
+    foreach vt $vt_order {
+        if {$vt eq "R" && [left_out_of_rvt $base]} {
+            continue
         }
+        if {[$db findMaster ${base}_ASAP7_75t_$vt] ne "NULL"} {
+            lappend family ${base}_ASAP7_75t_$vt
+        }
+    }
+    foreach member $family {
+        dict set vt_twins $member [lsearch -all -inline -exact -not $family $member]
     }
 }
 
@@ -98,16 +121,21 @@ proc drawn_shapes {master} {
 }
 
 set unlike {}
-dict for {name twin} $vt_twins {
-    if {[drawn_shapes [$db findMaster $name]] ne [drawn_shapes [$db findMaster $twin]]} {
-        lappend unlike "$name/$twin"
+set pairs 0
+dict for {name twins} $vt_twins {
+    foreach twin $twins {
+        incr pairs
+        if {[drawn_shapes [$db findMaster $name]] ne [drawn_shapes [$db findMaster $twin]]} {
+            lappend unlike "$name/$twin"
+        }
     }
 }
 if {[llength $unlike]} {
     eco_note "FAIL twin: [llength $unlike] pairs differ in outline, pins or obstructions: [lrange $unlike 0 9]"
     error "eco_vt: twins that differ in their drawing"
 }
-eco_note "VT twins: [expr {[dict size $vt_twins] / 2}] pairs, every one with the same outline, pins and routing and cut obstructions"
+set rvt_masters [llength [lsearch -all [dict keys $vt_twins] *_75t_R]]
+eco_note "VT twins: [expr {$pairs / 2}] pairs among [dict size $vt_twins] masters ($rvt_masters RVT), every one with the same outline, pins and routing and cut obstructions"
 
 set ::clock_tree_built 1
 read_constraints
@@ -130,7 +158,8 @@ proc routed_state {block} {
     return $state
 }
 
-# Clock network cells are left alone, as are cells without a twin
+# Clock network cells are left alone, as are cells without a twin.
+# Registers may be swapped, and a swap keeps their own checks (below).
 set clock_cells [dict create]
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {
@@ -142,65 +171,109 @@ foreach net [$block getNets] {
     }
 }
 
-proc standard_cell_count {} {
-    set count 0
-    set slvt 0
+# Standard cells by Vt
+# Taps, decaps and fillers are left out, as the Vt mix check leaves them
+# out, so that the SLVT limit is held against the same count.
+proc vt_mix {} {
+    set mix [dict create R 0 L 0 SL 0]
     foreach inst [[ord::get_db_block] getInsts] {
-        set name [[$inst getMaster] getName]
-        if {[regexp {_ASAP7_75t_(L|SL|R)$} $name -> vt]} {
-            incr count
-            if {$vt eq "SL"} {
-                incr slvt
-            }
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}
+            || [string match ENDCAP* [$master getType]]} {
+            continue
+        }
+        if {[regexp {_ASAP7_75t_(L|SL|R)$} [$master getName] -> vt]} {
+            dict incr mix $vt
         }
     }
-    return [list $count $slvt]
+    return $mix
 }
-lassign [standard_cell_count] cell_count slvt_count
 
-# Swaps
+proc vt_mix_line {mix} {
+    set total [tcl::mathop::+ {*}[dict values $mix]]
+    set parts {}
+    foreach vt {L R SL} name {LVT RVT SLVT} {
+        lappend parts [format "%s %d (%.1f%%)" $name [dict get $mix $vt] [expr {100.0 * [dict get $mix $vt] / $total}]]
+    }
+    return "[join $parts {, }] of $total standard cells"
+}
+
+set mix_before [vt_mix]
+set cell_count [tcl::mathop::+ {*}[dict values $mix_before]]
+set slvt_count [dict get $mix_before SL]
+eco_note "VT mix before: [vt_mix_line $mix_before]"
+
+# Vt suffix of a standard cell, empty for a macro
+proc vt_of {inst} {
+    if {![regexp {_75t_([A-Z]+)$} [[$inst getMaster] getName] -> vt]} {
+        return ""
+    }
+    return $vt
+}
+
+# The Vt one step slower (-1) or faster (+1), empty past either end
+proc vt_step {inst step} {
+    global vt_order
+    set index [lsearch -exact $vt_order [vt_of $inst]]
+    if {$index < 0 || $index + $step < 0} {
+        return ""
+    }
+    return [lindex $vt_order [expr {$index + $step}]]
+}
+
+# Swaps, by instance: the drawn master and the master now
 set swaps [dict create]
 set hold_swapped {}
 proc swap_vt {inst to} {
     global vt_twins swaps db slvt_count cell_count vt_slvt_limit clock_cells
     set name [[$inst getMaster] getName]
-    if {[dict exists $clock_cells [$inst getName]] || ![dict exists $vt_twins $name]
-        || ![string match "*_75t_$to" [dict get $vt_twins $name]]} {
+    if {$to eq "" || [dict exists $clock_cells [$inst getName]] || ![dict exists $vt_twins $name]} {
         return 0
     }
+    set twin [lsearch -inline -glob [dict get $vt_twins $name] "*_75t_$to"]
+    if {$twin eq ""} {
+        return 0
+    }
+    set from [vt_of $inst]
     if {$to eq "SL" && $slvt_count + 1 > $vt_slvt_limit * $cell_count} {
         return 0
     }
-    $inst swapMaster [$db findMaster [dict get $vt_twins $name]]
-    incr slvt_count [expr {$to eq "SL" ? 1 : -1}]
+    $inst swapMaster [$db findMaster $twin]
+    incr slvt_count [expr {($to eq "SL") - ($from eq "SL")}]
     set inst_name [$inst getName]
+    set drawn $name
     if {[dict exists $swaps $inst_name]} {
-        # Back to the drawn Vt
+        set drawn [lindex [dict get $swaps $inst_name] 0]
+    }
+    if {$drawn eq $twin} {
         dict unset swaps $inst_name
     } else {
-        dict set swaps $inst_name [list $name [dict get $vt_twins $name]]
+        dict set swaps $inst_name [list $drawn $twin]
     }
     return 1
-}
-
-proc undo_swap {inst} {
-    set name [[$inst getMaster] getName]
-    swap_vt $inst [expr {[string match "*_75t_SL" $name] ? "L" : "SL"}]
 }
 
 # Cells on the data path of a path end, with the delay of their arc and the
 # arc's output pin, the slowest first
 proc path_cells {path_end} {
     set cells {}
+    set points [get_property $path_end points]
+    # The path starts at the launch register's output. The register is
+    # tried last, because its Vt also moves its own setup and hold times.
+    set start_pin [get_property [lindex $points 0] pin]
+    set start [sta::sta_to_db_pin $start_pin]
+    if {$start ne "NULL" && $start ne "" && [$start isOutputSignal]} {
+        lappend cells [list [$start getInst] 0.0 $start_pin]
+    }
     set previous ""
     set previous_arrival 0
-    foreach point [get_property $path_end points] {
+    foreach point $points {
         set sta_pin [get_property $point pin]
         set pin [sta::sta_to_db_pin $sta_pin]
         set arrival [get_property $point arrival]
         if {$pin ne "NULL" && $pin ne ""} {
             set inst [$pin getInst]
-            if {$previous ne "" && [$previous getInst] eq $inst} {
+            if {$previous ne "" && [$previous getInst] eq $inst && ![get_property $sta_pin is_clock]} {
                 lappend cells [list $inst [expr {$arrival - $previous_arrival}] $sta_pin]
             }
             set previous $pin
@@ -250,9 +323,49 @@ proc worst_hold {pin} {
     return [expr {min([pin_slack $pin min fast], [pin_slack $pin min slow])}]
 }
 
-# Setup: the slowest cells of each failing path to SLVT, one at a time,
-# each kept only if the path gains and hold through the cell stays above
-# its margin (or where it stood, if that was less)
+# Worst max-slew slack at SS over the nets of a cell's pins
+proc cell_slew_slack {inst} {
+    set slack 1e30
+    set nets [get_nets -quiet -of_objects [get_pins -of_objects [get_cells [$inst getName]]]]
+    foreach net $nets {
+        sta::redirect_string_begin
+        report_check_types -max_slew -net $net -scene slow -max_count 1
+        set report [sta::redirect_string_end]
+        foreach line [split $report "\n"] {
+            if {[regexp {^\s*\S+\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)} $line -> limit slew pin_slack]} {
+                set slack [expr {min($slack, $pin_slack)}]
+            }
+        }
+    }
+    return $slack
+}
+
+# A register's own setup and hold at its data pins, since its Vt also sets
+# its setup and hold times: the worst of each, or 1e30 for other cells
+proc register_checks {inst} {
+    set setup 1e30
+    set hold 1e30
+    if {![[$inst getMaster] isSequential]} {
+        return [list $setup $hold]
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+        if {[get_property $pin is_clock]} {
+            continue
+        }
+        set setup [expr {min($setup, [endpoint_slack $pin max slow])}]
+        set hold [expr {min($hold, [endpoint_slack $pin min fast], [endpoint_slack $pin min slow])}]
+    }
+    return [list $setup $hold]
+}
+
+# A check may end worse than before only while it keeps its margin
+proc within_margin {before after margin} {
+    return [expr {$after >= $margin || $after >= $before}]
+}
+
+# Setup: the slowest cells of each failing path one Vt faster, one at a
+# time, each kept only if the path gains and hold through the cell stays
+# above its margin (or where it stood, if that was less)
 proc repair_setup {label} {
     global vt_setup_margin vt_hold_margin
     set kept 0
@@ -269,30 +382,41 @@ proc repair_setup {label} {
                 break
             }
             lassign $cell inst delay pin
+            set from [vt_of $inst]
+            set to [vt_step $inst 1]
+            if {$to eq ""} {
+                continue
+            }
             set hold_before [worst_hold $pin]
-            if {![swap_vt $inst SL]} {
+            lassign [register_checks $inst] own_setup_before own_hold_before
+            if {![swap_vt $inst $to]} {
                 continue
             }
             incr tried
             set new_slack [endpoint_slack $endpoint max slow]
             set hold_after [worst_hold $pin]
-            if {$new_slack <= $slack || ($hold_after < $vt_hold_margin && $hold_after < $hold_before)} {
-                undo_swap $inst
+            lassign [register_checks $inst] own_setup_after own_hold_after
+            if {$new_slack <= $slack || ![within_margin $hold_before $hold_after $vt_hold_margin]
+                || ![within_margin $own_setup_before $own_setup_after $vt_setup_margin]
+                || ![within_margin $own_hold_before $own_hold_after $vt_hold_margin]} {
+                swap_vt $inst $from
             } else {
                 set slack $new_slack
                 incr kept
             }
         }
     }
-    eco_note "VT $label setup: [llength $endpoints] endpoints under the margin, $kept of $tried swaps to SLVT kept"
+    eco_note "VT $label setup: [llength $endpoints] endpoints under the margin, $kept of $tried faster swaps kept"
 }
 
-# Hold: the fastest cells of each failing path back to LVT, each kept only
-# if the path gains and setup through the cell keeps its margin
+# Hold: the cells of each failing path one Vt slower, the slowest first,
+# each kept only if the path gains, setup through the cell (func at SS)
+# keeps its margin and no slew at the cell gets worse past its limit
 proc repair_hold {label scene} {
     global vt_hold_margin vt_setup_keep hold_swapped
     set kept 0
     set tried 0
+    set hold_kept [dict create]
     set endpoints [failing_endpoints min $scene $vt_hold_margin]
     foreach endpoint $endpoints {
         set path_end [endpoint_path $endpoint min $scene]
@@ -305,26 +429,40 @@ proc repair_hold {label scene} {
                 break
             }
             lassign $cell inst delay pin
+            set from [vt_of $inst]
+            set to [vt_step $inst -1]
+            if {$to eq ""} {
+                continue
+            }
             set setup_before [pin_slack $pin max slow]
-            if {![swap_vt $inst L]} {
+            set slew_before [cell_slew_slack $inst]
+            lassign [register_checks $inst] own_setup_before own_hold_before
+            if {![swap_vt $inst $to]} {
                 continue
             }
             incr tried
             set new_slack [endpoint_slack $endpoint min $scene]
             set setup_after [pin_slack $pin max slow]
-            if {$new_slack <= $slack || ($setup_after < $vt_setup_keep && $setup_after < $setup_before)} {
-                undo_swap $inst
+            set slew_after [cell_slew_slack $inst]
+            lassign [register_checks $inst] own_setup_after own_hold_after
+            if {$new_slack <= $slack || ![within_margin $setup_before $setup_after $vt_setup_keep]
+                || ![within_margin $slew_before $slew_after 0]
+                || ![within_margin $own_setup_before $own_setup_after $vt_setup_keep]
+                || ![within_margin $own_hold_before $own_hold_after $vt_hold_margin]} {
+                swap_vt $inst $from
             } else {
                 set slack $new_slack
                 incr kept
-                lappend hold_swapped [list $inst $pin]
+                dict incr hold_kept "$from to $to"
+                lappend hold_swapped [list $inst $pin $from]
             }
         }
     }
-    eco_note "VT $label hold $scene: [llength $endpoints] endpoints under the margin, $kept of $tried swaps to LVT kept"
+    set directions [join [lmap {direction count} $hold_kept {format "%s %d" $direction $count}] ", "]
+    eco_note "VT $label hold $scene: [llength $endpoints] endpoints under the margin, $kept of $tried slower swaps kept ([expr {$kept ? $directions : "none"}])"
 }
 
-# Slews: the driver of each pin over its limit to SLVT
+# Slews: the driver of each pin over its limit one Vt faster
 proc repair_slew {label} {
     set kept 0
     sta::redirect_string_begin
@@ -336,12 +474,12 @@ proc repair_slew {label} {
         }
         foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction==output"] {
             set pin [sta::sta_to_db_pin $driver]
-            if {$pin ne "NULL" && [swap_vt [$pin getInst] SL]} {
+            if {$pin ne "NULL" && [swap_vt [$pin getInst] [vt_step [$pin getInst] 1]]} {
                 incr kept
             }
         }
     }
-    eco_note "VT $label slew: $kept drivers to SLVT"
+    eco_note "VT $label slew: $kept drivers one Vt faster"
 }
 
 # Extracted parasitics of the routed database, or an estimate for a trial
@@ -388,13 +526,15 @@ for {set pass 1} {$pass <= $vt_passes} {incr pass} {
     repair_hold "shift pass $pass" fast
     report_shift_figures "shift pass $pass"
     # Setup in shift is the test clock's, so the swaps for shift hold are
-    # held against func setup
+    # held against func setup, the latest undone first so that each goes
+    # back to the Vt it had
     read_mode func
     set undone 0
-    foreach item $hold_swapped {
-        lassign $item inst pin
-        if {[pin_slack $pin max slow] < $vt_setup_keep} {
-            undo_swap $inst
+    foreach item [lreverse $hold_swapped] {
+        lassign $item inst pin from
+        if {[pin_slack $pin max slow] < $vt_setup_keep
+            || [lindex [register_checks $inst] 0] < $vt_setup_keep} {
+            swap_vt $inst $from
             incr undone
         }
     }
@@ -412,16 +552,14 @@ if {$vt_figures} {
     read_mode shift
     report_shift_figures "shift after"
 }
-lassign [standard_cell_count] cell_count slvt_count
-set to_slvt 0
+set directions [dict create]
 dict for {name masters} $swaps {
-    if {[string match "*_75t_SL" [lindex $masters 1]]} {
-        incr to_slvt
-    }
+    lassign [lmap master $masters {regsub {.*_75t_} $master {}}] drawn now
+    dict incr directions "$drawn to $now"
 }
-eco_note [format "VT swaps: %d cells, %d to SLVT and %d to LVT; SLVT %.1f%% of %d standard cells" \
-    [dict size $swaps] $to_slvt [expr {[dict size $swaps] - $to_slvt}] \
-    [expr {100.0 * $slvt_count / $cell_count}] $cell_count]
+set direction_list [lmap {direction count} [lsort -stride 2 $directions] {format "%s %d" $direction $count}]
+eco_note "VT swaps: [dict size $swaps] cells ([expr {[dict size $swaps] ? [join $direction_list {, }] : "none"}])"
+eco_note "VT mix after: [vt_mix_line [vt_mix]]"
 set channel [open $build_dir/reports/5_3_vt_swaps.txt w]
 puts $channel "# Written by flow/eco_vt.tcl: instance, drawn master, master after the swap"
 dict for {name masters} [lsort -stride 2 $swaps] {

@@ -7,9 +7,9 @@ read_db $results_dir/5_3_vt_swap.odb
 
 # Fill
 # Decaps first, then fillers for the gaps, each in the Vt of its row
-# neighbours, since an SLVT cell's gap needs an SLVT filler.
+# neighbours, since an SLVT or RVT cell's gap needs a filler of its implant.
 set fill_masters {}
-foreach vt {L SL} {
+foreach vt {L R SL} {
     foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fill_masters ${master}_ASAP7_75t_$vt
     }
@@ -29,6 +29,9 @@ read_constraints
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/final.spef
-read_spef $results_dir/final.spef
+# Read once without a corner, the SPEF left hold at FF on the estimate.
+foreach corner {slow fast} {
+    read_spef -corner $corner $results_dir/final.spef
+}
 write_clocked_report 6_final
 report_design_area

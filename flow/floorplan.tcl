@@ -5,8 +5,9 @@ source $::env(PROJECT_ROOT)/flow/common.tcl
 
 # Netlist
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach vt {L R SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
 foreach master {fakeram7_256x256 fakeregfile_128x64 fakeram7_256x32} {
     read_lef $platform_dir/lef/$master.lef
 }

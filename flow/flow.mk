@@ -108,8 +108,8 @@ CLOCKED := $(FLOW_DIR)/clocked.tcl
 $(eval $(call stage_rule,4_1_cts,$(RESULTS)/3_5_detail_place.odb,cts))
 $(eval $(call stage_rule,4_2_sram_clocks,$(RESULTS)/4_1_cts.odb $(FLOW_DIR)/skew_schedule.tcl,sram_clocks))
 $(eval $(call stage_rule,4_3_scan_reorder,$(RESULTS)/4_2_sram_clocks.odb $(FLOW_BUILD)/reports/scan_chains.txt,scan_reorder))
-$(eval $(call stage_rule,4_4_cts_repair,$(RESULTS)/4_3_scan_reorder.odb $(CLOCKED),cts_repair))
-$(eval $(call stage_rule,5_1_global_route,$(RESULTS)/4_4_cts_repair.odb $(CLOCKED),global_route))
+$(eval $(call stage_rule,4_4_cts_repair,$(RESULTS)/4_3_scan_reorder.odb $(CLOCKED) $(FLOW_DIR)/eco_common.tcl,cts_repair))
+$(eval $(call stage_rule,5_1_global_route,$(RESULTS)/4_4_cts_repair.odb $(CLOCKED) $(FLOW_DIR)/eco_common.tcl,global_route))
 $(eval $(call stage_rule,5_2_detail_route,$(RESULTS)/5_1_global_route.odb,detail_route))
 
 
@@ -126,10 +126,9 @@ $(eval $(call stage_rule,final,$(RESULTS)/5_3_vt_swap.odb $(CLOCKED),final))
 # where they lie. The SRAM views have no layout, so their cells stay empty.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach master,fakeram7_256x256 fakeram7_256x32 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(master).lef)
-GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(RESULTS)/final.gds: $(RESULTS)/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \

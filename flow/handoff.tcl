@@ -10,9 +10,15 @@ source $platform_dir/liberty_suppressions.tcl
 # Liberty of this corner alone
 # With SS and FF loaded together, write_timing_model gives the FF model about
 # the SS clock-to-output, which would hide hold at the top level. The SRAMs
-# have a typical view only, so it is read at every corner.
-foreach vt {LVT SLVT} {
-    foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
+# have a typical view only, so it is read at every corner. A library that
+# the kit also links under another date is read once.
+foreach vt {LVT RVT SLVT} {
+    set libs [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]]
+    foreach lib $libs {
+        if {[file type $lib] eq "link"
+            && [file join [file dirname $lib] [file readlink $lib]] in $libs} {
+            continue
+        }
         read_liberty $lib
     }
 }

@@ -11,8 +11,14 @@ source $platform_dir/liberty_suppressions.tcl
 # Liberty of this corner alone
 # The budgets count from the register nearest the mean arrival at every
 # loaded corner, so each corner gets a session of its own, as in sign-off.
-foreach vt {LVT SLVT} {
-    foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
+# A library that the kit also links under another date is read once.
+foreach vt {LVT RVT SLVT} {
+    set libs [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]]
+    foreach lib $libs {
+        if {[file type $lib] eq "link"
+            && [file join [file dirname $lib] [file readlink $lib]] in $libs} {
+            continue
+        }
         read_liberty $lib
     }
 }

@@ -13,7 +13,7 @@ write_abstract_lef -bloat_occupied_layers $out_dir/baikal_rpb.lef
 # The logic netlist leaves out taps, decaps and fillers as the flow's own
 # does. The supply netlist keeps them because LVS needs them.
 set physical_masters TAPCELL_ASAP7_75t_L
-foreach vt {L SL} {
+foreach vt {L R SL} {
     foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend physical_masters ${master}_ASAP7_75t_$vt
     }

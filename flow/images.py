@@ -163,7 +163,8 @@ def main(build_dir, platform_dir):
             sys.exit(f"images: {path} is missing")
 
     lefs = [os.path.join(platform_dir, "lef", name) for name in (
-        "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
+        "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
+        "asap7sc7p5t_28_SL_1x_220121a.lef",
         "fakeram7_256x256.lef", "fakeregfile_128x64.lef", "fakeram7_256x32.lef")]
     units, die, components, pins, blockages = read_def(def_path, lef_sizes(lefs))
     layout_picture(os.path.join(reports, "5_1_placement.png"), units, die, components, pins, blockages)

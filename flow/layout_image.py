@@ -25,7 +25,8 @@ TEXT = (20, 20, 20)
 WIRE_OPACITY = 0.8
 LOWER_SHORTEST_UM = 25.0
 
-LEF_NAMES = ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
+LEF_NAMES = ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
+             "asap7sc7p5t_28_SL_1x_220121a.lef",
              "fakeram7_256x256.lef", "fakeram7_256x32.lef", "fakeregfile_128x64.lef")
 SRAM_MASTERS = ("fakeram", "fakeregfile")
 # Fillers, decaps, taps and the reader's via cells hold no logic

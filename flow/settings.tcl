@@ -48,7 +48,8 @@ set cell_pad_detail 1
 set cell_pad_wide 2
 set wide_pin_masters {AO221x1_ASAP7_75t_* AO221x2_ASAP7_75t_* AO32x1_ASAP7_75t_* AO32x2_ASAP7_75t_* \
     OA33x2_ASAP7_75t_* OA222x2_ASAP7_75t_* AO222x2_ASAP7_75t_* AO33x2_ASAP7_75t_*}
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}
+# RVT is left to the Vt stage, which swaps it in for hold on its own terms
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R}
 
 # Routing
 set signal_layers {M2 M7}

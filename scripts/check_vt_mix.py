@@ -1,4 +1,4 @@
-# Share of SLVT cells among the standard cells
+# Standard cells by Vt, and the share of SLVT among them
 from collections import Counter
 
 from layout_checks import Report, arguments, area, is_physical, load_block
@@ -34,9 +34,11 @@ total = sum(count.values())
 if unknown or total == 0:
     report.stop("vt_mix", f"{total} cells sorted, masters of no known Vt: {' '.join(sorted(unknown)[:8])}")
 share = count["SLVT"] / total
+# The three logic flavours always appear, with 0 where no cell has them
+shown = ["LVT", "RVT", "SLVT"] + sorted(set(count) - {"LVT", "RVT", "SLVT"})
 mix = ", ".join(f"{flavour} {count[flavour]} ({100 * count[flavour] / total:.1f}%, "
-                f"{cell_area[flavour]:.0f} um2)" for flavour in sorted(count))
+                f"{cell_area[flavour]:.0f} um2)" for flavour in shown)
 report.result(share <= LIMIT, "vt_mix",
               f"SLVT {100 * share:.1f}% of {total} standard cells, limit {100 * LIMIT:.0f}%; {mix}; "
-              f"{physical} taps, fillers and decaps left out of both counts, {options.db}")
+              f"{physical} taps, fillers and decaps left out of the counts, {options.db}")
 report.finish()

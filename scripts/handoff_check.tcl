@@ -52,7 +52,7 @@ proc read_kit_lef {{cells 1}} {
     if {!$cells} {
         return
     }
-    foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a
+    foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a
         fakeram7_256x256 fakeram7_256x32 fakeregfile_128x64} {
         read_lef $platform_dir/lef/$lef.lef
     }
@@ -61,8 +61,14 @@ proc read_kit_lef {{cells 1}} {
 proc read_kit_liberty {corner {scene ""}} {
     global platform_dir
     set options [expr {$scene eq "" ? {} : [list -corner $scene]}]
-    foreach vt {LVT SLVT} {
-        foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
+    # A library that the kit also links under another date is read once
+    foreach vt {LVT RVT SLVT} {
+        set libs [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]]
+        foreach lib $libs {
+            if {[file type $lib] eq "link"
+                && [file join [file dirname $lib] [file readlink $lib]] in $libs} {
+                continue
+            }
             read_liberty {*}$options $lib
         }
     }
