@@ -11,9 +11,9 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Clock wires are estimated on M5, where the trunks run, instead of the
-# platform's mean clock RC of 51 ohm/um.
-set_wire_rc -clock -layer M5
+# Clock wires with the measured clock model instead of the platform's mean
+# clock RC of 51 ohm/um
+set_clock_wire_rc
 
 # SRAM clock pins off the tree
 # The tree builder would give the 18 SRAM clock pins a macro tree of their
@@ -145,7 +145,7 @@ clock_tree_synthesis \
     -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} \
     -root_buf BUFx24_ASAP7_75t_SL \
     -sink_clustering_enable \
-    -sink_clustering_size 30 \
+    -sink_clustering_size 24 \
     -sink_clustering_max_diameter 40 \
     -apply_ndr none \
     -repair_clock_nets
@@ -160,7 +160,7 @@ clock_tree_synthesis \
 # entry 5 the latest FIFO entry, and the latest core_clk register came to
 # 380.3 ps against the 350 ps insertion limit. Every buffer of the core_clk
 # trees that drives a single buffer or clock gate is taken out, its load
-# joined to its input; at the M5 estimate a BUFx16f drives a 60 um branch with a slew
+# joined to its input; on the estimate a BUFx16f drives a 60 um branch with a slew
 # well under the limit.
 proc clock_buffers {root_net} {
     set found {}
@@ -392,6 +392,112 @@ foreach leaf [$block getInsts] {
 }
 puts "Far leaves: $moved_leaves moved to a nearer level-$trunk_level buffer"
 
+# Leaf slew
+# A leaf of 30 sinks drove two crossbar registers at 62.7 ps at TT once
+# routed (route-8, limit 60 ps), and the four slowest leaves read 59 to
+# 66 ps at SS, all of them full clusters. Any leaf whose slowest clock pin
+# reads above leaf_slew_target at SS on the estimate is split across its
+# longer side, each half behind the same master at its own centre.
+set leaf_slew_target 36.0
+proc leaf_slew {net} {
+    set worst 0.0
+    foreach iterm [input_loads $net] {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+proc place_at_center {inst iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [center [$iterm getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set box [$inst getBBox]
+    set x [expr {$sum_x / [llength $iterms] - ([$box xMax] - [$box xMin]) / 2.0}]
+    set y [expr {$sum_y / [llength $iterms] - ([$box yMax] - [$box yMin]) / 2.0}]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set split_leaves {}
+for {set pass 0} {$pass < 2} {incr pass} {
+    set slow_leaves {}
+    foreach leaf [$block getInsts] {
+        if {![regexp {^clkbuf_leaf_} [$leaf getName]]} {
+            continue
+        }
+        set net [[$leaf findITerm Y] getNet]
+        if {[llength [input_loads $net]] >= 4} {
+            set slew [leaf_slew $net]
+            if {$slew > $leaf_slew_target} {
+                lappend slow_leaves [list $leaf $slew]
+            }
+        }
+    }
+    foreach entry $slow_leaves {
+        lassign $entry leaf slew
+        set loads [input_loads [[$leaf findITerm Y] getNet]]
+        set xs {}
+        set ys {}
+        foreach iterm $loads {
+            lassign [center [$iterm getInst]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted {}
+        foreach iterm $loads {
+            lappend sorted [list $iterm [lindex [center [$iterm getInst]] $axis]]
+        }
+        set sorted [lsort -real -index 1 $sorted]
+        set half [expr {[llength $sorted] / 2}]
+        set first {}
+        set second {}
+        foreach item [lrange $sorted 0 [expr {$half - 1}]] {
+            lappend first [lindex $item 0]
+        }
+        foreach item [lrange $sorted $half end] {
+            lappend second [lindex $item 0]
+        }
+
+        set name [$leaf getName]_split_$pass
+        set twin [odb::dbInst_create $block [$leaf getMaster] $name]
+        set twin_net [odb::dbNet_create $block ${name}_net]
+        $twin_net setSigType CLOCK
+        [$twin findITerm A] connect [[$leaf findITerm A] getNet]
+        [$twin findITerm Y] connect $twin_net
+        foreach iterm $second {
+            $iterm disconnect
+            $iterm connect $twin_net
+        }
+        place_at_center $leaf $first
+        place_at_center $twin $second
+        lappend split_leaves [format "%s (%d sinks, %.1f ps)" [$leaf getName] [llength $loads] $slew]
+    }
+    global_connect
+    estimate_parasitics -placement
+}
+set worst_leaf 0.0
+set worst_name ""
+foreach leaf [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_} [$leaf getName]]} {
+        set slew [leaf_slew [[$leaf findITerm Y] getNet]]
+        if {$slew > $worst_leaf} {
+            set worst_leaf $slew
+            set worst_name [$leaf getName]
+        }
+    }
+}
+puts [format "Leaf slew: %d leaves split above %.1f ps at SS, worst leaf now %s at %.1f ps: %s" \
+    [llength $split_leaves] $leaf_slew_target $worst_name $worst_leaf [join $split_leaves {, }]]
+
 set_cell_padding
 detailed_placement
 
@@ -522,6 +628,72 @@ puts [format "West strip group: tap at %.1f ps, %.0f um away, subtree %.1f ps, m
     [lindex $best 2] [lindex $best 1] $subtree $tied_mean $group_delay [mean_arrival $xbar_pins] \
     [mean_arrival [all_registers -clock core_clk -clock_pins]]]
 
+# Early leaves
+# core_clk skew at SS was 80.2 ps once routed (route-8, limit 80 ps), with
+# the sequencers' registers earliest at 250 ps against a mean of 289 ps.
+# A leaf whose registers arrive on average more than early_leaf_limit
+# ahead of the core_clk mean gets a buffer ahead of its input, pass by pass.
+set early_leaf_limit 20.0
+set early_master [$db findMaster BUFx4_ASAP7_75t_SL]
+proc leaf_pins {leaf} {
+    set pins {}
+    foreach iterm [input_loads [[$leaf findITerm Y] getNet]] {
+        if {[is_register [$iterm getInst]]} {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+set delayed_leaves 0
+for {set pass 0} {$pass < 6} {incr pass} {
+    set core_mean [mean_arrival [all_registers -clock core_clk -clock_pins]]
+    set early {}
+    foreach leaf [$block getInsts] {
+        if {![regexp {^clkbuf_leaf_} [$leaf getName]] || [regexp {_pclk\d|_early_\d+$} [$leaf getName]]} {
+            continue
+        }
+        set pins [leaf_pins $leaf]
+        if {[llength $pins] && [mean_arrival $pins] < $core_mean - $early_leaf_limit} {
+            lappend early $leaf
+        }
+    }
+    set added 0
+    foreach leaf $early {
+        set name [$leaf getName]_early_$pass
+        set buffer [odb::dbInst_create $block $early_master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        set input [$leaf findITerm A]
+        set source [$input getNet]
+        $input disconnect
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $net
+        $input connect $net
+        set box [$leaf getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        incr added
+    }
+    if {!$added} {
+        break
+    }
+    incr delayed_leaves $added
+    global_connect
+    estimate_parasitics -placement
+    puts [format "Early leaves: pass %d, %d leaves more than %.1f ps ahead of the mean %.1f ps" \
+        $pass $added $early_leaf_limit $core_mean]
+}
+set core_pins [all_registers -clock core_clk -clock_pins]
+set earliest 1e30
+set latest 0.0
+foreach pin $core_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
+}
+puts [format "Early leaves: %d buffers ahead of leaves over %.1f ps early; core_clk at SS from %.1f to %.1f ps, mean %.1f ps" \
+    $delayed_leaves $early_leaf_limit $earliest $latest [mean_arrival $core_pins]]
+
 # Port tree delay
 # In shift mode one test clock drives all five trees, and each pclkN tree
 # is about 200 ps shorter than the core_clk tree at SS, so the port outputs
@@ -531,7 +703,7 @@ puts [format "West strip group: tap at %.1f ps, %.0f um away, subtree %.1f ps, m
 # budget counts from its own clock's mean and the crossings ignore latency,
 # so the chain costs only clock power there.
 set root_delay_master [$db findMaster BUFx4_ASAP7_75t_SL]
-set root_delay_tolerance 8.0
+set root_delay_tolerance 10.0
 set core_mean [mean_arrival [all_registers -clock core_clk -clock_pins]]
 for {set port 0} {$port < 4} {incr port} {
     set clock pclk$port
@@ -574,6 +746,25 @@ for {set port 0} {$port < 4} {incr port} {
         global_connect
         estimate_parasitics -placement
         set step [expr {([mean_arrival [all_registers -clock $clock -clock_pins]] - $port_mean) / $count}]
+    }
+    # The first buffer's step can undershoot the rest, so a chain that
+    # ends late loses buffers from its end while that brings it nearer.
+    while {$added > 0} {
+        set late [expr {[mean_arrival [all_registers -clock $clock -clock_pins]] - $core_mean}]
+        if {$late <= 0 || abs($late - $step) >= abs($late)} {
+            break
+        }
+        set last [$block findInst "${clock}_root_delay_[expr {$added - 1}]"]
+        set input_net [[$last findITerm A] getNet]
+        set output_net [[$last findITerm Y] getNet]
+        foreach load $loads {
+            $load disconnect
+            $load connect $input_net
+        }
+        odb::dbInst_destroy $last
+        odb::dbNet_destroy $output_net
+        incr added -1
+        estimate_parasitics -placement
     }
     puts [format "Port tree delay: %s, %d buffers, mean %.1f ps at SS against core_clk %.1f ps" \
         $clock $added [mean_arrival [all_registers -clock $clock -clock_pins]] $core_mean]

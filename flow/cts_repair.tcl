@@ -12,22 +12,32 @@ read_constraints
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_wire_rc -clock -layer M5
+set_clock_wire_rc
 estimate_parasitics -placement
 write_clocked_report 4_3_scan_reorder
 
 # Setup
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
-# Hold
-# The shift paths from each scan flop to the next SI pin are timed only
-# while scan_en is free, so the case analysis is lifted for hold repair.
-# scan_en itself is a constant in both sign-off modes, so its paths to the
-# SE pins are not repaired.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+# Hold in both modes
+# Func as sign-off reads it, then shift with its own test clock and port
+# budgets (read_mode in flow/eco_common.tcl), then func setup for what the
+# buffers cost, without buffer removal, which would undo the hold buffers
+source $::env(PROJECT_ROOT)/flow/eco_common.tcl
+set report_file $build_dir/reports/4_4_hold_steps.rpt
+close [open $report_file w]
+proc read_parasitics {} {
+    estimate_parasitics -placement
+}
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
-set_case_analysis 0 [get_ports scan_en]
+report_figures "func hold"
+read_mode shift
+report_shift_figures "shift before"
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+report_figures "shift hold"
+read_mode func
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+report_figures "func setup"
 
 set_cell_padding
 detailed_placement

@@ -128,9 +128,9 @@ if {$routed} {
     estimate_parasitics -global_routing
     set parasitics "estimated from the global routes"
 } else {
-    set_wire_rc -clock -layer M5
+    set_clock_wire_rc
     estimate_parasitics -placement
-    set parasitics "estimated from placement, clock wires with the M5 RC"
+    set parasitics "estimated from placement, clock wires with the flow's clock model"
 }
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
