@@ -78,18 +78,82 @@ proc read_mode {mode} {
     # the repair reconnected warns and keeps stale parasitics until the
     # reroute.
     suppress_message STA 1651
+    unsuppress_message STA 1521
     sta::clear_sta
-    set ::clock_arrival::referenced {}
+    namespace eval ::clock_arrival {
+        set referenced {}
+    }
     if {$mode eq "func"} {
         read_constraints
-    } else {
-        utl::teeStringBegin
-        read_sdc $project_dir/constraints/$mode.sdc
-        if {[regexp {WARNING STA-\d+} [utl::teeStringEnd]]} {
+        read_parasitics
+        return
+    }
+
+    # Parasitics first, as sign-off reads them, so that the SDC picks the
+    # same reference register for the port budgets
+    read_parasitics
+    set gate_pins [open_clock_gates]
+    utl::teeStringBegin
+    read_sdc $project_dir/constraints/$mode.sdc
+    set messages [utl::teeStringEnd]
+    foreach line [split $messages "\n"] {
+        if {[regexp {WARNING STA-(\d+)} $line -> number]
+            && !($number == 1521 && [gate_pin_message $line $gate_pins])} {
             error "constraints: warnings while reading $mode.sdc"
         }
     }
-    read_parasitics
+    suppress_message STA 1521
+    check_shift_endpoints
+}
+
+# Clock gates in shift mode
+# The kit's ICG cells give CLK to GCLK an unconditional rise and fall arc
+# and a fall-only arc under "(ENA) + (!ENA * SE)". With SE at 1 that
+# condition holds whatever ENA is, and OpenSTA then disables the
+# unconditional arc, so the rising test clock stops at every gate and the
+# FIFO storage registers behind them go untimed (13,008 endpoints on
+# route-9). Sign-off reads the cells with that condition taken off the arc.
+# Holding the gates' SE pins at 0 leaves both conditions open, so the
+# rising clock passes as under sign-off and the same endpoints are timed.
+# The ENA checks then come from the arcs under "!SE", whose tables equal
+# the unconditional ones that sign-off uses. The SE pins stay constant, as
+# under sign-off, and every scan flop keeps SE at 1 from shift.sdc.
+proc open_clock_gates {} {
+    set pins {}
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+        lappend pins [get_pins [get_full_name $cell]/SE]
+    }
+    if {[llength $pins]} {
+        set_case_analysis 0 $pins
+    }
+    return $pins
+}
+
+# The propagated scan_en value differs from the value held on each gate's
+# SE pin, which OpenSTA reports once per pin (STA-1521) and which is meant.
+proc gate_pin_message {line gate_pins} {
+    foreach pin $gate_pins {
+        if {[string first "on pin [get_full_name $pin]." $line] >= 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Every endpoint that sign-off times must be timed here too, so a shift
+# reading with an unconstrained endpoint stops the stage, as check_setup
+# does for func in the placement stage.
+proc check_shift_endpoints {} {
+    sta::redirect_string_begin
+    check_setup -verbose
+    set report [string trim [sta::redirect_string_end]]
+    if {$report ne ""} {
+        set untimed 0
+        regexp {(\d+) unconstrained endpoints} $report -> untimed
+        puts $report
+        puts "FAIL shift_endpoints: check_setup is not clean in shift mode, $untimed unconstrained endpoints"
+        error "constraints: shift mode leaves endpoints untimed"
+    }
 }
 
 # Shift-mode output hold is left to the clock trees, so it is counted apart

@@ -46,7 +46,10 @@ proc reroute_touched {report} {
 }
 
 # Slew and load with a margin for what detailed routing adds
-repair_design -slew_margin 15 -cap_margin 15
+# A BUFx3 driving one inverter over 119 um of wire read 331.7 ps at SS at
+# sign-off of route-9 (limit 320 ps) after passing here with the margin,
+# so long wires are buffered at 80 um, whatever their estimate.
+repair_design -slew_margin 15 -cap_margin 15 -max_wire_length 80
 reroute_touched 5_1_congestion_design.rpt
 write_clocked_report 5_1_repair_design
 
@@ -54,13 +57,52 @@ write_clocked_report 5_1_repair_design
 # that cannot shorten a path of logic depth is not repeated without end.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 400
 
-# Hold, with scan_en free as in the tree stage, so the shift paths are
-# repaired too
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10
-set_case_analysis 0 [get_ports scan_en]
+# Hold in both modes
+# Func is repaired as sign-off reads it, then shift with its own test clock
+# and port budgets (read_mode in flow/eco_common.tcl), and then func setup
+# for what the new buffers cost. Buffer removal is left out of that setup
+# repair, since it would take out the hold buffers just made.
+source $::env(PROJECT_ROOT)/flow/eco_common.tcl
+set report_file $build_dir/reports/5_1_hold_steps.rpt
+close [open $report_file w]
+proc read_parasitics {} {
+    estimate_parasitics -global_routing
+}
+
+# Hold margin
+# On sign-off's 18 worst hold endpoints of route-9 at FF, the global-route
+# estimate read 8.0 to 18.5 ps more slack than sign-off's extraction, mostly
+# clock wire capacitance that it overstates. The setup margin stays at 5 ps
+# against a mean of 3.1 ps more setup slack on sign-off's worst endpoints,
+# whose spread (18.5 ps standard deviation) is left to the Vt swap stage
+# after routing (runs/closure.rst).
+set ::hold_margin 20
+
+proc repair_hold_modes {label} {
+    repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 10
+    report_figures "$label func hold"
+    read_mode shift
+    report_shift_figures "$label shift before"
+    repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 10
+    report_figures "$label shift hold"
+    read_mode func
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 400 -skip_buffer_removal
+    report_figures "$label func setup"
+}
+
+# The repair places its buffers on top of other cells, and the legalization
+# and reroute that follow move them and lengthen or shorten their wires. On
+# route-8 that took hold from the repair's own +8.0 ps to +3.3 ps, so a
+# second round repairs what the reroute cost, on the rerouted wires.
+repair_hold_modes "round 1"
 reroute_touched 5_1_congestion_timing.rpt
+report_figures "round 1 rerouted func"
+repair_hold_modes "round 2"
+reroute_touched 5_1_congestion_hold.rpt
+report_figures "func final"
+read_mode shift
+report_shift_figures "shift final"
+read_mode func
 global_connect
 write_clocked_report 5_1_repair_timing
 

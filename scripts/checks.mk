@@ -9,7 +9,7 @@ LAYOUT_CHECK := openroad -python -no_init -no_splash -threads 2
 OWN_CHECKS := check-reset-x check-utilization check-hold-area check-vt-mix check-pin-order
 OWN_CASES := $(subst check-,case-,$(OWN_CHECKS))
 
-.PHONY: own-checks own-checks-cases pin-order $(OWN_CHECKS) $(OWN_CASES) case-eco-vt
+.PHONY: own-checks own-checks-cases pin-order $(OWN_CHECKS) $(OWN_CASES) case-eco-vt case-shift-reading
 
 check-reset-x:
 	$(PYTHON_EXE) scripts/check_reset_x.py --out $(CHECKS_BUILD)/reset_x
@@ -74,7 +74,7 @@ case-pin-order:
 		--edit tests/cases/pin_order_swap.py,west)
 
 own-checks-cases:
-	@$(call own_each,$(OWN_CASES) case-eco-vt)
+	@$(call own_each,$(OWN_CASES) case-eco-vt case-shift-reading)
 
 # The post-route Vt swap stage on its bad inputs: a pair of masters drawn
 # apart must stop it at its twin check, and a moved cell at its check of
@@ -87,3 +87,12 @@ case-eco-vt:
 	$(call own_case,eco_vt_moved,env PROJECT_ROOT=$(CURDIR) FLOW_BUILD=$(ECO_VT_CASE_BUILD) NUM_CORES=2 \
 		ECO_VT_DB=$(abspath $(CHECK_DB)) ECO_VT_CASE=tests/cases/eco_vt_moved.tcl \
 		openroad -no_init -no_splash -exit -threads 2 flow/eco_vt.tcl,wires)
+
+# The shift reading of the post-route stages on its bad input: clock gates
+# left with SE at 1 stop the test clock, and the reading must fail on the
+# endpoints behind them
+SHIFT_CASE_BUILD := $(abspath $(OWN_CASES_BUILD))/shift_gates_held
+case-shift-reading:
+	$(call own_case,shift_gates_held,env PROJECT_ROOT=$(CURDIR) FLOW_BUILD=$(SHIFT_CASE_BUILD) NUM_CORES=2 \
+		SHIFT_DB=$(abspath $(CHECK_DB)) SHIFT_CASE=tests/cases/shift_gates_held.tcl \
+		openroad -no_init -no_splash -exit -threads 2 tests/cases/read_shift.tcl,shift_endpoints)
