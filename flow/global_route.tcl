@@ -46,10 +46,7 @@ proc reroute_touched {report} {
 }
 
 # Slew and load with a margin for what detailed routing adds
-# A BUFx3 driving one inverter over 119 um of wire read 331.7 ps at SS at
-# sign-off of route-9 (limit 320 ps) after passing here with the margin,
-# so long wires are buffered at 80 um, whatever their estimate.
-repair_design -slew_margin 15 -cap_margin 15 -max_wire_length 80
+repair_design -slew_margin 15 -cap_margin 15
 reroute_touched 5_1_congestion_design.rpt
 write_clocked_report 5_1_repair_design
 
@@ -98,6 +95,14 @@ repair_hold_modes "round 1"
 reroute_touched 5_1_congestion_timing.rpt
 report_figures "round 1 rerouted func"
 repair_hold_modes "round 2"
+
+# Slews after the timing repairs
+# The one pin left over its slew limit at sign-off of route-9 (331.7 ps at
+# SS, limit 320 ps) is an inverter input 119 um from its driver, whose wire
+# the global-route estimate had read heavier than the extraction did. The
+# timing repairs resize and buffer after the electrical repair above, so
+# the electrical repair runs once more before the last reroute.
+repair_design -slew_margin 15 -cap_margin 15
 reroute_touched 5_1_congestion_hold.rpt
 report_figures "func final"
 read_mode shift

@@ -1,23 +1,4 @@
-# Wire RC correlation of a routed run against the sign-off extraction
-#
-# One session times one source of parasitics at one corner and mode:
-#   RC_SOURCE   placement, global_route or spef; compare reads earlier results
-#   RC_CORNER   SS or FF
-#   RC_MODE     func or shift
-#   RC_OUT      folder for this session's tables
-# and optionally RC_DB (database), RC_SPEF (for spef), RC_SIGNOFF (sign-off
-# timing folder whose worst endpoints are timed again), RC_NETS=1 (per-net R
-# and C), RC_CLOCK_WIRE and RC_SIGNAL_WIRE ("kOhm/um fF/um" to replace the
-# clock and signal wire RC of the placement estimate).
-#
-#   env PROJECT_ROOT=$PWD FLOW_BUILD=build/flow NUM_CORES=1 RC_SOURCE=spef \
-#     RC_CORNER=SS RC_MODE=func RC_OUT=rc/spef_func_SS \
-#     RC_SPEF=build/signoff/baikal_rpb/parasitics/SS.spef \
-#     openroad -no_init -no_splash -exit -threads 1 flow/rc_correlation.tcl
-#
-#   env PROJECT_ROOT=$PWD FLOW_BUILD=build/flow RC_SOURCE=compare \
-#     RC_RUNS="rc/placement_func_SS rc/spef_func_SS" RC_OUT=rc \
-#     openroad -no_init -no_splash -exit flow/rc_correlation.tcl
+# Wire RC of a routed run: placement and global-route estimates against sign-off's SPEF
 
 proc setting {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
