@@ -14,7 +14,7 @@ HANDOFF_ENV := env FLOW_HOME=$(FLOW_HOME) HANDOFF_THREADS=$(HANDOFF_THREADS) \
 HANDOFF_OPENROAD := timeout $(HANDOFF_TIMEOUT) openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
 HANDOFF_PYTHON := timeout $(HANDOFF_TIMEOUT) openroad -python -no_init -no_splash -threads $(HANDOFF_THREADS)
 
-.PHONY: handoff-views handoff-cases
+.PHONY: handoff-views handoff-cases handoff-sdc handoff-sdc-cases
 
 # Input
 # The views take the final database and GDS as they stand. They are named
@@ -67,22 +67,28 @@ $(HANDOFF_DIR)/baikal_rpb_%.lib $(HANDOFF_DIR)/baikal_rpb_%.spef: \
 	$(call handoff_run,model_$*,$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_SDC=$(abspath $(HANDOFF_WORK)/func_model.sdc) \
 		$(HANDOFF_OPENROAD) $(FLOW_DIR)/handoff.tcl,$(HANDOFF_DIR)/baikal_rpb_$*.lib $(HANDOFF_DIR)/baikal_rpb_$*.spef)
 
-# Constraints and the clock arrivals their port budgets count from
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
-	cp $< $@
-
+# Constraints, one file per mode and corner, and the clock arrivals behind them
+# The source SDC is read with the sign-off helper on the delivered netlist
+# and parasitics, and every port budget is written with the register pin
+# that the helper picked, so the file reads without the helper. The pick
+# differs by corner, hence a file for each.
 HANDOFF_MODES := func shift
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(mode)_$(corner).sdc))
 HANDOFF_ARRIVALS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/arrival_$(mode)_$(corner).txt))
+HANDOFF_SDC_SESSION := $(FLOW_DIR)/handoff_sdc_session.tcl $(FLOW_DIR)/eco_common.tcl
 
-define handoff_arrival_rule
-$(HANDOFF_WORK)/arrival_$(1)_$(2).txt: $(HANDOFF_DIR)/$(1).sdc $(HANDOFF_DIR)/baikal_rpb_$(2).spef $(FLOW_DIR)/handoff_arrival.tcl
-	$$(call handoff_run,arrival_$(1)_$(2),$$(HANDOFF_ENV) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
-		HANDOFF_ARRIVAL=$$(abspath $$@) $$(HANDOFF_OPENROAD) $$(FLOW_DIR)/handoff_arrival.tcl,$$@)
+define handoff_sdc_rule
+$(HANDOFF_DIR)/$(1)_$(2).sdc $(HANDOFF_WORK)/arrival_$(1)_$(2).txt &: constraints/$(1).sdc $(HANDOFF_DIR)/baikal_rpb.v \
+		$(HANDOFF_DIR)/baikal_rpb_$(2).spef $(FLOW_DIR)/handoff_sdc.tcl $(HANDOFF_SDC_SESSION)
+	@mkdir -p $(HANDOFF_WORK)
+	$$(call handoff_run,sdc_$(1)_$(2),$$(HANDOFF_ENV) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+		HANDOFF_SDC_SOURCE=$$(abspath constraints/$(1).sdc) HANDOFF_SDC_OUT=$$(abspath $(HANDOFF_DIR)/$(1)_$(2).sdc) \
+		HANDOFF_ARRIVAL=$$(abspath $(HANDOFF_WORK)/arrival_$(1)_$(2).txt) $$(HANDOFF_OPENROAD) $$(FLOW_DIR)/handoff_sdc.tcl,$(HANDOFF_DIR)/$(1)_$(2).sdc $(HANDOFF_WORK)/arrival_$(1)_$(2).txt)
 endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_arrival_rule,$(mode),$(corner)))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
 
 $(HANDOFF_DIR)/clock_arrival.txt: $(HANDOFF_ARRIVALS)
-	{ echo '# Clock arrivals behind the port budgets, from flow/handoff_arrival.tcl'; \
+	{ echo '# Clock arrivals behind the port budgets, from flow/handoff_sdc.tcl'; \
 		echo '# mode, corner, clock, mean arrival at its registers (ps), register clock pin nearest that mean'; \
 		cat $^; } > $@.new
 	mv $@.new $@
@@ -93,7 +99,7 @@ $(HANDOFF_DIR)/pin_order.rst: $(HANDOFF_WORK)/final.sum scripts/pin_order.py
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,baikal_rpb.gds baikal_rpb.lef baikal_rpb.v baikal_rpb_pg.v \
 	$(foreach corner,$(HANDOFF_CORNERS),baikal_rpb_$(corner).lib baikal_rpb_$(corner).spef) \
-	func.sdc shift.sdc clock_arrival.txt pin_order.rst)
+	clock_arrival.txt pin_order.rst) $(HANDOFF_SDC)
 
 handoff-views: $(HANDOFF_VIEWS)
 
@@ -125,10 +131,29 @@ $(HANDOFF_CHECKS)/spef.pass: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/
 		$(HANDOFF_DIR)/baikal_rpb.v scripts/handoff_check.tcl
 	$(call handoff_check,spef,$(call handoff_tcl,HANDOFF_CHECK=spef))
 
-# Each session also holds its clock arrivals at SS against the note.
-$(HANDOFF_CHECKS)/sdc_%.pass: $(HANDOFF_DIR)/%.sdc $(HANDOFF_DIR)/baikal_rpb_SS.spef $(HANDOFF_DIR)/baikal_rpb.v \
-		$(HANDOFF_DIR)/clock_arrival.txt scripts/handoff_check.tcl
-	$(call handoff_check,sdc_$*,$(call handoff_tcl,HANDOFF_CHECK=sdc HANDOFF_MODE=$* HANDOFF_SDC_FILE=$(abspath $<)))
+# Each delivered SDC is read without the helper and held against its source
+# SDC, read with the helper in a session of its own at the same corner:
+# every port's setup and hold slack, and the constraints as write_sdc gives
+# them. handoff_sdc_check takes mode, corner, SDC, slack table and, for a
+# delivered file, the source SDC's table.
+handoff_sdc_check = $(HANDOFF_ENV) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC_FILE=$(abspath $(3)) \
+	HANDOFF_SLACKS=$(abspath $(4)) $(if $(5),HANDOFF_SOURCE_SLACKS=$(abspath $(5))) \
+	$(HANDOFF_OPENROAD) scripts/handoff_check_sdc.tcl
+
+define handoff_sdc_check_rule
+$(HANDOFF_WORK)/sdc_$(1)_$(2)_source.txt: constraints/$(1).sdc $(HANDOFF_DIR)/baikal_rpb.v $(HANDOFF_DIR)/baikal_rpb_$(2).spef \
+		scripts/handoff_check_sdc.tcl $(HANDOFF_SDC_SESSION)
+	$$(call handoff_check,sdc_source_$(1)_$(2),$$(call handoff_sdc_check,$(1),$(2),constraints/$(1).sdc,$$@))
+
+$(HANDOFF_CHECKS)/sdc_$(1)_$(2).pass: $(HANDOFF_DIR)/$(1)_$(2).sdc $(HANDOFF_WORK)/sdc_$(1)_$(2)_source.txt
+	$$(call handoff_check,sdc_$(1)_$(2),$$(call handoff_sdc_check,$(1),$(2),$$<,$$(basename $$@).txt,$$(word 2,$$^)))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_check_rule,$(mode),$(corner)))))
+
+HANDOFF_SDC_READ_BACK := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/sdc_$(mode)_$(corner).pass))
+
+handoff-sdc: $(HANDOFF_SDC_READ_BACK)
+	@echo "handoff-sdc: $(words $^) SDC read-backs passed"
 
 $(HANDOFF_CHECKS)/liberty.pass: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/baikal_rpb_$(corner).lib) \
 		$(HANDOFF_DIR)/baikal_rpb.v scripts/handoff_check_lib.tcl
@@ -148,7 +173,7 @@ $(HANDOFF_CHECKS)/pins.pass: $(HANDOFF_DIR)/pin_order.rst $(HANDOFF_DIR)/baikal_
 		&& $(HANDOFF_PYTHON) scripts/pin_order.py --db $(HANDOFF_WORK)/lef_pins.odb --table $<')
 
 HANDOFF_READ_BACK := $(addprefix $(HANDOFF_CHECKS)/,lef.pass netlist.pass netlist_pg.pass spef.pass \
-	sdc_func.pass sdc_shift.pass liberty.pass gds.pass pins.pass)
+	liberty.pass gds.pass pins.pass) $(HANDOFF_SDC_READ_BACK)
 
 handoff: $(HANDOFF_READ_BACK)
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR), $(words $^) read-backs passed"
@@ -169,7 +194,26 @@ endef
 
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 
-handoff-cases: $(HANDOFF_VIEWS)
+# The SDC cases change the delivered func file at SS. A budget on a port
+# the block lacks must fail the read, a line that sources the helper must
+# fail before the read, an output left without budgets must fail
+# check_setup, and budgets whose reference pin is dropped must fail the
+# slack comparison.
+HANDOFF_SDC_CASE := $(HANDOFF_DIR)/func_SS.sdc
+handoff_sdc_case = $(call handoff_sdc_check,func,SS,$(HANDOFF_BAD)/$(1).sdc,$(HANDOFF_BAD)/$(1).txt,$(HANDOFF_WORK)/sdc_func_SS_source.txt)
+
+handoff-sdc-cases: $(HANDOFF_SDC_CASE) $(HANDOFF_WORK)/sdc_func_SS_source.txt
+	@mkdir -p $(HANDOFF_BAD)
+	cat $(HANDOFF_SDC_CASE) $(HANDOFF_CASES)/handoff_sdc_stray.sdc > $(HANDOFF_BAD)/stray.sdc
+	$(call handoff_case,sdc_stray,$(call handoff_sdc_case,stray),read)
+	sed -f $(HANDOFF_CASES)/handoff_sdc_helper.sed $(HANDOFF_SDC_CASE) > $(HANDOFF_BAD)/helper.sdc
+	$(call handoff_case,sdc_helper,$(call handoff_sdc_case,helper),source)
+	sed -f $(HANDOFF_CASES)/handoff_sdc_unconstrained.sed $(HANDOFF_SDC_CASE) > $(HANDOFF_BAD)/unconstrained.sdc
+	$(call handoff_case,sdc_unconstrained,$(call handoff_sdc_case,unconstrained),constrained)
+	sed -f $(HANDOFF_CASES)/handoff_sdc_reference.sed $(HANDOFF_SDC_CASE) > $(HANDOFF_BAD)/reference.sdc
+	$(call handoff_case,sdc_reference,$(call handoff_sdc_case,reference),slacks)
+
+handoff-cases: $(HANDOFF_VIEWS) handoff-sdc-cases
 	@mkdir -p $(HANDOFF_BAD)
 	sed -f $(HANDOFF_CASES)/handoff_lef_supply.sed $(HANDOFF_DIR)/baikal_rpb.lef > $(HANDOFF_BAD)/supply.lef
 	$(call handoff_case,lef_supply,$(call handoff_tcl,HANDOFF_CHECK=lef HANDOFF_LEF=$(abspath $(HANDOFF_BAD)/supply.lef)),supply)
@@ -177,8 +221,6 @@ handoff-cases: $(HANDOFF_VIEWS)
 	$(call handoff_case,netlist_master,$(call handoff_tcl,HANDOFF_CHECK=netlist HANDOFF_NETLIST=$(abspath $(HANDOFF_BAD)/master.v)),link)
 	sed -f $(HANDOFF_CASES)/handoff_spef_nets.sed $(HANDOFF_DIR)/baikal_rpb_SS.spef > $(HANDOFF_BAD)/nets.spef
 	$(call handoff_case,spef_nets,$(call handoff_tcl,HANDOFF_CHECK=spef HANDOFF_SPEF_SS=$(abspath $(HANDOFF_BAD)/nets.spef)),annotation/SS)
-	cat $(HANDOFF_DIR)/func.sdc $(HANDOFF_CASES)/handoff_sdc_stray.sdc > $(HANDOFF_BAD)/stray.sdc
-	$(call handoff_case,sdc_stray,$(call handoff_tcl,HANDOFF_CHECK=sdc HANDOFF_MODE=func HANDOFF_SDC_FILE=$(abspath $(HANDOFF_BAD)/stray.sdc)),read)
 	$(call handoff_case,liberty_swapped,env HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_WORK=$(abspath $(HANDOFF_BAD)) \
 		HANDOFF_NETLIST=$(abspath $(HANDOFF_DIR)/baikal_rpb.v) \
 		HANDOFF_LIB_SS=$(abspath $(HANDOFF_DIR)/baikal_rpb_FF.lib) HANDOFF_LIB_FF=$(abspath $(HANDOFF_DIR)/baikal_rpb_SS.lib) \

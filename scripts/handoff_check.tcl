@@ -1,4 +1,4 @@
-# Read-back of the hand-off abstract, netlists, SPEF and SDC in OpenROAD (HANDOFF_CHECK names the view)
+# Read-back of the hand-off abstract, netlists and SPEF in OpenROAD (HANDOFF_CHECK names the view)
 
 set check $::env(HANDOFF_CHECK)
 set out_dir $::env(HANDOFF_DIR)
@@ -302,61 +302,6 @@ switch $check {
             result [expr {$unconnected == $unannotated && $partial == 0}] annotation/$corner \
                 "$partial partly annotated, [llength $missing] drivers with a load and no parasitics: [names $missing]"
             puts "NOTE annotation/$corner: $unconnected driver pins drive no load, $netless of them with no net"
-        }
-        finish
-    }
-
-    sdc {
-        # Delivered SDC on the logic netlist with the slow corner's parasitics
-        set sdc $::env(HANDOFF_SDC_FILE)
-        read_kit_liberty SS
-        if {![read_netlist $out_dir/baikal_rpb.v]} {
-            finish
-        }
-        set messages [quiet {read_spef $out_dir/baikal_rpb_SS.spef}]
-        result [expr {[llength $messages] == 0}] spef "baikal_rpb_SS.spef, [tally $messages]"
-
-        set ::clock_tree_built 1
-        set messages [quiet {read_sdc $sdc}]
-        result [expr {[llength $messages] == 0}] read "[file tail $sdc], [tally $messages]"
-
-        # Setup check
-        # Only func is held to it, as every flow stage does. In shift the
-        # figure is printed for the record.
-        set mode $::env(HANDOFF_MODE)
-        sta::redirect_string_begin
-        check_setup -verbose
-        set report [string trim [sta::redirect_string_end]]
-        set summary [expr {$report eq "" ? "no unclocked register, missing port delay, unconstrained endpoint or loop"
-                           : [join [regexp -all -inline -line {^Warning: .*$} $report] {; }]}]
-        if {$mode eq "func"} {
-            result [expr {$report eq ""}] check_setup $summary
-        } else {
-            puts "NOTE check_setup: $summary"
-        }
-
-        # Clock arrivals against the note
-        set noted {}
-        set file [open $out_dir/clock_arrival.txt]
-        while {[gets $file line] >= 0} {
-            set fields [regexp -all -inline {\S+} $line]
-            if {[llength $fields] == 5 && [lindex $fields 0] eq $mode && [lindex $fields 1] eq "SS"} {
-                dict set noted [lindex $fields 2] [lrange $fields 3 4]
-            }
-        }
-        close $file
-        foreach clock [all_clocks] {
-            set name [get_full_name $clock]
-            set mean [mean_clock_arrival $name]
-            set pin [get_full_name [lindex [at_mean_arrival $name] end]]
-            set text [format "%s mean arrival %.1f ps at SS, nearest register %s" $name $mean $pin]
-            if {![dict exists $noted $name]} {
-                result 0 arrival/$name "$text, not in clock_arrival.txt"
-            } else {
-                lassign [dict get $noted $name] noted_mean noted_pin
-                result [expr {abs($mean - $noted_mean) <= 0.06 && $pin eq $noted_pin}] arrival/$name \
-                    "$text, clock_arrival.txt $noted_mean ps at $noted_pin"
-            }
         }
         finish
     }

@@ -95,18 +95,64 @@ The parasitics are extracted with the kit's `rcx_patterns.rules`, as in the flow
 
 ### Constraints and clock arrivals
 
-Both SDC files count the port budgets from the register whose clock arrival is nearest the mean of its domain, which the `signoff` command's SDC helper picks when the file is read. That register depends on the corner loaded and on the driving cells, so `clock_arrival.txt` gives the mean arrival and the chosen register for every mode, corner and clock, each from a session with the delivered SDC and a single corner. At SS in func, for example, the `core_clk` budgets count from `u_fifo2/cell_data[2848]$_DFF_P_/CLK`, near the mean of 290.5 ps.
+The port budgets in `constraints/func.sdc` and `constraints/shift.sdc` count from the register whose clock arrival is nearest the mean of its domain. That register is picked while the file is read, by the `signoff` command's SDC helper (`/opt/signoff/sdc.tcl`), which the chip team does not have. The hand-off therefore carries one SDC per mode and corner (`func_SS.sdc`, `func_TT.sdc`, `func_FF.sdc` and the same three for `shift`), in which every budget names its register clock pin with `-reference_pin`, and any SDC reader can read them without the helper. The helper ranks the registers against the mean at the corner loaded, so the pick differs by corner and each corner must be timed with its own file. On `route-9`, for example, the `core_clk` budgets in func count from `u_fifo2/cell_data[1022]$_DFF_P_/CLK` at SS and from `u_fifo0/cell_data[241]$_DFF_P_/CLK` at FF.
 
-| clock | SS (ps) | TT (ps) | FF (ps) |
-|---|---|---|---|
-| `core_clk` | 290.5 | 232.5 | 203.1 |
-| `pclk0` | 101.0 | 80.2 | 69.7 |
-| `pclk1` | 95.7 | 75.8 | 65.8 |
-| `pclk2` | 104.4 | 82.8 | 71.9 |
-| `pclk3` | 110.2 | 87.6 | 76.3 |
-| `test_clk` (shift) | 257.6 | 207.7 | 182.8 |
+Each file is written by `flow/handoff_sdc.tcl` in an OpenROAD session of its own, with only that corner's Liberty, the delivered netlist and that corner's SPEF, read before the SDC as sign-off reads them. The session sources the file from `constraints/` with the helper, records every SDC command with its arguments as evaluated, and writes the commands back with their objects by name under the source file's comments. The line that sources the helper becomes a `set_propagated_clock` of every clock, as the helper sets it once the trees are built. The head of each file names the script, the source file and the corner, and gives every clock's mean arrival and reference pin. `clock_arrival.txt` collects the same figures for every mode and corner. On `route-9` all 18 picks are the registers that the sign-off run (`sign-5`) picked in its own sessions.
 
-In shift mode `check_setup` reports 13,008 unconstrained endpoints (scan flop SI pins and six `scan_out` ports) on the same netlist and parasitics, and the same count on the final database without parasitics. The read-back prints that figure and does not hold it, and its cause has not been looked into.
+| clock | mode | corner | mean arrival (ps) | reference pin |
+|---|---|---|---|---|
+| `core_clk` | func | SS | 267.6 | `u_fifo2/cell_data[1022]$_DFF_P_/CLK` |
+| | | TT | 216.1 | `u_fifo1/cell_data[2074]$_DFF_P_/CLK` |
+| | | FF | 190.1 | `u_fifo0/cell_data[241]$_DFF_P_/CLK` |
+| `pclk0` | func | SS | 287.8 | `u_port0/beat_data[83]$_SDFFCE_PN0P_/CLK` |
+| | | TT | 223.7 | `u_port0/beat_data[17]$_SDFFCE_PN0P_/CLK` |
+| | | FF | 188.8 | `u_port0/pending_seq[5]$_DFF_P_/CLK` |
+| `pclk1` | func | SS | 287.8 | `u_port1/u_retrain_request_sync/q$_DFF_P_/CLK` |
+| | | TT | 224.4 | `u_port1/tx_data[0]$_DFFE_PP_/CLK` |
+| | | FF | 189.9 | `u_port1/hold_seq[0]$_DFFE_PP_/CLK` |
+| `pclk2` | func | SS | 296.8 | `u_port2/crc_state[31]$_DFFE_PP_/CLK` |
+| | | TT | 230.8 | `u_port2/beat_len[3]$_DFFE_PP_/CLK` |
+| | | FF | 195.0 | `u_port2/u_retrain_request_sync/q$_DFF_P_/CLK` |
+| `pclk3` | func | SS | 292.2 | `u_port3/tx_data[1]$_DFFE_PP_/CLK` |
+| | | TT | 227.2 | `u_port3/hold_seq[6]$_DFFE_PP_/CLK` |
+| | | FF | 191.8 | `u_port3/tx_data[123]$_DFFE_PP_/CLK` |
+| `test_clk` | shift | SS | 269.6 | `u_fifo1/cell_data[1462]$_DFF_P_/CLK` |
+| | | TT | 217.0 | `u_fifo0/cell_data[584]$_DFF_P_/CLK` |
+| | | FF | 190.2 | `u_fifo1/cell_data[1064]$_DFF_P_/CLK` |
+
+In shift mode the kit's clock gates stop the rising test clock while their SE pin is 1, so the FIFO storage registers behind them (13,008 endpoints) go untimed. The generator and the read-back hold the gates' SE pins at 0 ahead of the SDC, as the flow's shift reading does (`flow/eco_common.tcl`, "Clock gates in shift mode"), so that the test clock reaches those registers as under sign-off. The delivered shift files do not hold those pins, and a reader that uses the kit's gate Liberty as it stands has to hold them the same way.
+
+`make handoff-sdc` reads every delivered file back in OpenROAD with `scripts/handoff_check_sdc.tcl`, without the helper, and holds it against its source file read with the helper in a separate session at the same corner. A check that can't run fails.
+
+| item | passes when |
+|---|---|
+| `source` | no line of the file sources another file or calls the helper, checked before anything is read |
+| `read` | `read_sdc` gives no warning or error |
+| `constrained` | `check_setup -verbose` reports nothing: no unconstrained endpoint, unclocked register, missing port delay or loop |
+| `reference/CLOCK` | the file's reference pin is the one the helper picks in the source session |
+| `slacks` | the worst setup and the worst hold slack of every port are within 0.01 ps of the source session's |
+| `design` | the design's worst setup and hold slack are within 0.01 ps of the source session's |
+| `constraints` | `write_sdc` gives the same lines in both sessions |
+
+The gate pins held in shift warn once each (STA-1521) because `scan_en` sets them to 1, and only those warnings are let through. On `route-9` every check passes at every corner in both modes. With `HANDOFF_CORNERS='SS FF'`, which leaves TT out, `make -j2 handoff-sdc handoff-sdc-cases HANDOFF_THREADS=2` takes about 8 minutes once the netlist and the two SPEFs are built.
+
+| mode | corner | ports | slacks compared (constrained) | worst difference (ps) | worst setup / hold (ps) | `write_sdc` lines |
+|---|---|---|---|---|---|---|
+| func | SS | 1,467 | 2,934 (2,929) | 0.0000 | +5.1 / +14.6 | 4,470 |
+| func | TT | 1,467 | 2,934 (2,929) | 0.0000 | +134.3 / +5.8 | 4,470 |
+| func | FF | 1,467 | 2,934 (2,929) | 0.0000 | +188.8 / -7.6 | 4,470 |
+| shift | SS | 1,467 | 2,934 (2,929) | 0.0000 | +586.1 / -7.4 | 4,681 |
+| shift | TT | 1,467 | 2,934 (2,929) | 0.0000 | +690.4 / +1.3 | 4,681 |
+| shift | FF | 1,467 | 2,934 (2,929) | 0.0000 | +747.2 / -7.6 | 4,681 |
+
+`make handoff-sdc-cases`, which `make handoff-cases` runs too, changes the delivered `func_SS.sdc` with each file below and passes only when the read-back fails on it with the named line. On `route-9` the reference case failed on 1,235 port slacks, by up to 289.3 ps.
+
+| bad input (`tests/cases/`) | change | expected |
+|---|---|---|
+| `handoff_sdc_stray.sdc` | a budget on a port the block lacks, appended | `FAIL read` |
+| `handoff_sdc_helper.sed` | the helper sourced again after the loads | `FAIL source` |
+| `handoff_sdc_unconstrained.sed` | both budgets of `scan_out[12]` left out | `FAIL constrained` |
+| `handoff_sdc_reference.sed` | the crossbar and scan budgets without their reference pin | `FAIL slacks` |
 
 ### Layout views
 
