@@ -69,11 +69,14 @@ proc read_parasitics {} {
 # Hold margin
 # On sign-off's 18 worst hold endpoints of route-9 at FF, the global-route
 # estimate read 8.0 to 18.5 ps more slack than sign-off's extraction, mostly
-# clock wire capacitance that it overstates. The setup margin stays at 5 ps
-# against a mean of 3.1 ps more setup slack on sign-off's worst endpoints,
-# whose spread (18.5 ps standard deviation) is left to the Vt swap stage
-# after routing (runs/closure.rst).
-set ::hold_margin 20
+# clock wire capacitance that it overstates. A margin of 20 ps put 19,795
+# endpoints under repair, most of them scan inputs, and the first round had
+# not ended after ten minutes. 10 ps covers the mean of 12.4 ps with the
+# Vt swap stage, whose RVT swaps gained 10.6 ps of hold on route-9's
+# routed database. The setup margin stays at 5 ps against a mean of 3.1 ps
+# more setup slack on sign-off's worst endpoints, whose spread (18.5 ps
+# standard deviation) is left to the same stage (runs/closure.rst).
+set ::hold_margin 10
 
 proc repair_hold_modes {label} {
     repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 10
