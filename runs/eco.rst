@@ -558,3 +558,53 @@ The own scripts on ``route-9``'s final database gave what they gave on
 (15,200 of 99,200 cells, six more than before the swaps), pin order,
 four-state reset and scan shift passed, and the clock report failed the
 same 14 items, since the stage leaves the clock network alone.
+
+RVT in the Vt swap stage (``vt-2``)
+-----------------------------------
+
+Every stage now loads RVT, so the stage has a slower twin for the LVT
+cells that ``vt-1`` could not slow. It groups each master's RVT, LVT and
+SLVT drawings into one family and checks every pair in it (268 pairs among
+272 masters, 88 of them RVT, all alike). Setup and slew swaps go one Vt
+faster (RVT to LVT, LVT to SLVT) and hold swaps one Vt slower (SLVT to LVT,
+LVT to RVT). A hold swap is kept only where the path gains, func setup at
+SS through the cell keeps 5 ps or gets no worse, and no slew at SS on its
+nets gets worse. Launch registers are tried last; before, the path's
+points began at the register's output and a path whose only candidate was
+its launch register kept its miss (-4.89 ps on 4 endpoints in a first
+try). Swaps for shift hold are undone newest first when func setup needs
+it, so each cell goes back to the Vt it had. XOR2, XNOR2 and HAxp5 never go
+to RVT, since the kit's RVT FF library gives them an arc that its SS
+library lacks (STA-1111). The SLVT share is counted as the Vt mix check
+counts it, without taps, decaps and fillers.
+
+On ``route-9``'s routed database with the RVT LEF read in (four threads,
+22 min, 6.3 GB), timed on its own extraction with the shift reading of
+the time (which left the FIFO registers behind the clock gates untimed):
+
+==========================  =====================  ====================================
+Extracted, own timing       before                 after 97 swaps
+==========================  =====================  ====================================
+func setup at SS            -24.74 ps (11)         +5.10 ps
+func hold at FF             -7.59 ps (18)          +3.01 ps
+func hold at SS             +15.62 ps              +20.56 ps
+shift hold at FF            -2.85 ps (8)           +3.02 ps
+shift hold at SS            -12.12 ps (2)          +1.87 ps
+pins over slew at SS        2                      1
+Vt mix                      LVT 84.7%, SLVT 15.3%  LVT 84.6%, RVT 0.1%, SLVT 15.3%
+==========================  =====================  ====================================
+
+The swaps were 87 from LVT to RVT (28 hold buffers and 15 launch registers
+among them), 8 from LVT to SLVT and 2 from SLVT to LVT, and all 209,056
+wires and places stayed as routed. The final stage on the result read
+-1.6 ps of hold on five SRAM write-data inputs at FF, where the stage had
+read +3.04 ps. That final stage read its SPEF once, without a corner, and
+so timed FF with the wrong parasitics; it now reads it for each corner.
+
+Run ``vt-3`` is the same stage with the new shift reading
+(``runs/closure.rst``) on the same database, four threads. It read shift
+hold before its swaps as sign-off does, -7.59 ps at FF on 19 endpoints and
+-6.70 ps at SS on 2, and ended at +3.01 ps at FF and +7.29 ps at SS in
+shift, +3.01 ps at FF in func and +5.10 ps setup, with 77 swaps (67 from
+LVT to RVT, 8 to SLVT, 2 back to LVT) and all 209,056 wires and places
+kept.

@@ -8,33 +8,40 @@ the worst hold slack at the fast corner (ps), and DRC the router's markers
 after detailed routing, or after the rounds given in brackets where the
 route was stopped. Cells are counted at synthesis.
 
-=======  =======  =====  ==================  ========  ========  =====  ========  ==========  =======  =============
-Run      Commit   Depth  Stage reached       WNS (ps)  TNS (ns)  Hold   Overflow  DRC         Cells    Core (um)
-=======  =======  =====  ==================  ========  ========  =====  ========  ==========  =======  =============
-place-1  (a)      8      repair              -235.5    -640.6                                 119,806  353.8 x 196.6
-place-2  (b)      8      repair              +0.5      0                                      97,791   354.5 x 198.7
-ci-1     6709fe4  6      global placement    -181.9    -67.6                                  89,512   346.0 x 192.2
-ci-2     bab0625  6      legalization        -185.0    -72.3                                  89,512   346.0 x 192.2
-ci-3     (c)      6      global route        -164.5    -41.5            0                     89,512   346.0 x 192.2
-dev      (d)      6      global route        -276.8    -18.7     -7.3   0                     89,512   346.0 x 192.2
-route-1  (e)      6      detailed route (1)  -270.1    -35.1     -5.0   0         69,578      90,149   346.5 x 192.2
-route-2  (f)      6      detailed route (1)  -243.1    -40.5     -16.2  0         59,866      90,149   346.5 x 192.2
-route-3  (g)      6      detailed route (3)  -243.1    -40.5     -16.2  0         10,539      90,149   346.5 x 192.2
-grt-rep  (h)      6      global route        -253.5    -21.9     -16.2  0                     90,149   346.5 x 192.2
-route-4  (i)      6      detailed route (2)  -388.4    -101.4    -17.4  0         5,732       90,149   346.5 x 192.2
-sign-1   (j)      6      sign-off            -314.9    -77.8     -10.2  0         4,960       90,149   346.5 x 192.2
-eco-1    (k)      6      detailed route                                                       90,149   346.5 x 192.2
-route-5  (l)      6      detailed route (3)  -14.2     -0.1      +7.9   0         1,773       90,787   349.0 x 192.2
-sign-2   (m)      6      sign-off            -9.9      -0.02     -0.3   0         1,429       90,787   349.0 x 192.2
-route-6  (n)      6      detailed route (3)  -25.5     -0.08     +4.2   0         2,548       90,591   348.9 x 192.2
-route-7  (o)      6      detailed route      +4.1      0         +7.4   0         0           90,591   348.9 x 192.2
-sign-3   (p)      6      sign-off            -39.7     -0.07     -1.1   0         0           90,591   348.9 x 192.2
-route-8  (q)      6      detailed route      +3.4      0         +3.3   0         0           90,591   348.9 x 192.2
-sign-4   (r)      6      sign-off            -24.7     -0.15     -7.6   0         0           90,591   348.9 x 192.2
-vt-1     (s)      6      Vt swap             +5.1      0         -7.6                          90,591   348.9 x 192.2
-route-9  (t)      6      Vt swap, final      +5.1      0         -7.3   0         0           90,591   348.9 x 192.2
-sign-5   (u)      6      sign-off            +5.1      0         -7.6   0         0           90,591   348.9 x 192.2
-=======  =======  =====  ==================  ========  ========  =====  ========  ==========  =======  =============
+========  =======  =====  ==================  ========  ========  =====  ========  ==========  =======  =============  ==========
+Run       Commit   Depth  Stage reached       WNS (ps)  TNS (ns)  Hold   Overflow  DRC         Cells    Core (um)      Area (um2)
+========  =======  =====  ==================  ========  ========  =====  ========  ==========  =======  =============  ==========
+place-1   (a)      8      repair              -235.5    -640.6                                 119,806  353.8 x 196.6
+place-2   (b)      8      repair              +0.5      0                                      97,791   354.5 x 198.7
+ci-1      6709fe4  6      global placement    -181.9    -67.6                                  89,512   346.0 x 192.2
+ci-2      bab0625  6      legalization        -185.0    -72.3                                  89,512   346.0 x 192.2
+ci-3      (c)      6      global route        -164.5    -41.5            0                     89,512   346.0 x 192.2
+dev       (d)      6      global route        -276.8    -18.7     -7.3   0                     89,512   346.0 x 192.2
+route-1   (e)      6      detailed route (1)  -270.1    -35.1     -5.0   0         69,578      90,149   346.5 x 192.2
+route-2   (f)      6      detailed route (1)  -243.1    -40.5     -16.2  0         59,866      90,149   346.5 x 192.2
+route-3   (g)      6      detailed route (3)  -243.1    -40.5     -16.2  0         10,539      90,149   346.5 x 192.2
+grt-rep   (h)      6      global route        -253.5    -21.9     -16.2  0                     90,149   346.5 x 192.2
+route-4   (i)      6      detailed route (2)  -388.4    -101.4    -17.4  0         5,732       90,149   346.5 x 192.2
+sign-1    (j)      6      sign-off            -314.9    -77.8     -10.2  0         4,960       90,149   346.5 x 192.2
+eco-1     (k)      6      detailed route                                                       90,149   346.5 x 192.2
+route-5   (l)      6      detailed route (3)  -14.2     -0.1      +7.9   0         1,773       90,787   349.0 x 192.2
+sign-2    (m)      6      sign-off            -9.9      -0.02     -0.3   0         1,429       90,787   349.0 x 192.2
+route-6   (n)      6      detailed route (3)  -25.5     -0.08     +4.2   0         2,548       90,591   348.9 x 192.2
+route-7   (o)      6      detailed route      +4.1      0         +7.4   0         0           90,591   348.9 x 192.2
+sign-3    (p)      6      sign-off            -39.7     -0.07     -1.1   0         0           90,591   348.9 x 192.2
+route-8   (q)      6      detailed route      +3.4      0         +3.3   0         0           90,591   348.9 x 192.2  16,521
+sign-4    (r)      6      sign-off            -24.7     -0.15     -7.6   0         0           90,591   348.9 x 192.2  16,521
+vt-1      (s)      6      Vt swap             +5.1      0         -7.6                         90,591   348.9 x 192.2  16,521
+route-9   (t)      6      Vt swap, final      +5.1      0         -7.3   0         0           90,591   348.9 x 192.2  16,521
+sign-5    (u)      6      sign-off            +5.1      0         -7.6   0         0           90,591   348.9 x 192.2  16,521
+rc-1      (v)      6      sign-off reading    +5.1      0         -7.6                         90,591   348.9 x 192.2  16,521
+gr-1      (w)      6      global route        +5.0      0         +8.0   0                     90,591   348.9 x 192.2  16,526
+vt-2      (x)      6      Vt swap, final      +5.1      0         +3.0                         90,591   348.9 x 192.2  16,521
+vt-3      (x)      6      Vt swap             +5.1      0         +3.0                         90,591   348.9 x 192.2  16,521
+tree-1    (y)      6      tree repair         +5.8      0         +8.0                         90,591   348.9 x 192.2
+gr-2      (y)      6      global route        -311.0    -39.2     -63.4                        90,591   348.9 x 192.2
+route-10  (z)      6      tree repair         +5.8      0         +8.0                         90,591   348.9 x 192.2
+========  =======  =====  ==================  ========  ========  =====  ========  ==========  =======  =============  ==========
 
 (a) The RTL of commit 183cd02 with ``FIFO_DEPTH`` 8, before the flow
 scripts were committed. Detailed placement stopped with ``DPL-0033``.
@@ -142,6 +149,32 @@ commit 326a911, stopped at the stage's wire check (``eco.rst``).
 (u) ``signoff run`` on ``route-9``'s final database and GDS: SIGNOFF OPEN,
 every failure on a pending row; setup passes, hold and one slew stay open
 (``signoff.rst``).
+
+(v) ``flow/rc_correlation.tcl`` (commit 49ac676) on ``route-9``'s
+databases: the placement and global-route estimates against sign-off's
+SPEF, one corner per session (``closure.rst``). The figures in the row are
+the SPEF reading, equal to ``sign-5``'s.
+
+(w) ``flow/global_route.tcl`` with the hold repair in both modes at an
+8 ps margin, on ``route-9``'s tree-repair database, four threads. WNS and
+hold are the stage's figures on the global-route estimate.
+
+(x) ``flow/eco_vt.tcl`` with RVT on ``route-9``'s routed database with the
+RVT LEF read in, four threads (``eco.rst``): ``vt-2`` with the old shift
+reading and then the final stage, ``vt-3`` with the new one. WNS and hold
+are the stage's own extracted figures.
+
+(y) The tree stages of commit ad03d3a as trimmed in 49ac676 (``tree-1``)
+and the global-route stage with a wire length cap (``gr-2``, stopped in its
+electrical repair, figures before repair), on ``route-9``'s placement, four
+threads (``closure.rst``).
+
+(z) ``make signoff RECORD=--record`` on commit 47604bd from an empty build
+folder (``closure.rst``); the row gives the last stage that has ended, with
+that stage's own figures on the placement estimate.
+
+The area column is the standard-cell area that the hold-buffer check
+counts, given from ``route-8`` on.
 
 ``ci-1`` ended in a failed early sign-off (11 cells of the unlegalized
 placement over 30 um from a tap, on the blocked bank bands). ``ci-2`` is the

@@ -82,7 +82,7 @@ The results below are from the hand-off of `route-5`. The hand-off of `route-7` 
 | logic netlist | `baikal_rpb.v`, without taps, decaps and fillers | OpenROAD `read_verilog` and `link_design` against the kit's LEF and SS Liberty, ports against the LEF | pass: 100,588 instances, 14 macros, no warnings |
 | supply netlist | `baikal_rpb_pg.v`, from `write_verilog -include_pwr_gnd`, every cell kept | OpenROAD against the kit's LEF, every supply pin on VDD or VSS | pass: 319,831 instances |
 | parasitics | `baikal_rpb_SS.spef`, `baikal_rpb_TT.spef`, `baikal_rpb_FF.spef` | OpenROAD `read_spef` on the logic netlist, one corner each, then `report_parasitic_annotation` | pass: no warnings, every driver with a load annotated at each corner |
-| constraints | `func.sdc` and `shift.sdc` as in `constraints/`, and `clock_arrival.txt` | OpenROAD `read_sdc` on the logic netlist with the SS parasitics, the arrivals against `clock_arrival.txt`, `check_setup` in func | pass: no warnings in either mode, the SS arrivals match, `check_setup` clean in func |
+| constraints | `func_SS.sdc`, `func_TT.sdc`, `func_FF.sdc`, `shift_SS.sdc`, `shift_TT.sdc`, `shift_FF.sdc`, and `clock_arrival.txt` | OpenROAD `read_sdc` without the sign-off helper, on the logic netlist with that corner's parasitics, against `constraints/` read with the helper (below) | pass on `route-9`: every check at every corner in both modes, all 2,934 port slacks of each equal to 0.0000 ps (below) |
 | pin table | `pin_order.rst`, written by `scripts/pin_order.py` from the final database | `scripts/pin_order.py` against a database made from the LEF pins | pass: 592 west, 840 east, 2 north and 33 south pins match |
 
 ### Timing models and parasitics
@@ -165,7 +165,6 @@ The abstract obstructs every layer that holds a shape over the whole block, so M
 | `handoff_lef_supply.sed`: VDD as a signal pin | abstract | `FAIL supply` |
 | `handoff_netlist_master.sed`: register files on a master the kit lacks | logic netlist | `FAIL link` |
 | `handoff_spef_nets.sed`: nets `*100` to `*199` left out of the SS SPEF | parasitics | `FAIL annotation/SS` |
-| `handoff_sdc_stray.sdc`: a budget on a port the block lacks, after `func.sdc` | constraints | `FAIL read` |
 | SS and FF models swapped (no file) | timing models | `FAIL order/max` |
 | `handoff_gds_labels.py`: supply pin labels removed | layout | `FAIL labels` |
 | `handoff_pins_moved.sed`: `xbar_data[0]` moved 18 um north | pin table | `FAIL west` |
@@ -195,7 +194,8 @@ Open (each stands in `signoff/pending` with its figure; `runs/closure.rst` recor
 - Hold: -7.6 ps at FF in func on 18 scan and SRAM write paths, -7.4 ps at SS and -7.6 ps at FF in shift. Every cell on those paths is LVT already, the slowest Vt that the flow loads, so the Vt swap stage cannot reach them; the ECO stage with buffers (`flow/eco.tcl`, not in `make`) stops on the M2 shorts that its reroute leaves against held nets.
 - Slew: one pin at SS over 320 ps (331.7 ps, `sign-5`), after the Vt stage took its driver to SLVT. Two clock pins at 62.7 ps at TT behind one leaf buffer of the crossbar group, already SLVT with 30 sinks.
 - Clock report: `core_clk` skew 80.2 ps at SS against 80; the pclk roots 17 to 27 ps late against the routed `core_clk` mean at SS; `u_bank2_hi`, `u_meta_b0` and `u_meta_b1` 18.8 to 28.0 ps from plan. The tree stage plans on a placement estimate that reads the routed `core_clk` tree 20 ps slow.
-- Shift mode in OpenROAD leaves the FIFO storage registers untimed (13,008 endpoints behind clock gates whose test enable is held at 1), so the flow's own shift reading covers only the other registers; sign-off times them all.
+- The second closure round (commits ad03d3a to 47604bd: a clock wire model measured against sign-off's extraction, a shift reading that times every endpoint that sign-off times, RVT in every stage and in the Vt swap stage, smaller and trimmed clock leaves, and a global-route repair in both modes) has been tried stage by stage on `route-9`'s databases (`runs/closure.rst`, `runs/eco.rst`) and has not yet been through a whole sign-off run. Its first clean run, `route-10`, found at global route a `core_clk` buffer placed across an SRAM from its nine leaves, which the placement estimate does not see (hold -63.4 ps at FF before repair).
+- The post-route buffer ECO (`flow/eco.tcl`) is not in `make`: its second route in a session of its own has not been tried.
 
 ## Release 1.0
 
@@ -271,6 +271,7 @@ The Vt swap stage, which `route-8` did not have, took 19 min 22 s on 12 threads 
 | `make clock-report`, `clock-report-cases` | insertion, skew and every scheduled group by domain and corner on `CLOCK_DB`, and its two bad inputs |
 | `make skew-table CLOCK_RUN=...` | `doc/skew_schedule_table.rst` and the README's table from the clock report |
 | `make handoff`, `handoff-cases` | the hand-off views into `build/handoff/`, each read back, and each read-back on its bad input |
+| `make handoff-sdc`, `handoff-sdc-cases` | the delivered SDC of each mode and corner, read back without the helper, and the read-back on its four bad inputs |
 | `make pin-order`, `check-pin-order` | the pin table from the database, and the database held against it |
 | `make model`, `make model-variants` | the protocol models, and each model with one rule left out |
 | `make lint` | Verilator lint of the RTL |
