@@ -116,6 +116,11 @@ $(eval $(call stage_rule,5_2_detail_route,$(RESULTS)/5_1_global_route.odb,detail
 # Detailed routing runs to the router's own end
 $(RESULTS)/5_2_detail_route.odb: private STAGE_TIMEOUT := 4h
 
+# The global-route hold repair reroutes globally for every buffer that it
+# inserts; on route-10's trees its first round took some 2 h 20 min, and
+# the stage ran past 3 h (runs/closure.rst)
+$(RESULTS)/5_1_global_route.odb: private STAGE_TIMEOUT := 5h
+
 # Post-route Vt swap on the routed database: cells of the same drawing in the
 # other Vt, so that no wire changes (runs/eco.rst)
 $(eval $(call stage_rule,5_3_vt_swap,$(RESULTS)/5_2_detail_route.odb $(CLOCKED) $(FLOW_DIR)/eco_common.tcl,eco_vt))

@@ -99,13 +99,9 @@ reroute_touched 5_1_congestion_timing.rpt
 report_figures "round 1 rerouted func"
 repair_hold_modes "round 2"
 
-# Slews after the timing repairs
-# The one pin left over its slew limit at sign-off of route-9 (331.7 ps at
-# SS, limit 320 ps) is an inverter input 119 um from its driver, whose wire
-# the global-route estimate had read heavier than the extraction did. The
-# timing repairs resize and buffer after the electrical repair above, so
-# the electrical repair runs once more before the last reroute.
-repair_design -slew_margin 15 -cap_margin 15
+# No electrical repair follows the timing repairs: in route-10 one at this
+# point stopped the stage with ORD-2018 after 2 h 58 min, before the
+# database was written (runs/closure.rst).
 reroute_touched 5_1_congestion_hold.rpt
 report_figures "func final"
 read_mode shift

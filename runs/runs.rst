@@ -40,7 +40,8 @@ vt-2      (x)      6      Vt swap, final      +5.1      0         +3.0          
 vt-3      (x)      6      Vt swap             +5.1      0         +3.0                         90,591   348.9 x 192.2  16,521
 tree-1    (y)      6      tree repair         +5.8      0         +8.0                         90,591   348.9 x 192.2
 gr-2      (y)      6      global route        -311.0    -39.2     -63.4                        90,591   348.9 x 192.2
-route-10  (z)      6      tree repair         +5.8      0         +8.0                         90,591   348.9 x 192.2
+route-10  (z)      6      global route        +5.0      0         +10.0  0                     90,591   348.9 x 192.2
+tree-2    (z)      6      tree                                                                 90,591   348.9 x 192.2
 ========  =======  =====  ==================  ========  ========  =====  ========  ==========  =======  =============  ==========
 
 (a) The RTL of commit 183cd02 with ``FIFO_DEPTH`` 8, before the flow
@@ -170,8 +171,12 @@ electrical repair, figures before repair), on ``route-9``'s placement, four
 threads (``closure.rst``).
 
 (z) ``make signoff RECORD=--record`` on commit 47604bd from an empty build
-folder (``closure.rst``); the row gives the last stage that has ended, with
-that stage's own figures on the placement estimate.
+folder (``closure.rst``). The global-route stage stopped with ``ORD-2018``
+in its last electrical repair, 2 h 58 min in, before it wrote its
+database; WNS and hold are its figures on the global-route estimate after
+its second hold round. ``tree-2``: the tree stage of commit 47604bd with
+``repair_clock_nets -max_wire_length 60`` on ``route-10``'s placement,
+stopped after the tree stage (``closure.rst``).
 
 The area column is the standard-cell area that the hold-buffer check
 counts, given from ``route-8`` on.

@@ -4,7 +4,9 @@ Baikal-RPB is the zero-copy transmit buffer and replay engine of one PCIe switch
 
 ![Routed layout of run route-8, drawn from its final DEF by flow/layout_image.py: the six bank SRAMs in three mirrored columns, the metadata and ring columns, the standard-cell density in grey, M6 signal wires in blue and long M4 and M5 signal wires in orange](doc/images/layout_routed.png)
 
-The block is not signed off. The latest sign-off run from an empty build folder, `sign-4`, is on run `route-8`: `make signoff RECORD=--record` on commit c0c63ea from an empty build folder, 3 h 2 min on this machine. It gave SIGNOFF FAIL with 24 checks passed, routing, DRC, LVS and IR drop among them; setup (-24.7 ps), hold (-7.6 ps), two slews at SS and two clock pins' slew at TT stayed open. A first run of the same commit, whose other results were lost with the machine that held it, recorded the same sign-off figures. Run `route-9` (`make signoff RECORD=--record` on commit 952342e, continuing from `route-8`'s stages) adds the post-route Vt swap stage (`flow/eco_vt.tcl`), which swaps ten cells between LVT and SLVT without changing a wire. Its sign-off run `sign-5` gave SIGNOFF OPEN: 25 checks passed, setup among them at +5.1 ps, and every failure stands on a pending row: hold (-7.6 ps), one slew at SS (331.7 ps) and two clock pins' slew at TT (62.7 ps). Release 1.0 is described below.
+The block is not signed off. The latest sign-off run from an empty build folder, `sign-4`, is on run `route-8`: `make signoff RECORD=--record` on commit c0c63ea from an empty build folder, 3 h 2 min on this machine. It gave SIGNOFF FAIL with 24 checks passed, routing, DRC, LVS and IR drop among them; setup (-24.7 ps), hold (-7.6 ps), two slews at SS and two clock pins' slew at TT stayed open. A first run of the same commit, whose other results were lost with the machine that held it, recorded the same sign-off figures. Run `route-9` (`make signoff RECORD=--record` on commit 952342e, continuing from `route-8`'s stages) adds the post-route Vt swap stage (`flow/eco_vt.tcl`), which swaps ten cells between LVT and SLVT without changing a wire. Its sign-off run `sign-5` gave SIGNOFF OPEN: 25 checks passed, setup among them at +5.1 ps, and every failure stands on a pending row: hold (-7.6 ps), one slew at SS (331.7 ps) and two clock pins' slew at TT (62.7 ps); the clock report fails 14 items. `sign-5` is the last sign-off run, and the table below gives its figures.
+
+A second closure round followed (commits ad03d3a to 47604bd, recorded in `runs/closure.rst` and `runs/eco.rst`): the clock wire estimate measured against sign-off's extraction, a shift reading that times every endpoint that sign-off times, RVT in every stage and in the Vt swap stage, smaller and split clock leaves, and a global-route repair in both modes. Each change was tried on `route-9`'s databases; none has yet been through a whole sign-off run. Its clean run, `route-10` (`make signoff RECORD=--record` on commit 47604bd from an empty build folder), failed at global route and left no routed database. There the hold repair took some 2 h 20 min on one thread, since each hold buffer reroutes globally and the trees had put a `core_clk` branch buffer west of `u_bank2_lo` with its nine leaves east of it (hold -63.4 ps at FF before repair, 1,104 hold buffers); after two rounds the stage read setup +5.0 ps and hold +10.0 ps on its estimate, and then an electrical repair new in that commit stopped it with `ORD-2018`, 2 h 58 min in. That repair is now taken out again and the stage's time-out raised to 5 h; the flow as it now stands has not been run through global route. Release 1.1 has not been made (below). Release 1.0 is described below.
 
 ## Targets and results
 
@@ -187,15 +189,22 @@ Closed:
 - `core_clk` insertion (330.2 ps at SS, own clock report) and port skew (22.5 ps, `sign-4`) are within their limits; shift-mode output hold no longer misses, with the pclk roots delayed.
 - `make signoff` from an empty build folder takes 3 h 2 min (`route-8`), and repeats exactly: two runs of commit c0c63ea recorded the same figures.
 - Flow in the project's own Tcl stages to GDS; `make handoff` builds and reads back every hand-off view; `doc/integration.rst` is written.
+- The flow's shift reading times every endpoint that sign-off times (47,890 setup and 47,769 hold endpoints on `route-9`'s database, every slack equal to sign-off's), and a stage that reads shift with an unconstrained endpoint stops; `make case-shift-reading` shows that check failing on the old reading.
+- The delivered SDC reads without the sign-off command's helper: one file per mode and corner, whose port slacks equal those of `constraints/` read with the helper (all 2,934 per mode and corner on `route-9`).
 - Own scripts, each seen to fail on its bad input in `tests/cases/`: four-state reset check, utilization, hold-buffer area, Vt mix, pin order, floorplan and outline (in CI), scan shift simulation, clock report with its scheduled groups, the hand-off read-backs, and the Vt swap stage's twin and wire checks (in CI).
 
-Open (each stands in `signoff/pending` with its figure; `runs/closure.rst` records `route-6` to `route-8`, `runs/eco.rst` the post-route stages and `route-9`):
+Open (each stands in `signoff/pending` with its figure; `runs/closure.rst` records `route-6` to `route-10` and the second round's trials, `runs/eco.rst` the post-route stages):
 
-- Hold: -7.6 ps at FF in func on 18 scan and SRAM write paths, -7.4 ps at SS and -7.6 ps at FF in shift. Every cell on those paths is LVT already, the slowest Vt that the flow loads, so the Vt swap stage cannot reach them; the ECO stage with buffers (`flow/eco.tcl`, not in `make`) stops on the M2 shorts that its reroute leaves against held nets.
-- Slew: one pin at SS over 320 ps (331.7 ps, `sign-5`), after the Vt stage took its driver to SLVT. Two clock pins at 62.7 ps at TT behind one leaf buffer of the crossbar group, already SLVT with 30 sinks.
-- Clock report: `core_clk` skew 80.2 ps at SS against 80; the pclk roots 17 to 27 ps late against the routed `core_clk` mean at SS; `u_bank2_hi`, `u_meta_b0` and `u_meta_b1` 18.8 to 28.0 ps from plan. The tree stage plans on a placement estimate that reads the routed `core_clk` tree 20 ps slow.
-- The second closure round (commits ad03d3a to 47604bd: a clock wire model measured against sign-off's extraction, a shift reading that times every endpoint that sign-off times, RVT in every stage and in the Vt swap stage, smaller and trimmed clock leaves, and a global-route repair in both modes) has been tried stage by stage on `route-9`'s databases (`runs/closure.rst`, `runs/eco.rst`) and has not yet been through a whole sign-off run. Its first clean run, `route-10`, found at global route a `core_clk` buffer placed across an SRAM from its nine leaves, which the placement estimate does not see (hold -63.4 ps at FF before repair).
+- Hold (`sign-5`): -7.6 ps at FF in func on 17 scan and SRAM write paths, -7.4 ps at SS and -7.6 ps at FF in shift. The Vt swap stage with RVT closed them on `route-9`'s routed database on its own extraction (`vt-3`: +3.01 ps at FF in both modes), not yet in a sign-off run. The ECO stage with buffers (`flow/eco.tcl`, not in `make`) stops on the M2 shorts that its reroute leaves against held nets.
+- Slew: one pin at SS over 320 ps (331.7 ps, `sign-5`), an inverter input 119 um from its driver; the global-route stage now repeats its electrical repair after the timing repairs, not yet routed. Two clock pins at 62.7 ps at TT behind one leaf buffer of the crossbar group, already SLVT with 30 sinks; leaves are now of at most 24 sinks and a leaf over 36 ps at SS on the estimate is split, not yet routed.
+- Clock report (`route-8`): `core_clk` skew 80.2 ps at SS against 80; the pclk roots 17 to 27 ps late against the routed `core_clk` mean at SS; `u_bank2_hi`, `u_meta_b0` and `u_meta_b1` 18.8 to 28.0 ps from plan. The tree stage planned on an estimate that read the routed `core_clk` tree 20 ps slow; it now plans on a clock wire model within 5.2 ps of the extraction for every group (`rc-1`), not yet routed. The global-route estimate reads ten clock nets, most of them across an SRAM from their driver, 20 to 73 ps slower than the placement estimate (`runs/closure.rst`).
+- The second closure round (commits ad03d3a to 47604bd: a clock wire model measured against sign-off's extraction, a shift reading that times every endpoint that sign-off times, RVT in every stage and in the Vt swap stage, smaller and split clock leaves, and a global-route repair in both modes) has been tried stage by stage on `route-9`'s databases (`runs/closure.rst`, `runs/eco.rst`) and has not been through a whole sign-off run. Its clean run `route-10` failed at global route (above). The global-route estimate reads ten clock nets 20 to 73 ps slower than the placement estimate, most of them branch nets that cross an SRAM column, and the global-route hold repair is slow on this block; capping the tree's net length (`repair_clock_nets -max_wire_length 60`, trial `tree-2`) put `core_clk` at 312.3 to 408.9 ps at SS on the estimate, over the 350 ps insertion limit, and is not in the flow.
+- No clean `make signoff` of the closure round has run. `route-10` reached the end of global route 4 h 11 min after it started, so a whole `make signoff` at its pace takes over six hours, most of it in the global-route hold repair.
 - The post-route buffer ECO (`flow/eco.tcl`) is not in `make`: its second route in a session of its own has not been tried.
+
+## Release 1.1
+
+Release 1.1 has not been made. It is to be the database of the closure round's clean `make signoff` run, with its hand-off views built and read back. That run, `route-10`, failed at global route, and no routed database of the second round exists: `route-9`'s routed database, the best so far, was on a machine that has since been replaced, and rebuilding it takes a run of its own. The hand-off views below are therefore still those of `route-5`, with the SDC of `route-9`; the skew schedule table and the hold-buffer result are those of `route-8`, the Vt mix that of `route-8` without RVT, and the pin order that of `route-6`'s placement. The block is not signed off.
 
 ## Release 1.0
 
@@ -232,28 +241,28 @@ The project needs the installed `signoff` command, which is its sign-off. It als
 
     make -j2 -Otarget ci THREADS=7
 
-`.ci/run` calls it on a clean clone. The bench run and the flow run side by side (`-j2`), the bench's `signoff` run on 7 threads and the flow stages on 8, and `-Otarget` keeps each target's output together. A rehearsal with an empty HOME on a clean clone of commit 1ee763d took 769 s (12.8 minutes) under `nice -n 10` beside a flow stage on 12 threads; the CI run of the landing before it took 648 s. It runs `signoff run signoff/baikal_rpb.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, legalization and scan stitching (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check `scripts/check_floorplan.tcl` on the stitched database, `signoff run --early` on it, the floorplan check on its three bad inputs, the four-state reset check, and every own check on its bad input, the Vt swap stage's two among them (1.6 minutes on the placed database).
+`.ci/run` calls it on a clean clone. The bench run and the flow run side by side (`-j2`), the bench's `signoff` run on 7 threads and the flow stages on 8, and `-Otarget` keeps each target's output together. A rehearsal with an empty HOME on a clean clone of commit 47604bd passed in 23 min 24 s under `nice -n 5`, beside the global-route stage of a flow run; one of commit 1ee763d took 769 s (12.8 minutes) under `nice -n 10` beside a flow stage on 12 threads, and the CI run of the landing before that took 648 s. It runs `signoff run signoff/baikal_rpb.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, legalization and scan stitching (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check `scripts/check_floorplan.tcl` on the stitched database, `signoff run --early` on it, the floorplan check on its three bad inputs, the four-state reset check, and every own check on its bad input, the Vt swap stage's two among them (1.6 minutes on the placed database).
 
 CI places without the placer's timing-driven passes (`GPL_TIMING_DRIVEN=0`), which took 32 of its 64 minutes; global placement now takes 3 minutes there. Those passes move cells and add buffers for timing, but every check that CI makes on the placed database (constraints, macros, supplies, utilization within two points, keep-outs, pin sides, orientations, chains and routing layers) holds either way, and the stage's content stamp records the choice, so a CI database is never taken for a `make signoff` one.
 
 ## Build time
 
-`make signoff` runs each stage on 12 threads (`NUM_CORES`) and the `signoff` command with `-j 8`. Stage times on this machine (15 cores, 48 GB) for `route-8`, from an empty build folder on commit c0c63ea, with trials of the Vt swap stage on two to four threads beside it from global route on:
+`make signoff` runs each stage on 12 threads (`NUM_CORES`) and the `signoff` command with `-j 8`. Stage times on this machine (15 cores, 48 GB) for `route-8`, from an empty build folder on commit c0c63ea, with trials of the Vt swap stage on two to four threads beside it from global route on, and for `route-10`, from an empty build folder on commit 47604bd on a machine of the same kind, with the CI rehearsal and trials on four to eight threads beside its global-route stage, whose hold repair runs on one thread:
 
-| stage | `route-8` |
-|---|---|
-| synthesis | 2 min 30 s |
-| floorplan, macros, pins, taps, power grid, scan swap | 2 min 44 s |
-| global placement | 16 min 38 s |
-| legalization, scan stitching, repair, detailed placement | 4 min 19 s |
-| clock trees | 4 min 19 s |
-| SRAM clocks, scan reorder, tree repair | 7 min 23 s |
-| global route with repair | 20 min 43 s |
-| detailed route, 8 rounds to no marker | 52 min 44 s |
-| final stage and GDS | 3 min 18 s |
-| `signoff` command | about 45 min |
-| own scripts, scan shift simulation and clock report with their bad inputs | about 22 min |
-| whole `make signoff` | 3 h 2 min |
+| stage | `route-8` | `route-10` |
+|---|---|---|
+| synthesis | 2 min 30 s | 4 min 19 s |
+| floorplan, macros, pins, taps, power grid, scan swap | 2 min 44 s | 3 min 53 s |
+| global placement | 16 min 38 s | 22 min 6 s |
+| legalization, scan stitching, repair, detailed placement | 4 min 19 s | 6 min 30 s |
+| clock trees | 4 min 19 s | 9 min 9 s |
+| SRAM clocks, scan reorder, tree repair | 7 min 23 s | 13 min 1 s |
+| global route with repair | 20 min 43 s | 2 h 58 min, stopped with `ORD-2018` |
+| detailed route, 8 rounds to no marker | 52 min 44 s | |
+| final stage and GDS | 3 min 18 s | |
+| `signoff` command | about 45 min | |
+| own scripts, scan shift simulation and clock report with their bad inputs | about 22 min | |
+| whole `make signoff` | 3 h 2 min | |
 
 The Vt swap stage, which `route-8` did not have, took 19 min 22 s on 12 threads in `route-9`, and the final stage then 2 min 31 s. Global placement took 27 min 4 s on the machine that ran `route-7`.
 
