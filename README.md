@@ -187,7 +187,7 @@ Closed:
 - IR drop: the grid designed from the current reads 1.30% on VDD and 1.21% on VSS at sign-off (`sign-4`), against 3%.
 - Setup: `sign-4` read -24.7 ps on 11 endpoints, 47 ps of it skew between launch and capture clocks in the allocator; the post-route Vt swap stage, now in `make`, closes it (+5.1 ps in `sign-5`) without changing a wire.
 - `core_clk` insertion (330.2 ps at SS, own clock report) and port skew (22.5 ps, `sign-4`) are within their limits; shift-mode output hold no longer misses, with the pclk roots delayed.
-- `make signoff` from an empty build folder takes 3 h 2 min (`route-8`), and repeats exactly: two runs of commit c0c63ea recorded the same figures.
+- `make signoff` from an empty build folder took 3 h 2 min with the flow of commit c0c63ea (`route-8`), and repeats exactly: two runs of that commit recorded the same figures.
 - Flow in the project's own Tcl stages to GDS; `make handoff` builds and reads back every hand-off view; `doc/integration.rst` is written.
 - The flow's shift reading times every endpoint that sign-off times (47,890 setup and 47,769 hold endpoints on `route-9`'s database, every slack equal to sign-off's), and a stage that reads shift with an unconstrained endpoint stops; `make case-shift-reading` shows that check failing on the old reading.
 - The delivered SDC reads without the sign-off command's helper: one file per mode and corner, whose port slacks equal those of `constraints/` read with the helper (all 2,934 per mode and corner on `route-9`).
@@ -196,7 +196,7 @@ Closed:
 Open (each stands in `signoff/pending` with its figure; `runs/closure.rst` records `route-6` to `route-10` and the second round's trials, `runs/eco.rst` the post-route stages):
 
 - Hold (`sign-5`): -7.6 ps at FF in func on 17 scan and SRAM write paths, -7.4 ps at SS and -7.6 ps at FF in shift. The Vt swap stage with RVT closed them on `route-9`'s routed database on its own extraction (`vt-3`: +3.01 ps at FF in both modes), not yet in a sign-off run. The ECO stage with buffers (`flow/eco.tcl`, not in `make`) stops on the M2 shorts that its reroute leaves against held nets.
-- Slew: one pin at SS over 320 ps (331.7 ps, `sign-5`), an inverter input 119 um from its driver; the global-route stage now repeats its electrical repair after the timing repairs, not yet routed. Two clock pins at 62.7 ps at TT behind one leaf buffer of the crossbar group, already SLVT with 30 sinks; leaves are now of at most 24 sinks and a leaf over 36 ps at SS on the estimate is split, not yet routed.
+- Slew: one pin at SS over 320 ps (331.7 ps, `sign-5`), an inverter input 119 um from its driver; a repeated electrical repair after the global-route timing repairs stopped `route-10` (`ORD-2018`) and is not in the flow. Two clock pins at 62.7 ps at TT behind one leaf buffer of the crossbar group, already SLVT with 30 sinks; leaves are now of at most 24 sinks and a leaf over 36 ps at SS on the estimate is split, not yet routed.
 - Clock report (`route-8`): `core_clk` skew 80.2 ps at SS against 80; the pclk roots 17 to 27 ps late against the routed `core_clk` mean at SS; `u_bank2_hi`, `u_meta_b0` and `u_meta_b1` 18.8 to 28.0 ps from plan. The tree stage planned on an estimate that read the routed `core_clk` tree 20 ps slow; it now plans on a clock wire model within 5.2 ps of the extraction for every group (`rc-1`), not yet routed. The global-route estimate reads ten clock nets, most of them across an SRAM from their driver, 20 to 73 ps slower than the placement estimate (`runs/closure.rst`).
 - The second closure round (commits ad03d3a to 47604bd: a clock wire model measured against sign-off's extraction, a shift reading that times every endpoint that sign-off times, RVT in every stage and in the Vt swap stage, smaller and split clock leaves, and a global-route repair in both modes) has been tried stage by stage on `route-9`'s databases (`runs/closure.rst`, `runs/eco.rst`) and has not been through a whole sign-off run. Its clean run `route-10` failed at global route (above). The global-route estimate reads ten clock nets 20 to 73 ps slower than the placement estimate, most of them branch nets that cross an SRAM column, and the global-route hold repair is slow on this block; capping the tree's net length (`repair_clock_nets -max_wire_length 60`, trial `tree-2`) put `core_clk` at 312.3 to 408.9 ps at SS on the estimate, over the 350 ps insertion limit, and is not in the flow.
 - No clean `make signoff` of the closure round has run. `route-10` reached the end of global route 4 h 11 min after it started, so a whole `make signoff` at its pace takes over six hours, most of it in the global-route hold repair.
