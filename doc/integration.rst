@@ -195,6 +195,20 @@ clock's mean arrival at the block's registers, not from the clock pin. The
 constraints take as reference the register clock pin nearest that mean at
 every corner.
 
+The hand-off carries those constraints as one SDC file per mode and corner
+(``func_SS.sdc``, ``func_TT.sdc``, ``func_FF.sdc`` and the same three for
+``shift``), in which every budget names its reference register clock pin
+with ``-reference_pin``. The pin differs by corner, so each corner is timed
+with its own file; ``clock_arrival.txt`` gives every clock's mean and pin.
+The files need no script of the project's and read in any SDC reader. On
+``route-9``'s netlist and parasitics every port's worst setup and hold
+slack from them equals that of the project's own constraints at each mode
+and corner (``make handoff-sdc``). In ``shift`` mode the kit's clock gate
+model stops the rising test clock while the gate's SE pin is 1, which
+leaves the FIFO storage registers untimed in OpenSTA: a reader that uses
+that model as it stands holds the 24 gates' SE pins at 0, as the project's
+own readings do.
+
 .. list-table::
    :header-rows: 1
 
@@ -406,7 +420,12 @@ project's pending list with its figure.
        and in the top-level logic
      - Inside the block.
 
-The hold and slew misses stay until the post-route repair can add buffers:
-its reroute leaves shorts against the held nets. The causes and the tool's
-lines are in the sign-off record, "The fourth whole sign-off run
-(route-8)".
+The causes and the tool's lines are in the sign-off record, "The fourth
+whole sign-off run (route-8)". ``route-9`` added the post-route Vt swap
+stage to ``route-8``'s routed database, and its sign-off run read setup
++5.1 ps at SS, func hold -7.6 ps at FF on 17 endpoints, shift hold as above
+and one slew of 331.7 ps at SS, with the clock figures unchanged; its
+hand-off views were not built. The flow that followed (RVT swaps for hold,
+a shift reading that times every endpoint, smaller clock leaves) has not
+yet produced a routed database, so the figures in this document stay those
+of ``route-8``.
