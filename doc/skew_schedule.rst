@@ -278,8 +278,10 @@ Running the report
 read after ``set ::clock_tree_built 1`` so that every clock is propagated.
 It picks its parasitics from what the database holds. A detail-routed
 database is extracted with the kit's ``rcx_patterns.rules``, one with global
-routes is estimated from them, and any other from placement with the M5 wire
-RC on clock nets, as in the tree stage. It prints the choice.
+routes is estimated from them, and any other from placement with the
+clock wire model of ``flow/common.tcl`` on clock nets (0.0193 kOhm and
+0.130 fF a micron, measured against sign-off's extraction of ``route-9``
+in ``runs/closure.rst``), as in the tree stage. It prints the choice.
 
 ::
 
