@@ -109,7 +109,7 @@ $(eval $(call stage_rule,4_1_cts,$(RESULTS)/3_5_detail_place.odb,cts))
 $(eval $(call stage_rule,4_2_sram_clocks,$(RESULTS)/4_1_cts.odb $(FLOW_DIR)/skew_schedule.tcl,sram_clocks))
 $(eval $(call stage_rule,4_3_scan_reorder,$(RESULTS)/4_2_sram_clocks.odb $(FLOW_BUILD)/reports/scan_chains.txt,scan_reorder))
 $(eval $(call stage_rule,4_4_cts_repair,$(RESULTS)/4_3_scan_reorder.odb $(CLOCKED) $(FLOW_DIR)/eco_common.tcl,cts_repair))
-$(eval $(call stage_rule,5_1_global_route,$(RESULTS)/4_4_cts_repair.odb $(CLOCKED) $(FLOW_DIR)/eco_common.tcl,global_route))
+$(eval $(call stage_rule,5_1_global_route,$(RESULTS)/4_4_cts_repair.odb $(CLOCKED) $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_sdf.py,global_route))
 $(eval $(call stage_rule,5_2_detail_route,$(RESULTS)/5_1_global_route.odb,detail_route))
 
 

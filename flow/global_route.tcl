@@ -90,12 +90,77 @@ proc repair_hold_modes {label} {
     report_figures "$label func setup"
 }
 
+# Clock delays held for the first round
+# On the global-route estimate every hold buffer reroutes the nets that it
+# touches over the whole congestion map, and route-10's first round took
+# 2 h 20 min for 1,104 buffers. The first round therefore times the clock
+# network with the delays that the global-route estimate gives it, written
+# as SDF and read back as annotations, and every other net on the placement
+# estimate, so that a buffer costs no reroute; the repairs never touch a
+# clock net. The incremental global route spans the round, and reroutes at
+# its end every net that the round changed (runs/closure.rst, hold-3).
+proc clock_names {} {
+    set block [ord::get_db_block]
+    set names {}
+    set waiting {}
+    foreach port {core_clk pclk0 pclk1 pclk2 pclk3} {
+        lappend names $port
+        lappend waiting [[$block findBTerm $port] getNet]
+    }
+    set seen {}
+    while {[llength $waiting]} {
+        set waiting [lassign $waiting net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
+            lappend names [$inst getName]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend waiting [$output getNet]
+                }
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+file mkdir $build_dir/work
+set names_file $build_dir/work/5_1_clock_names.txt
+set out [open $names_file w]
+puts $out [join [clock_names] \n]
+close $out
+foreach corner {slow fast} {
+    write_sdf -corner $corner -digits 4 $build_dir/work/5_1_$corner.sdf
+    puts [exec $::env(PYTHON_EXE) $::env(PROJECT_ROOT)/flow/clock_sdf.py \
+        $build_dir/work/5_1_$corner.sdf $names_file $build_dir/work/5_1_clock_$corner.sdf]
+    file delete $build_dir/work/5_1_$corner.sdf
+}
+proc read_parasitics {} {
+    global build_dir
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_sdf -corner $corner $build_dir/work/5_1_clock_$corner.sdf
+    }
+}
+
 # The repair places its buffers on top of other cells, and the legalization
 # and reroute that follow move them and lengthen or shorten their wires. On
 # route-8 that took hold from the repair's own +8.0 ps to +3.3 ps, so a
-# second round repairs what the reroute cost, on the rerouted wires.
+# second round repairs what the reroute cost, on the rerouted wires, with
+# the global-route estimate throughout.
+global_route -start_incremental
+read_parasitics
+report_figures "round 1 clock held"
 repair_hold_modes "round 1"
-reroute_touched 5_1_congestion_timing.rpt
+set_cell_padding
+detailed_placement
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build_dir/reports/5_1_congestion_timing.rpt
+proc read_parasitics {} {
+    estimate_parasitics -global_routing
+}
+read_mode func
 report_figures "round 1 rerouted func"
 repair_hold_modes "round 2"
 

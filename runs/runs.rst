@@ -42,6 +42,7 @@ tree-1    (y)      6      tree repair         +5.8      0         +8.0          
 gr-2      (y)      6      global route        -311.0    -39.2     -63.4                        90,591   348.9 x 192.2
 route-10  (z)      6      global route        +5.0      0         +10.0  0                     90,591   348.9 x 192.2
 tree-2    (z)      6      tree                                                                 90,591   348.9 x 192.2
+hold-4    (z)      6      global route        +4.1      0         +8.6   0                     90,591   348.9 x 192.2
 ========  =======  =====  ==================  ========  ========  =====  ========  ==========  =======  =============  ==========
 
 (a) The RTL of commit 183cd02 with ``FIFO_DEPTH`` 8, before the flow
@@ -176,7 +177,10 @@ in its last electrical repair, 2 h 58 min in, before it wrote its
 database; WNS and hold are its figures on the global-route estimate after
 its second hold round. ``tree-2``: the tree stage of commit 47604bd with
 ``repair_clock_nets -max_wire_length 60`` on ``route-10``'s placement,
-stopped after the tree stage (``closure.rst``).
+stopped after the tree stage (``closure.rst``). ``hold-4``: the
+global-route stage with the clock's global-route delays held for its first
+hold round, from ``route-10``'s tree-repair database; WNS and hold are its
+final figures on the global-route estimate (``closure.rst``).
 
 The area column is the standard-cell area that the hold-buffer check
 counts, given from ``route-8`` on.

@@ -6,7 +6,7 @@ Baikal-RPB is the zero-copy transmit buffer and replay engine of one PCIe switch
 
 The block is not signed off. The latest sign-off run from an empty build folder, `sign-4`, is on run `route-8`: `make signoff RECORD=--record` on commit c0c63ea from an empty build folder, 3 h 2 min on this machine. It gave SIGNOFF FAIL with 24 checks passed, routing, DRC, LVS and IR drop among them; setup (-24.7 ps), hold (-7.6 ps), two slews at SS and two clock pins' slew at TT stayed open. A first run of the same commit, whose other results were lost with the machine that held it, recorded the same sign-off figures. Run `route-9` (`make signoff RECORD=--record` on commit 952342e, continuing from `route-8`'s stages) adds the post-route Vt swap stage (`flow/eco_vt.tcl`), which swaps ten cells between LVT and SLVT without changing a wire. Its sign-off run `sign-5` gave SIGNOFF OPEN: 25 checks passed, setup among them at +5.1 ps, and every failure stands on a pending row: hold (-7.6 ps), one slew at SS (331.7 ps) and two clock pins' slew at TT (62.7 ps); the clock report fails 14 items. `sign-5` is the last sign-off run, and the table below gives its figures.
 
-A second closure round followed (commits ad03d3a to 47604bd, recorded in `runs/closure.rst` and `runs/eco.rst`): the clock wire estimate measured against sign-off's extraction, a shift reading that times every endpoint that sign-off times, RVT in every stage and in the Vt swap stage, smaller and split clock leaves, and a global-route repair in both modes. Each change was tried on `route-9`'s databases; none has yet been through a whole sign-off run. Its clean run, `route-10` (`make signoff RECORD=--record` on commit 47604bd from an empty build folder), failed at global route and left no routed database. There the hold repair took some 2 h 20 min on one thread, since each hold buffer reroutes globally and the trees had put a `core_clk` branch buffer west of `u_bank2_lo` with its nine leaves east of it (hold -63.4 ps at FF before repair, 1,104 hold buffers); after two rounds the stage read setup +5.0 ps and hold +10.0 ps on its estimate, and then an electrical repair new in that commit stopped it with `ORD-2018`, 2 h 58 min in. That repair is now taken out again and the stage's time-out raised to 5 h; the flow as it now stands has not been run through global route. Release 1.1 has not been made (below). Release 1.0 is described below.
+A second closure round followed (commits ad03d3a to 47604bd, recorded in `runs/closure.rst` and `runs/eco.rst`): the clock wire estimate measured against sign-off's extraction, a shift reading that times every endpoint that sign-off times, RVT in every stage and in the Vt swap stage, smaller and split clock leaves, and a global-route repair in both modes. Each change was tried on `route-9`'s databases; none has yet been through a whole sign-off run. Its clean run, `route-10` (`make signoff RECORD=--record` on commit 47604bd from an empty build folder), failed at global route and left no routed database. There the hold repair took some 2 h 20 min on one thread, since each hold buffer reroutes globally and the trees had put a `core_clk` branch buffer west of `u_bank2_lo` with its nine leaves east of it (hold -63.4 ps at FF before repair, 1,104 hold buffers); after two rounds the stage read setup +5.0 ps and hold +10.0 ps on its estimate, and then an electrical repair new in that commit stopped it with `ORD-2018`, 2 h 58 min in. That repair is now taken out again and the stage's time-out raised to 5 h. The stage's first hold round now times the clock network with its global-route delays held (annotated from SDF) and the data on the placement estimate, so that a hold buffer costs no global reroute: from `route-10`'s tree-repair database that stage (`hold-4`) ended in 50 min with setup +4.1 ps and hold +8.6 ps at FF on its estimate in both modes. The flow as it now stands has not been run past global route. Release 1.1 has not been made (below). Release 1.0 is described below.
 
 ## Targets and results
 
@@ -199,7 +199,7 @@ Open (each stands in `signoff/pending` with its figure; `runs/closure.rst` recor
 - Slew: one pin at SS over 320 ps (331.7 ps, `sign-5`), an inverter input 119 um from its driver; a repeated electrical repair after the global-route timing repairs stopped `route-10` (`ORD-2018`) and is not in the flow. Two clock pins at 62.7 ps at TT behind one leaf buffer of the crossbar group, already SLVT with 30 sinks; leaves are now of at most 24 sinks and a leaf over 36 ps at SS on the estimate is split, not yet routed.
 - Clock report (`route-8`): `core_clk` skew 80.2 ps at SS against 80; the pclk roots 17 to 27 ps late against the routed `core_clk` mean at SS; `u_bank2_hi`, `u_meta_b0` and `u_meta_b1` 18.8 to 28.0 ps from plan. The tree stage planned on an estimate that read the routed `core_clk` tree 20 ps slow; it now plans on a clock wire model within 5.2 ps of the extraction for every group (`rc-1`), not yet routed. The global-route estimate reads ten clock nets, most of them across an SRAM from their driver, 20 to 73 ps slower than the placement estimate (`runs/closure.rst`).
 - The second closure round (commits ad03d3a to 47604bd: a clock wire model measured against sign-off's extraction, a shift reading that times every endpoint that sign-off times, RVT in every stage and in the Vt swap stage, smaller and split clock leaves, and a global-route repair in both modes) has been tried stage by stage on `route-9`'s databases (`runs/closure.rst`, `runs/eco.rst`) and has not been through a whole sign-off run. Its clean run `route-10` failed at global route (above). The global-route estimate reads ten clock nets 20 to 73 ps slower than the placement estimate, most of them branch nets that cross an SRAM column, and the global-route hold repair is slow on this block; capping the tree's net length (`repair_clock_nets -max_wire_length 60`, trial `tree-2`) put `core_clk` at 312.3 to 408.9 ps at SS on the estimate, over the 350 ps insertion limit, and is not in the flow.
-- No clean `make signoff` of the closure round has run. `route-10` reached the end of global route 4 h 11 min after it started, so a whole `make signoff` at its pace takes over six hours, most of it in the global-route hold repair.
+- No clean `make signoff` of the closure round has run. `route-10` reached the end of global route 4 h 11 min after it started; with the held clock (`hold-4`, 50 min for the stage against 2 h 58 min) a whole run should take about four hours, which has not been measured.
 - The post-route buffer ECO (`flow/eco.tcl`) is not in `make`: its second route in a session of its own has not been tried.
 
 ## Release 1.1
