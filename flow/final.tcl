@@ -3,7 +3,7 @@
 source $::env(PROJECT_ROOT)/flow/settings.tcl
 source $::env(PROJECT_ROOT)/flow/common.tcl
 source $::env(PROJECT_ROOT)/flow/clocked.tcl
-read_db $results_dir/5_3_vt_swap.odb
+read_db $results_dir/5_4_eco.odb
 
 # Fill
 # Decaps first, then fillers for the gaps, each in the Vt of its row

@@ -124,7 +124,23 @@ $(RESULTS)/5_1_global_route.odb: private STAGE_TIMEOUT := 5h
 # Post-route Vt swap on the routed database: cells of the same drawing in the
 # other Vt, so that no wire changes (runs/eco.rst)
 $(eval $(call stage_rule,5_3_vt_swap,$(RESULTS)/5_2_detail_route.odb $(CLOCKED) $(FLOW_DIR)/eco_common.tcl,eco_vt))
-$(eval $(call stage_rule,final,$(RESULTS)/5_3_vt_swap.odb $(CLOCKED),final))
+
+# Post-route buffer ECO on what the Vt swap leaves: repair, a route of the
+# touched nets with every other routed net held, and in a session of its own
+# a second route of the held nets that a new router marker names, then the
+# route's checks. With no check failing on its extraction, the stage repairs
+# nothing and 5_4_eco.odb is a copy of its input (runs/eco.rst).
+ECO_FILES := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_wires.tcl $(FLOW_DIR)/eco_common.tcl
+$(FLOW_BUILD)/sums/5_4_eco.sum: $(RESULTS)/5_3_vt_swap.odb $(CLOCKED) $(ECO_FILES) $(STAGE_COMMON) FORCE
+	$(call write_sum,5_4_eco)
+
+$(RESULTS)/5_4_eco.odb: private STAGE_TIMEOUT := 3h
+$(RESULTS)/5_4_eco.odb: $(FLOW_BUILD)/sums/5_4_eco.sum
+	@mkdir -p $(RESULTS)
+	$(call run_stage,5_4_eco,$(FLOW_DIR)/eco.tcl)
+	$(call run_stage,5_4_eco_route,$(FLOW_DIR)/eco_route.tcl)
+
+$(eval $(call stage_rule,final,$(RESULTS)/5_4_eco.odb $(CLOCKED),final))
 
 # GDS
 # The merge and the technology file generator are the platform's own, run
@@ -168,7 +184,7 @@ place: $(RESULTS)/3_5_detail_place.odb
 cts: $(RESULTS)/4_4_cts_repair.odb
 groute: $(RESULTS)/5_1_global_route.odb $(FLOW_BUILD)/reports/5_1_congestion_m6.png
 route: $(RESULTS)/5_2_detail_route.odb
-eco: $(RESULTS)/5_3_vt_swap.odb
+eco: $(RESULTS)/5_4_eco.odb
 gds: $(RESULTS)/final.gds $(FLOW_BUILD)/reports/layout.png
 
 $(RESULTS)/final.v $(RESULTS)/final.def: $(RESULTS)/final.odb ;

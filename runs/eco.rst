@@ -1,69 +1,76 @@
-Post-route ECO stage
-====================
+Post-route ECO stages
+=====================
 
-The ECO stage (``flow/eco.tcl``) sits between detailed route and the final
-stage. It reads the routed database, extracts it, repairs slews, setup and
-hold on the extracted parasitics, legalizes only the cells that the repair
-added or changed, and reroutes only the nets that those cells touch. For
-that route every other routed net is held: it is made special for the
-route and carries a copy of its wire as special wiring, which the router
-keeps as fixed shapes, and it gets its own wire back afterwards. The
-figures below come from ``eco-3``, ``eco-4`` and ``eco-5`` on a copy of
-``route-5`` in ``build/eco_dev``, on four threads. The repair and the route
-work, but the route leaves 14 shorts between new nets and held nets, and
-the second route meant to clear them stopped with ``DRT-0218`` in
-``eco-4``. The stage as it now stands has no second route, fails its
-marker check, and has not yet written ``5_3_eco.odb`` (section "Second
-route").
+The buffer ECO stage (``5_4_eco``) follows the Vt swap stage and feeds the
+final stage. It runs as two OpenROAD sessions, ``flow/eco.tcl`` and
+``flow/eco_route.tcl``, which share ``flow/eco_wires.tcl``. The first
+reads ``5_3_vt_swap.odb`` and extracts it. If no check fails there (setup
+at SS, hold at FF and SS in both modes, slews and loads at both corners),
+it repairs nothing and the second session copies the database to
+``5_4_eco.odb`` unchanged. Otherwise it repairs slews, setup and hold on the
+extracted parasitics, legalizes only the cells that the repair added or
+changed, and routes only the nets that those cells touch. For that route
+every other routed net is held: it is made special for the route and
+carries a copy of its wire as special wiring, which the router keeps as
+fixed shapes, and it gets its own wire back afterwards. The first session
+writes ``5_4_eco_routed.odb`` and the lists that the second needs.
+
+The second session starts from those files in a router of its own. Where
+the first route left router markers that the input did not have, it frees
+every held net that such a marker names, destroys the wires of those nets
+and of the touched nets, keeps their guides, holds every other routed net
+as before and routes again. It then checks the route, writes
+``5_4_eco.odb``, extracts it and times it. The second route used to run in
+the first session, where it stopped with ``DRT-0218`` (``eco-4``, section
+"Second route"). Sections "eco-3 to eco-5 on route-5" and "Second route"
+give the figures of the single-session stage under its old name
+(``5_3_eco``), which the final stage did not read.
 
 =========  ============================================  ==============================
 Direction  File                                          Note
 =========  ============================================  ==============================
-in         ``$(RESULTS)/5_2_detail_route.odb``           the routed database
-out        ``$(RESULTS)/5_3_eco.odb``                    input of the final stage
-out        ``$(RESULTS)/5_3_eco.spef``                   extraction after the reroute
-work       ``$(RESULTS)/5_3_eco_before.spef``            extraction before the repair
-work       ``$(RESULTS)/5_3_eco_routed.odb``             the database after the reroute
-work       ``$(RESULTS)/5_3_eco_routed.tcl``             held and touched nets, input markers
-report     ``reports/5_3_eco_steps.rpt``                 figures after each step
-report     ``reports/5_3_eco.rpt``                       timing report after the reroute
-report     ``reports/5_3_route_drc.rpt``                 router markers after the reroute
-report     ``reports/5_3_antennas.rpt``                  antenna check after the reroute
-report     ``reports/5_3_congestion.rpt``                incremental global route
-log        ``logs/5_3_maze.log``                         router maze log
+in         ``$(RESULTS)/5_3_vt_swap.odb``                the Vt swap stage's database
+out        ``$(RESULTS)/5_4_eco.odb``                    input of the final stage
+out        ``$(RESULTS)/5_4_eco.spef``                   extraction after the reroute
+work       ``$(RESULTS)/5_4_eco_before.spef``            extraction before the repair
+work       ``$(RESULTS)/5_4_eco_routed.odb``             the database after the first route
+work       ``$(RESULTS)/5_4_eco_routed.tcl``             held and touched nets, input markers
+report     ``reports/5_4_eco_steps.rpt``                 figures after each step, both sessions
+report     ``reports/5_4_eco.rpt``                       timing report after the reroute
+report     ``reports/5_4_route1_drc.rpt``                router markers after the first route
+report     ``reports/5_4_route2_drc.rpt``                router markers after the second route
+report     ``reports/5_4_antennas.rpt``                  antenna check after the reroute
+report     ``reports/5_4_congestion.rpt``                incremental global route
+log        ``logs/5_4_route1_maze.log``, ``route2``      router maze logs
 =========  ============================================  ==============================
 
-The stage fails when the reroute leaves a router marker that the routed
-database did not have, when a held net comes back with a different wire,
-when a touched net is left without wires, when more than 3% of the signal
-nets would be rerouted, when a touched net has no guides, and when the
-legalized placement fails any check but padding. A failed reroute is
-written to ``5_3_eco_failed.odb`` with its extraction
-(``5_3_eco_failed.spef``) and its timing figures, for inspection.
+The stage fails when the route leaves a router marker that its input did
+not have, when a held net comes back with a different wire, when a touched
+net is left without wires, when more than 3% of the signal nets would be
+rerouted, when a net to route has no guides, and when the legalized
+placement fails any check but padding. A failed route is written to
+``5_4_eco_failed.odb`` with its extraction (``5_4_eco_failed.spef``) and its
+timing figures, for inspection.
 
-The route checks can be run again without the hour of repair and route.
-The stage writes ``5_3_eco_routed.odb`` just before them, with the lists
-that they need in ``5_3_eco_routed.tcl`` (a generated file, written by the
-stage). With ``ECO_FROM_ROUTE`` set, the stage reads those two files and
-goes straight to the checks. ``ECO_PATCH`` names bad inputs from
-``tests/cases``, which the stage sources after the route and before its
-checks. A patched database is not timed, so the stage stops once it has
-printed its checks. Each case must make its own check fail:
+The checks can be run again without the repair and the first route, since
+the second session starts from the saved files. ``ECO_PATCH`` names bad
+inputs from ``tests/cases``, which the second session lays over the first
+route, without a second route, before its checks. A patched database is
+not timed, so the session stops once it has printed its checks. Each case
+must make its own check fail with its ``FAIL`` line:
 
-==============================  =================================================
-Case                            Check that must fail
-==============================  =================================================
-``eco_marker_moved.tcl``        new router marker (one input marker, 1 nm over)
-``eco_held_rewritten.tcl``      held net rewritten (its wire removed)
-``eco_touched_unrouted.tcl``    touched net without wires
-==============================  =================================================
+==============================  ================  ================================================
+Case                            FAIL line         Bad input
+==============================  ================  ================================================
+``eco_marker_moved.tcl``        ``eco_markers``   one input marker, 1 nm over, in the route's report
+``eco_held_rewritten.tcl``      ``eco_held``      a held net's wire removed
+``eco_touched_unrouted.tcl``    ``eco_touched``   a touched net's wire removed
+==============================  ================  ================================================
 
-A case is run in a build folder of its own, which holds links to the two
-saved files and a copy of ``reports/5_3_route_drc.rpt``, since the marker
-case appends to that report. The environment is the one that
-``flow/flow.mk`` gives a stage (``STAGE_ENV``), with ``FLOW_BUILD`` set to
-the case folder, ``ECO_FROM_ROUTE=1`` and, for example,
-``ECO_PATCH=$PWD/tests/cases/eco_marker_moved.tcl``.
+``make case-eco-route`` runs each case in a folder of its own under
+``build/checks/cases``, with a link to ``5_4_eco_routed.odb`` and copies of
+its lists and of ``reports/5_4_route1_drc.rpt``, since the marker case
+appends to that report. It needs a run of the stage that repaired.
 
 How OpenROAD 26Q2 reroutes a routed block
 ------------------------------------------
@@ -461,6 +468,55 @@ What failed or went unchecked
   a reference pin is deleted, and that was not ruled out.
 - Nothing was run on twelve threads, and no sign-off run has seen an
   ECO'd database.
+
+Two sessions (``eco-6``)
+------------------------
+
+``eco-6`` ran the stage in its two sessions as committed with this record,
+on three threads in a build folder of its own, from ``route-11``'s
+``5_2_detail_route.odb`` (``ECO_DB``), which is the routed database before
+the Vt swap stage and so still had misses. Figures from
+``reports/5_4_eco_steps.rpt`` (own extraction, ps):
+
+=========================  =========  ========  ========  ========  ===========
+Step                       Setup SS   Hold FF   Hold SS   Shift FF  Slews SS
+=========================  =========  ========  ========  ========  ===========
+before                     -5.52      -3.45     +7.83     -2.40     3 over
+after ``repair_design``    -5.52      -3.45     +7.83               3 over
+setup, sizing and buffers  +5.10      -3.45     +7.83               3 over
+func hold                  +5.10      +8.02     +17.33              3 over
+shift hold                                                +8.02     3 over
+after repair, stale wires  -4.17      +7.43     +17.33              3 over
+sizing again               +11.39     +7.43     +17.33              3 over
+after the reroute          -21.82     +7.09     +17.37    +7.39     3 over
+=========================  =========  ========  ========  ========  ===========
+
+The repair changed 172 cells and reconnected 174, so 353 of 105,017 signal
+nets (0.34%) were routed again with 104,829 held as 2,196,782 special boxes
+(65 s). The first session took 47 min (2,818 s, peak 15.6 GB), its route
+19.6 min. That route left 8 markers that the input did not have, all M2
+shorts between a touched net and a held one. The second session read the
+eight held nets from the markers' sources (``net13502``,
+``u_allocator/net11131``, ``u_bank_arbiter/_0135_``, ``u_fifo0/_0065_``,
+``u_fifo0/_2173_``, ``u_fifo2/_5489_``, the FIFO clock leaf
+``clknet_leaf_4_u_fifo0/g_entry[0].entry_clock`` and ``net20164``), freed
+them, held the other 104,821 and routed 361 nets in 17.6 min: no
+``DRT-0218``, no ``DRT-0215``, 0 new markers, no held wire rewritten and no
+touched net unrouted. The session took 31 min with the extraction and the
+timing of both modes.
+
+So the stage now routes clean, and its hold repair holds after the reroute
+(+7.09 ps at FF in func, +7.39 ps in shift). Its setup does not: the
+reroute took setup from +11.39 ps on the stale wires to -21.82 ps on 3
+endpoints (TNS -49.69 ps), and the three slews over the limit at SS that
+``repair_design`` left are still there. The Vt swap stage, which runs
+first in the flow, clears those three slews by swapping their drivers one
+Vt faster; ``repair_design`` in this stage did not change them, and why
+was not found. ``make case-eco-route`` was not run on this route.
+
+In ``route-11`` the Vt swap stage left no check failing on its extraction
+(setup +3.42 ps, hold +1.70 ps at FF, slews none), so the stage there
+repairs nothing and passes the database through.
 
 Vt swap stage
 -------------

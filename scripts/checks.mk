@@ -9,7 +9,7 @@ LAYOUT_CHECK := openroad -python -no_init -no_splash -threads 2
 OWN_CHECKS := check-reset-x check-utilization check-hold-area check-vt-mix check-pin-order
 OWN_CASES := $(subst check-,case-,$(OWN_CHECKS))
 
-.PHONY: own-checks own-checks-cases pin-order $(OWN_CHECKS) $(OWN_CASES) case-eco-vt case-shift-reading
+.PHONY: own-checks own-checks-cases pin-order $(OWN_CHECKS) $(OWN_CASES) case-eco-vt case-shift-reading case-eco-route
 
 check-reset-x:
 	$(PYTHON_EXE) scripts/check_reset_x.py --out $(CHECKS_BUILD)/reset_x
@@ -96,3 +96,26 @@ case-shift-reading:
 	$(call own_case,shift_gates_held,env PROJECT_ROOT=$(CURDIR) FLOW_BUILD=$(SHIFT_CASE_BUILD) NUM_CORES=2 \
 		SHIFT_DB=$(abspath $(CHECK_DB)) SHIFT_CASE=tests/cases/shift_gates_held.tcl \
 		openroad -no_init -no_splash -exit -threads 2 tests/cases/read_shift.tcl,shift_endpoints)
+
+# The second session of the post-route buffer ECO on its bad inputs, each
+# laid over the first route of the stage's last run: a marker moved by one
+# unit, a held net's wire removed and a touched net's wire removed. Each
+# case runs in a folder of its own with copies of the first route's lists
+# and marker report. ECO_ROUTED names the folder of 5_4_eco_routed.odb.
+ECO_ROUTED ?= $(FLOW_BUILD)/results
+ECO_CASES := eco_marker_moved eco_held_rewritten eco_touched_unrouted
+case-eco-route:
+	@test -f $(ECO_ROUTED)/5_4_eco_routed.odb || { echo "case-eco-route: no $(ECO_ROUTED)/5_4_eco_routed.odb, the ECO stage repaired nothing in its last run"; exit 1; }
+	@for case in $(ECO_CASES); do \
+		name=$$case; dir=$(abspath $(OWN_CASES_BUILD))/$$name; \
+		rm -rf $$dir; mkdir -p $$dir/results $$dir/reports $$dir/logs; \
+		ln -s $(abspath $(ECO_ROUTED))/5_4_eco_routed.odb $$dir/results/; \
+		cp $(ECO_ROUTED)/5_4_eco_routed.tcl $$dir/results/; \
+		cp $(ECO_ROUTED)/../reports/5_4_route1_drc.rpt $$dir/reports/; \
+	done
+	$(call own_case,eco_marker_moved,env PROJECT_ROOT=$(CURDIR) FLOW_BUILD=$(abspath $(OWN_CASES_BUILD))/eco_marker_moved NUM_CORES=2 \
+		ECO_PATCH=tests/cases/eco_marker_moved.tcl openroad -no_init -no_splash -exit -threads 2 flow/eco_route.tcl,eco_markers)
+	$(call own_case,eco_held_rewritten,env PROJECT_ROOT=$(CURDIR) FLOW_BUILD=$(abspath $(OWN_CASES_BUILD))/eco_held_rewritten NUM_CORES=2 \
+		ECO_PATCH=tests/cases/eco_held_rewritten.tcl openroad -no_init -no_splash -exit -threads 2 flow/eco_route.tcl,eco_held)
+	$(call own_case,eco_touched_unrouted,env PROJECT_ROOT=$(CURDIR) FLOW_BUILD=$(abspath $(OWN_CASES_BUILD))/eco_touched_unrouted NUM_CORES=2 \
+		ECO_PATCH=tests/cases/eco_touched_unrouted.tcl openroad -no_init -no_splash -exit -threads 2 flow/eco_route.tcl,eco_touched)

@@ -1,0 +1,198 @@
+# Post-route buffer ECO, second session: the route checked and, where the
+# first route left new router markers, a second route of the nets that
+# they name, in a router of its own
+#
+# The first session (flow/eco.tcl) wrote 5_4_eco_routed.tcl, and
+# 5_4_eco_routed.odb when it repaired. With nothing repaired, the input
+# database is copied to 5_4_eco.odb as it is. Otherwise every held net that
+# a new marker names is freed: the touched nets and those nets lose their
+# wires, keep their guides and are routed again, while every other routed
+# net is held as in the first route. The checks then hold the route against
+# the markers of the ECO's input: no new marker, no held net rewritten and
+# no touched net left without wires.
+
+source $::env(PROJECT_ROOT)/flow/settings.tcl
+source $::env(PROJECT_ROOT)/flow/common.tcl
+source $::env(PROJECT_ROOT)/flow/clocked.tcl
+
+set report_file $build_dir/reports/5_4_eco_steps.rpt
+source $::env(PROJECT_ROOT)/flow/eco_common.tcl
+source $::env(PROJECT_ROOT)/flow/eco_wires.tcl
+
+set routed_lists $results_dir/5_4_eco_routed.tcl
+if {![file exists $routed_lists]} {
+    error "eco: $routed_lists is missing, the first session did not end"
+}
+source $routed_lists
+if {!$eco_repair} {
+    file copy -force $eco_input $results_dir/5_4_eco.odb
+    eco_note "ECO: nothing was repaired, 5_4_eco.odb is a copy of [file tail $eco_input]"
+    exit 0
+}
+
+set eco_route_rounds 5
+read_db $results_dir/5_4_eco_routed.odb
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# Nets of the first route
+set touched_set [dict create]
+foreach name $touched_names {
+    dict set touched_set $name 1
+}
+set held {}
+set touched {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $held_lengths $name]} {
+        lappend held $net
+    } elseif {[dict exists $touched_set $name]} {
+        lappend touched $net
+    }
+}
+set route_report $build_dir/reports/5_4_route1_drc.rpt
+set markers_route [marker_keys_from_report $route_report]
+eco_note "ECO second session from 5_4_eco_routed.odb: [llength $held] held nets, [llength $touched] touched nets, [dict size $markers_route] markers after the first route"
+
+proc new_marker_list {markers} {
+    global markers_before
+    set new {}
+    dict for {key sources} $markers {
+        if {![dict exists $markers_before $key]} {
+            lappend new [list {*}$key $sources]
+        }
+    }
+    return $new
+}
+
+# A held net whose wire changed or vanished counts as rewritten, against
+# its length when it was held
+proc rewritten_nets {nets lengths} {
+    set rewritten {}
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$wire length] != [dict get $lengths [$net getName]]} {
+            lappend rewritten [$net getName]
+        }
+    }
+    return $rewritten
+}
+
+# Held nets of the first route that it rewrote
+set rewritten [rewritten_nets $held $held_lengths]
+
+# Second route
+# Bad inputs from tests/cases (ECO_PATCH) are laid over the first route, and
+# the checks then judge that route as it stands.
+set new_markers [new_marker_list $markers_route]
+set freed {}
+if {[llength $new_markers] && ![info exists ::env(ECO_PATCH)]} {
+    set freed_names [dict create]
+    set unnamed 0
+    foreach marker $new_markers {
+        set names [marker_net_names [lindex $marker 6]]
+        if {[llength $names] == 0} {
+            incr unnamed
+        }
+        foreach name $names {
+            if {[dict exists $held_lengths $name]} {
+                dict set freed_names $name 1
+            }
+        }
+    }
+    set still_held {}
+    foreach net $held {
+        if {[dict exists $freed_names [$net getName]]} {
+            lappend freed $net
+        } else {
+            lappend still_held $net
+        }
+    }
+    eco_note [format "ECO route 2: %d new markers after the first route (%d naming no net), %d held nets freed: %s" \
+        [llength $new_markers] $unnamed [llength $freed] [lrange [lmap net $freed {$net getName}] 0 19]]
+
+    # The touched and freed nets lose their wires and keep their guides
+    set to_route [concat $touched $freed]
+    check_guides $to_route "touched or freed"
+    foreach net $to_route {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set still_lengths [hold_nets $still_held]
+    set route_report $build_dir/reports/5_4_route2_drc.rpt
+    set minutes [route_free_nets $route_report $build_dir/logs/5_4_route2_maze.log $eco_route_rounds]
+    eco_note [format "ECO route 2: %d nets in %.1f min" [llength $to_route] $minutes]
+    set route_minutes [expr {$route_minutes + $minutes}]
+    release_nets $still_held
+    lappend rewritten {*}[rewritten_nets $still_held $still_lengths]
+    set held $still_held
+    set touched $to_route
+}
+
+# Bad inputs from tests/cases (ECO_PATCH), laid over the routed database
+if {[info exists ::env(ECO_PATCH)]} {
+    foreach patch $::env(ECO_PATCH) {
+        source $patch
+    }
+    set rewritten [lsort -unique [concat $rewritten [rewritten_nets $held $held_lengths]]]
+}
+
+# Checks of the route
+set unrouted {}
+foreach net $touched {
+    if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+set markers_after [marker_keys_from_report $route_report]
+set new_markers [new_marker_list $markers_after]
+eco_note [format "ECO route: %d nets routed in %.1f min; %d markers before, %d after, %d new; %d held wires rewritten, %d touched nets unrouted" \
+    [llength $touched] $route_minutes [dict size $markers_before] [dict size $markers_after] \
+    [llength $new_markers] [llength $rewritten] [llength $unrouted]]
+foreach marker [lrange $new_markers 0 19] {
+    eco_note "ECO new marker: $marker"
+}
+
+check_antennas -report_file $build_dir/reports/5_4_antennas.rpt
+
+set failures {}
+if {[llength $new_markers]} {
+    lappend failures eco_markers "the reroute left [llength $new_markers] new router markers"
+}
+if {[llength $rewritten]} {
+    lappend failures eco_held "[llength $rewritten] held nets were rewritten: [lrange $rewritten 0 9]"
+}
+if {[llength $unrouted]} {
+    lappend failures eco_touched "[llength $unrouted] touched nets have no wires: [lrange $unrouted 0 9]"
+}
+if {[llength $failures]} {
+    foreach {check failure} $failures {
+        eco_note "FAIL $check: $failure"
+    }
+    # A patched database is not worth timing
+    if {[info exists ::env(ECO_PATCH)]} {
+        error "eco: [join [dict values $failures] {; }]"
+    }
+    write_db $results_dir/5_4_eco_failed.odb
+    set spef_file $results_dir/5_4_eco_failed.spef
+} else {
+    write_db $results_dir/5_4_eco.odb
+    set spef_file $results_dir/5_4_eco.spef
+}
+
+# Extracted timing after the reroute, of a failed route too
+set ::clock_tree_built 1
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef_file
+read_mode func
+check_fast_corner
+report_figures "func after reroute"
+write_clocked_report 5_4_eco
+read_mode shift
+report_shift_figures "shift after reroute"
+
+if {[llength $failures]} {
+    error "eco: [join [dict values $failures] {; }]"
+}
