@@ -43,6 +43,9 @@ gr-2      (y)      6      global route        -311.0    -39.2     -63.4         
 route-10  (z)      6      global route        +5.0      0         +10.0  0                     90,591   348.9 x 192.2
 tree-2    (z)      6      tree                                                                 90,591   348.9 x 192.2
 hold-4    (z)      6      global route        +4.1      0         +8.6   0                     90,591   348.9 x 192.2
+route-11  (aa)     6      Vt swap, final      +3.4      0         +1.7   0         0           90,591   348.9 x 192.2  16,841
+sign-6    (aa)     6      sign-off            +3.4      0         +3.0   0         0           90,591   348.9 x 192.2  16,841
+eco-6     (aa)     6      buffer ECO          -21.8     -0.05     +7.1             0           90,591   348.9 x 192.2
 ========  =======  =====  ==================  ========  ========  =====  ========  ==========  =======  =============  ==========
 
 (a) The RTL of commit 183cd02 with ``FIFO_DEPTH`` 8, before the flow
@@ -181,6 +184,17 @@ stopped after the tree stage (``closure.rst``). ``hold-4``: the
 global-route stage with the clock's global-route delays held for its first
 hold round, from ``route-10``'s tree-repair database; WNS and hold are its
 final figures on the global-route estimate (``closure.rst``).
+
+(aa) ``make signoff RECORD=--record`` on commit 082f902, continuing in
+``route-10``'s build folder: make found the content stamps of synthesis to
+tree repair (``route-10``) and global route (``hold-4``) unchanged and took
+those stages over; detailed route, the Vt swap stage, the final stage, GDS,
+sign-off (``sign-6``) and the own scripts ran in ``route-11``. WNS and hold
+of ``route-11`` are the Vt swap stage's figures on its own extraction;
+``sign-6``'s are sign-off's. ``eco-6``: the buffer ECO stage in its two
+sessions (``runs/eco.rst``), on three threads, from ``route-11``'s detailed
+route before the Vt swap; WNS and hold are its figures after the reroute
+on its own extraction (``closure.rst``).
 
 The area column is the standard-cell area that the hold-buffer check
 counts, given from ``route-8`` on.

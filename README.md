@@ -4,6 +4,8 @@ Baikal-RPB is the zero-copy transmit buffer and replay engine of one PCIe switch
 
 ![Routed layout of run route-8, drawn from its final DEF by flow/layout_image.py: the six bank SRAMs in three mirrored columns, the metadata and ring columns, the standard-cell density in grey, M6 signal wires in blue and long M4 and M5 signal wires in orange](doc/images/layout_routed.png)
 
+**Status at commit of this README (third closure round).** The block is not signed off. The last sign-off run is `sign-6`, on run `route-11`: `make signoff RECORD=--record` on commit 082f902 on 12 threads, which continued in the build folder of `route-10` and `hold-4` and took over synthesis to global route from them, since make found every input of those stages unchanged; detailed route (2 h 24 min), the Vt swap stage, the final stage, GDS, `signoff` and the own scripts ran in `route-11`. `sign-6` gave SIGNOFF FAIL with 25 checks passed: setup +3.4 ps at SS and hold +3.0 ps at FF in both modes, the worst slew 311.8 ps at SS, routing, DRC, LVS and IR drop all pass; slack and electrical failed only on their pending rows, which had nothing left under them and are now removed. Open is the clocks check (core_clk port skew 59.9 ps at SS on 2 of 614 port registers, limit 47.05; clock slew 71.9 ps at TT on 2 pins, limit 60), and the own clock report (core_clk skew 94.6 ps, insertion 354.4 ps, four SRAM clock pins off plan). Each of these lies under a clock-tree net that crosses an SRAM column (`runs/closure.rst`, section "Third round"); the tree change and its run are still to come, and no clean run of this round from an empty build folder exists yet. The post-route buffer ECO now runs in make as stage `5_4_eco` after the Vt swap stage, with a second route in a session of its own; its trial `eco-6` routed clean, and on `route-11` it would repair nothing. The figures in the table below are `sign-6`'s where the run column names it.
+
 The block is not signed off. The latest sign-off run from an empty build folder, `sign-4`, is on run `route-8`: `make signoff RECORD=--record` on commit c0c63ea from an empty build folder, 3 h 2 min on this machine. It gave SIGNOFF FAIL with 24 checks passed, routing, DRC, LVS and IR drop among them; setup (-24.7 ps), hold (-7.6 ps), two slews at SS and two clock pins' slew at TT stayed open. A first run of the same commit, whose other results were lost with the machine that held it, recorded the same sign-off figures. Run `route-9` (`make signoff RECORD=--record` on commit 952342e, continuing from `route-8`'s stages) adds the post-route Vt swap stage (`flow/eco_vt.tcl`), which swaps ten cells between LVT and SLVT without changing a wire. Its sign-off run `sign-5` gave SIGNOFF OPEN: 25 checks passed, setup among them at +5.1 ps, and every failure stands on a pending row: hold (-7.6 ps), one slew at SS (331.7 ps) and two clock pins' slew at TT (62.7 ps); the clock report fails 14 items. `sign-5` is the last sign-off run, and the table below gives its figures.
 
 A second closure round followed (commits ad03d3a to 47604bd, recorded in `runs/closure.rst` and `runs/eco.rst`): the clock wire estimate measured against sign-off's extraction, a shift reading that times every endpoint that sign-off times, RVT in every stage and in the Vt swap stage, smaller and split clock leaves, and a global-route repair in both modes. Each change was tried on `route-9`'s databases; none has yet been through a whole sign-off run. Its clean run, `route-10` (`make signoff RECORD=--record` on commit 47604bd from an empty build folder), failed at global route and left no routed database. There the hold repair took some 2 h 20 min on one thread, since each hold buffer reroutes globally and the trees had put a `core_clk` branch buffer west of `u_bank2_lo` with its nine leaves east of it (hold -63.4 ps at FF before repair, 1,104 hold buffers); after two rounds the stage read setup +5.0 ps and hold +10.0 ps on its estimate, and then an electrical repair new in that commit stopped it with `ORD-2018`, 2 h 58 min in. That repair is now taken out again and the stage's time-out raised to 5 h. The stage's first hold round now times the clock network with its global-route delays held (annotated from SDF) and the data on the placement estimate, so that a hold buffer costs no global reroute: from `route-10`'s tree-repair database that stage (`hold-4`) ended in 50 min with setup +4.1 ps and hold +8.6 ps at FF on its estimate in both modes. The flow as it now stands has not been run past global route. Release 1.1 has not been made (below). Release 1.0 is described below.
@@ -28,21 +30,21 @@ Each figure names its run; `runs/runs.rst` gives each run's commit and `runs/` i
 | global-route overflow | none | 0 | `route-8` |
 | setup and hold at global route after repair (SS, FF) | 0 | +3.4 ps, hold +3.3 ps, 726 hold buffers, after -289.2 ps on 313 endpoints before repair | `route-8` |
 | detailed-route markers | none | 0 after 8 rounds (39,683 after the first) | `route-8` |
-| setup, signoff, func (SS) | 0 | +5.1 ps after the Vt swap stage (`sign-4`, before it: -24.7 ps on 11 endpoints) | `sign-5` |
-| hold, signoff, func (FF) | 0 | -7.6 ps on 17 endpoints | `sign-5` |
-| hold, signoff, shift (SS, FF) | 0 | -7.4 ps at SS on 2, -7.6 ps at FF on 18 (`route-5`: -77.2 ps on 772 outputs) | `sign-5` |
+| setup, signoff, func (SS) | 0 | +3.4 ps (`sign-5`: +5.1 ps) | `sign-6` |
+| hold, signoff, func (FF) | 0 | +3.0 ps (`sign-5`: -7.6 ps on 17) | `sign-6` |
+| hold, signoff, shift (SS, FF) | 0 | +17.4 ps at SS, +3.0 ps at FF (`sign-5`: -7.4 and -7.6 ps) | `sign-6` |
 | routing, signoff | no marker | pass, no marker | `sign-4` |
 | DRC, signoff | none | pass, no judged marker | `sign-4` |
 | LVS, signoff | no short or open | pass | `sign-4` |
 | IR drop, static, signoff | at most 3% | 1.30% VDD (9.07 mV), 1.21% VSS (8.44 mV) | `sign-4` |
 | power, signoff (TT, workload) | none set | 163.3 mW | `sign-4` |
-| core_clk port skew, signoff | at most 47.05 ps | 22.5 ps at SS | `sign-4` |
-| slew, signoff (SS) | at most 320 ps; clock pins 60 ps at TT | 1 pin over, 331.7 ps (`sign-4`: 2, worst 348.8 ps); clock pins 62.7 ps at TT on 2 | `sign-5` |
-| insertion delay, core_clk (own clock report) | at most 350 ps | 330.2 ps at SS (`route-5`: 355.9 ps) | `route-8` final |
-| skew within a domain (own clock report) | at most 80 ps | core_clk 80.2 ps at SS, ports at most 21.1 ps | `route-8` final |
-| hold-buffer area (own check) | at most 10% of standard-cell area, hold clean at SS and FF in both modes | 2.44% (5,536 buffers, 403.6 of 16,521 um2); hold not clean | `route-8` final |
-| Vt mix (own check) | at most 25% SLVT | 15.3% | `route-8` final |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: hold (slack), clock slew (clocks) and one slew (electrical) open, each on its pending row | `sign-5` |
+| core_clk port skew, signoff | at most 47.05 ps | 59.9 ps at SS, 65.8 ps at TT, 71.8 ps at FF, 2 of 614 port registers over (`sign-4`: 22.5 ps at SS) | `sign-6` |
+| slew, signoff (SS) | at most 320 ps; clock pins 60 ps at TT | 311.8 ps, none over; clock pins 71.9 ps at TT on 2 | `sign-6` |
+| insertion delay, core_clk (own clock report) | at most 350 ps | 354.4 ps at SS | `route-11` final |
+| skew within a domain (own clock report) | at most 80 ps | core_clk 94.6 ps at SS | `route-11` final |
+| hold-buffer area (own check) | at most 10% of standard-cell area, hold clean at SS and FF in both modes | 3.76% (8,694 buffers, 633.8 of 16,841 um2); hold clean at sign-off | `route-11` final, `sign-6` |
+| Vt mix (own check) | at most 25% SLVT | SLVT 15.3%, LVT 84.7%, RVT 39 cells | `route-11` final |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack and electrical failed only on their stale pending rows (now removed), clocks open | `sign-6` |
 
 ## Skew schedule
 
