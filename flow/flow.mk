@@ -105,11 +105,15 @@ $(eval $(call stage_rule,3_5_detail_place,$(RESULTS)/3_4_repair.odb,detail_place
 
 # Clock trees and routing
 CLOCKED := $(FLOW_DIR)/clocked.tcl
+# Stages that source eco_common.tcl read the shift-mode constraints through
+# read_mode shift and repair and check shift-mode hold against them, so the
+# file is in their stamps.
+MODE_READ := $(FLOW_DIR)/eco_common.tcl constraints/shift.sdc
 $(eval $(call stage_rule,4_1_cts,$(RESULTS)/3_5_detail_place.odb,cts))
 $(eval $(call stage_rule,4_2_sram_clocks,$(RESULTS)/4_1_cts.odb $(FLOW_DIR)/skew_schedule.tcl,sram_clocks))
 $(eval $(call stage_rule,4_3_scan_reorder,$(RESULTS)/4_2_sram_clocks.odb $(FLOW_BUILD)/reports/scan_chains.txt,scan_reorder))
-$(eval $(call stage_rule,4_4_cts_repair,$(RESULTS)/4_3_scan_reorder.odb $(CLOCKED) $(FLOW_DIR)/eco_common.tcl,cts_repair))
-$(eval $(call stage_rule,5_1_global_route,$(RESULTS)/4_4_cts_repair.odb $(CLOCKED) $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_sdf.py,global_route))
+$(eval $(call stage_rule,4_4_cts_repair,$(RESULTS)/4_3_scan_reorder.odb $(CLOCKED) $(MODE_READ),cts_repair))
+$(eval $(call stage_rule,5_1_global_route,$(RESULTS)/4_4_cts_repair.odb $(CLOCKED) $(MODE_READ) $(FLOW_DIR)/clock_sdf.py,global_route))
 $(eval $(call stage_rule,5_2_detail_route,$(RESULTS)/5_1_global_route.odb,detail_route))
 
 
@@ -123,14 +127,14 @@ $(RESULTS)/5_1_global_route.odb: private STAGE_TIMEOUT := 5h
 
 # Post-route Vt swap on the routed database: cells of the same drawing in the
 # other Vt, so that no wire changes (runs/eco.rst)
-$(eval $(call stage_rule,5_3_vt_swap,$(RESULTS)/5_2_detail_route.odb $(CLOCKED) $(FLOW_DIR)/eco_common.tcl,eco_vt))
+$(eval $(call stage_rule,5_3_vt_swap,$(RESULTS)/5_2_detail_route.odb $(CLOCKED) $(MODE_READ),eco_vt))
 
 # Post-route buffer ECO on what the Vt swap leaves: repair, a route of the
 # touched nets with every other routed net held, and in a session of its own
 # a second route of the held nets that a new router marker names, then the
 # route's checks. With no check failing on its extraction, the stage repairs
 # nothing and 5_4_eco.odb is a copy of its input (runs/eco.rst).
-ECO_FILES := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_wires.tcl $(FLOW_DIR)/eco_common.tcl
+ECO_FILES := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_wires.tcl $(MODE_READ)
 $(FLOW_BUILD)/sums/5_4_eco.sum: $(RESULTS)/5_3_vt_swap.odb $(CLOCKED) $(ECO_FILES) $(STAGE_COMMON) FORCE
 	$(call write_sum,5_4_eco)
 

@@ -459,7 +459,7 @@ module port_sequencer
         replaying <= 1'b0;
       end
 
-      timer_running <= !all_acked && (timer_running || ack_progress || (issue2 && eop2));
+      timer_running <= !all_acked && !timer_fire && (timer_running || ack_progress || (issue2 && eop2));
 
       replay_num <= replay_base + 2'(counted);
     end
@@ -481,7 +481,7 @@ module port_sequencer
       replay_seq <= replay_seq + 12'd1;
     end
 
-    if (ack_progress || timer_fire || (issue2 && eop2 && !timer_running)) begin
+    if (ack_progress || (issue2 && eop2 && !timer_running)) begin
       timer_count <= replay_timeout;
     end else if (timer_running && timer_enable) begin
       timer_count <= timer_count - 16'd1;

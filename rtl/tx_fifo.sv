@@ -25,6 +25,7 @@ module tx_fifo
   // read side
   input  logic         pclk,
   input  logic         port_reset,
+  input  logic         tx_down,
   output logic         port_held,
   output logic         rd_valid,
   output logic [127:0] rd_data,
@@ -75,6 +76,7 @@ module tx_fifo
   logic     core_hold;
   logic     core_hold_sync;
   logic     held;
+  logic     read_hold;
   logic     down_request;
   logic     held_sync;
   logic     down_request_sync;
@@ -245,20 +247,27 @@ module tx_fifo
   end
 
   // port side of the reset handshake
-  // held rises with the port reset or with the core's hold, and falls only
-  // once the core has held and then released the port. down_request asks
-  // the core for that cycle and is a four-phase handshake with down_ack: it
-  // stays up while the port reset lasts and until the acknowledge, and a
-  // new one waits until the old acknowledge has fallen. A port reset in
-  // that gap is kept in down_wanted.
+  // read_hold rises with the port reset or with the core's hold, holds the
+  // read and transmit sides, and falls only once the core has held and then
+  // released the port. held, the level that the core takes as read side
+  // clear, rises only while read_hold is up and the transmit side is down
+  // (tx_down, the port's dl_reset), so never while a nullified beat still
+  // waits for the PHY, and falls with read_hold. down_request asks the core
+  // for that cycle and is a four-phase handshake with down_ack: it stays up
+  // while the port reset lasts and until the acknowledge, and a new one
+  // waits until the old acknowledge has fallen. A port reset in that gap is
+  // kept in down_wanted.
   logic down_wanted;
   logic request_start;
+  logic hold_next;
 
-  assign port_held = held || port_reset;
+  assign port_held = read_hold || port_reset;
   assign request_start = (port_reset || down_wanted) && !down_ack_sync;
+  assign hold_next = port_reset || core_hold_sync || down_request || down_wanted;
 
   always_ff @(posedge pclk) begin
-    held <= port_reset || core_hold_sync || down_request || down_wanted;
+    read_hold <= hold_next;
+    held <= hold_next && tx_down;
     down_wanted <= !down_request && (port_reset || down_wanted) && down_ack_sync;
     if (down_request) begin
       down_request <= port_reset || !down_ack_sync;
