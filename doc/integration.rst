@@ -4,8 +4,9 @@ Baikal-RPB integration
 Baikal-RPB is placed as one hard block between the switch crossbar and four
 x4 ports, and data crosses it from west to east. The crossbar's write
 channel, credit channel and completions enter on the west edge, and the four
-ports leave on the east edge. The clocks and the core reset come in on the
-north edge and the scan ports on the south edge. Inside are 14 SRAM macros
+ports leave on the east edge. ``core_clk`` and ``core_rst_n`` come in on the
+north edge, each ``pclkN`` and its reset in its port's slice of the east
+edge, and the scan ports on the south edge. Inside are 14 SRAM macros
 and about 100,000 standard cells, routed on M2 to M7, with the supply
 brought out as straps on M9. The pins, packet formats and registers are
 given in "Baikal-RPB interface". This note covers what the chip around the
@@ -143,9 +144,8 @@ through ``xbar_stop_req`` and ``xbar_stop_ack``:
      - ``portN_dl_reset`` falls and ``portN_dllp_ready`` rises.
      - The PHY brings the link up with sequence numbers from 0.
 
-For example, with ``xbar_stop_ack`` already high, the nine messages take the
-nine cycles after the first cycle out of reset, and the first cell is
-accepted two cycles after the last message. A port counts as down for the
+"Baikal-RPB interface" (Credit channel, Starting values) gives the cycle of
+each message. A port counts as down for the
 crossbar channel until its ``portN_dl_reset`` falls, so a port whose
 ``pclkN`` does not run stays down and is treated as in a port reset.
 Quotas, the replay timeout and the enables return to their reset values.
@@ -162,8 +162,8 @@ their mask, and their cell and TLP credits for the port go back to the
 crossbar at once. The crossbar keeps the credits it holds for the port. The
 block does not grant the quota again, and the credits spent on the port's
 stored cells come back as the flush releases them. An empty port comes up
-about 15 ns after the pin falls, or three port cycles after it rises,
-whichever is later. The worst flush (a 128-cell TLP still being written,
+about 24 ns after the pin falls, or about 10 ns after it rises, whichever is
+later. The worst flush (a 128-cell TLP still being written,
 then 256 cells of the port) takes about 400 core cycles. Bit 24 of
 ``PORT_STATUS_N`` shows the port down.
 
@@ -269,11 +269,8 @@ Pin order
 ---------
 
 Every signal pin is on M4 (west and east edges) or M5 (north and south
-edges). The placed positions are listed pin by pin in "Baikal-RPB pin
-order", which is generated from the database. The west edge below is that
-of ``route-6``, whose crossbar pins are spread over each half, and the
-other edges are unchanged from ``route-5``. Positions are pin centres along
-the edge from south to north or from west to east.
+edges). "Baikal-RPB pin order" gives every pin's position as placed, and is
+generated from the layout database. The order on each edge is:
 
 .. list-table::
    :header-rows: 1
@@ -283,29 +280,26 @@ the edge from south to north or from west to east.
      - Order
    * - West
      - M4
-     - ``xbar_data[255:0]`` from 3.2 to 85.2 um, bit 0 to the south, in the
-       bit order of the bank SRAM pins they feed, about 0.32 um apart. Then
-       the 80 other ``xbar_`` pins from 87.2 to 109.4 um in the order of
-       their names (``xbar_cpl_data[31:0]`` first, ``xbar_valid`` last,
-       buses bit 0 to the south). Then ``xbar_data[511:256]`` from 111.4 to
-       193.4 um, bit 256 to the south.
+     - ``xbar_data[255:0]`` over the south half, bit 0 to the south, in the
+       bit order of the bank SRAM pins they feed. Then the 80 other
+       ``xbar_`` pins in the order of their names (``xbar_cpl_data[31:0]``
+       first, ``xbar_valid`` last, buses bit 0 to the south). Then
+       ``xbar_data[511:256]`` over the north half, bit 256 to the south.
    * - East
      - M4
-     - One slice of 210 pins per port, about 48 um apart, port 3 at
-       the south end (3.2 to 49.2 um) and port 0 at the north end (147.3 to
-       193.4 um). Within a slice, from the south: ``dl_reset``,
+     - One slice of 210 pins per port, port 3 at the south end and port 0 at
+       the north end. Within a slice, from the south: ``dl_reset``,
        ``dllp_nak``, ``dllp_ready``, ``dllp_seq[11:0]``, ``dllp_valid``,
        ``retrain``, ``tx_data[86:0]``, ``pclkN_rst_n``, ``pclkN``,
        ``tx_data[127:87]``, then the other ``tx_`` pins in the order of their
        names, ``tx_valid`` last. Buses run bit 0 to the south.
    * - North
      - M5
-     - ``core_clk`` at 186.1 um and ``core_rst_n`` at 188.0 um, over the
-       channel east of bank 2.
+     - ``core_clk`` and ``core_rst_n``, over the channel east of bank 2.
    * - South
      - M5
-     - ``scan_en`` at 223.8 um, ``scan_in[15:0]`` from 227.6 to 284.9 um and
-       ``scan_out[15:0]`` from 288.8 to 346.1 um, bit 0 to the west.
+     - ``scan_en``, then ``scan_in[15:0]`` and ``scan_out[15:0]``, bit 0 to
+       the west.
 
 Supply pins and IR drop
 -----------------------

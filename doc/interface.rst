@@ -210,11 +210,16 @@ Messages of one kind and port are applied in the order sent. The order in
 which different kinds and ports are served is free.
 
 Starting values. After a core reset, ``xbar_stop_req`` stays high until
-``xbar_stop_ack`` has been seen high. The block then sends nine messages
-with ``xbar_credit_init`` high, on consecutive cycles: cell credits of ports
-0 to 3 (the quota of each port), TLP credits of ports 0 to 3 (8 each) and the
+``xbar_stop_ack`` has been seen high with the core out of reset. From the
+second cycle after that, the block sends nine messages with
+``xbar_credit_init`` high, on consecutive cycles: cell credits of ports 0 to
+3 (the quota of each port), TLP credits of ports 0 to 3 (8 each) and the
 configuration credit (1). ``xbar_stop_req`` falls in the cycle after the last
-of them, and the crossbar may send from the next cycle.
+of them, and the crossbar may send from the next cycle. For example, with
+``xbar_stop_ack`` already high, and counting cycle n as the one that ends
+with the nth ``core_clk`` edge after ``core_rst_n`` rises, the messages are in
+cycles 5 to 13, ``xbar_stop_req`` falls in cycle 14 and the first cell is
+accepted in cycle 15.
 
 Reclaim. When a quota is lowered below the credits issued to its port, the
 block sends a reclaim request for that port, and has at most one outstanding
@@ -380,7 +385,8 @@ Replay timer. The timer runs while the port has unacknowledged TLPs. It
 restarts when a TLP is sent and the timer is not running, and when an ACK
 or NAK acknowledges at least one TLP. It stops when nothing is left
 unacknowledged. When it reaches ``REPLAY_TIMEOUT`` core cycles, a replay
-starts.
+starts and the timer stops until the replay sends its first TLP. A new
+``REPLAY_TIMEOUT`` applies from the timer's next restart.
 
 Replay. The TLP in transmission is finished first, and cells already in the
 port's FIFO are sent as they are. Then every unacknowledged
@@ -413,7 +419,9 @@ sent. ``portN_dl_reset`` falls when the core has left reset and both sides of
 the port's FIFO are clear. Until then the port counts as down for the
 crossbar channel (see Port reset alone). If the PHY holds ``tx_ready`` low,
 the nullify beat waits and the port stays down. Quotas, timeout and enables
-return to their reset values.
+return to their reset values. A core reset that begins while the release of
+the one before is on its way to a port can let ``portN_dl_reset`` fall for a
+port cycle or two before it rises again.
 
 Port reset alone. The port's transmit side resets at once: ``tx_valid`` falls
 without ending the TLP, and ``portN_dl_reset`` and ``dllp_ready`` are held
@@ -427,7 +435,8 @@ write side is cleared, and the release is synchronized into ``pclkN``. Only
 then does the port's transmit side leave reset: ``portN_dl_reset`` falls,
 ``dllp_ready`` rises, and the first TLP has sequence number 0. No cell
 written before the reset is sent after it. The port's quota is not granted
-again: the credits come back only as the flush releases cells.
+again: the credits come back only as the flush releases cells. A port reset
+sets REPLAY_NUM to 0 and leaves ``PORT_COUNT_N`` unchanged.
 
 First cycle after a reset. A cell presented in the first cycle after
 ``xbar_stop_req`` falls is accepted. A DLLP presented in the first port cycle
@@ -511,7 +520,9 @@ Requests that meet
      - Both take effect. A cell freed in a cycle can be allocated from the
        third cycle after it.
    * - Configuration and data
-     - Applied in the order accepted.
+     - A read counts every TLP accepted before it and none after it. A write
+       takes effect in the cycle of its completion, so a TLP accepted before
+       then may still start on a port whose enable the write clears.
    * - Quota write and credit return
      - A return in the cycle of the write's completion is judged against the
        old quota.

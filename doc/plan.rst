@@ -233,14 +233,13 @@ Starting credits after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``xbar_stop_req`` is high in reset and stays high until ``xbar_stop_ack`` has
-been seen high with the core out of reset. In the next nine cycles the block
-sends the starting values with ``xbar_credit_init`` high, in this order: cell
-credits of ports 0 to 3 (each port's quota, 127 after reset), TLP credits of
-ports 0 to 3 (8 each) and the configuration credit (1). The issued cell credits
-of each port start at its quota. ``xbar_stop_req`` falls in the cycle after the
-last message, and a cell presented in the cycle after that is accepted. Because
-the values replace the crossbar's counters, credits that it held before the
-reset can never add to new ones.
+been seen high with the core out of reset. The block then sends the starting
+values with ``xbar_credit_init`` high, in this order: cell credits of ports 0
+to 3 (each port's quota, 127 after reset), TLP credits of ports 0 to 3 (8
+each) and the configuration credit (1). "Baikal-RPB interface" (Credit
+channel, Starting values) gives the cycles. The issued cell credits of each port start
+at its quota. Because the values replace the crossbar's counters, credits
+that it held before the reset can never add to new ones.
 
 Cut-through rules
 -----------------
@@ -343,27 +342,28 @@ Clock  Edge         Step
 =====  ===========  ==========================================================
 core   1, 2         ``core_rst_n`` through ``reset_sync``.
 core   3            Core logic at reset values, ``xbar_stop_req`` high, cells
-                    discarded, FIFO write pointers held at 0. A core-down
-                    level goes to each port.
+                    discarded. The FIFO write pointers keep their values. A
+                    core-down level goes to each port.
 pclkN  1, 2         Core-down through ``sync_cell``.
-pclkN  3            The port stops reading its FIFO. A TLP in transmission
-                    gets its nullify beat once the beat on the pins is taken.
+pclkN  3            The port stops reading its FIFO, ``dllp_ready`` low, read
+                    pointer 0, port side of the ACK/NAK handshake cleared. A
+                    TLP in transmission gets its nullify beat once the beat
+                    on the pins is taken.
 pclkN  3, or later  At 3, or at the edge that takes the nullify beat:
-                    ``portN_dl_reset`` high, ``dllp_ready`` low, read pointer
-                    0, port side of the ACK/NAK handshake cleared. A
-                    read-side-clear level goes to the core.
+                    ``portN_dl_reset`` high.
+pclkN  +1           A read-side-clear level goes to the core. It never rises
+                    while a nullify beat waits for the PHY.
 core   +1, +2       Read-side clear through ``sync_cell``.
 core   +3           Once the core is out of reset (third edge after the pin
-                    rises) and the read side is clear, a release level goes
-                    to the port.
+                    rises) and the read side is clear, the FIFO write pointer
+                    is cleared.
+core   +1 to +7     The cleared pointer settles for seven cycles, then a
+                    release level goes to the port.
 pclkN  +1 to +3     Release through ``sync_cell``, then ``portN_dl_reset``
                     falls and ``dllp_ready`` rises.
 =====  ===========  ==========================================================
 
-Meanwhile the credit channel restarts as described under Credits. With
-``xbar_stop_ack`` already high, the nine messages take the nine cycles after
-the first cycle out of reset, and the first cell can be accepted two cycles
-after the last message.
+Meanwhile the credit channel restarts as described under Credits.
 
 The nullify beat carries zero data, ``dw`` 3, ``eop`` and ``nullify`` high,
 and the inverse of the LCRC over every beat of the TLP including itself.
@@ -395,15 +395,18 @@ core   3            New TLPs leave the port out of their masks and its credits
 core   then         After the TLP being written ends, the flush hands every
                     queued, unacknowledged or in-transmission TLP to the free
                     walk, one ring read per TLP.
-core   +1           Sequencer pointers and FIFO write pointer at 0, release
-                    level to the port.
-pclkN  +1 to +3     Release through ``sync_cell``. With its own reset released,
-                    the port leaves the held state, ``portN_dl_reset`` falls,
-                    ``dllp_ready`` rises, and the next TLP has sequence 0.
+core   +1           Sequencer pointers and FIFO write pointer at 0.
+pclkN  then         Once its own reset has ended and the core has
+                    acknowledged it, the port's down request falls.
+core   +1, +2       Down request low through ``sync_cell``.
+core   +1           Release level to the port.
+pclkN  +1 to +3     Release through ``sync_cell``. The port leaves the held
+                    state, ``portN_dl_reset`` falls, ``dllp_ready`` rises,
+                    and the next TLP has sequence 0.
 =====  ===========  ==========================================================
 
 For an empty port the flush takes a few cycles, and the port comes up about
-15 ns after the pin falls, or three port cycles after it rises, whichever is
+24 ns after the pin falls, or about 10 ns after it rises, whichever is
 later. The worst flush, a 128-cell TLP still being written followed by 256
 cells of the port, takes about 400 core cycles.
 
@@ -696,7 +699,8 @@ FIFO storage to the beat mux      core to pclkN     Guarded by the write
                                                     pointer
 ACK/NAK sequence number and flag  pclkN to core     Request and acknowledge
                                                     handshake, data held
-Retrain pulse                     core to pclkN     Toggle, ``sync_cell``
+Retrain request                   core to pclkN     Four-phase level
+                                                    handshake, ``sync_cell``
 Core-down and release             core to pclkN     Level, ``sync_cell``
 Port-down and read-side clear     pclkN to core     Level, ``sync_cell``
 Reset pins                        pin to own clock  ``reset_sync``

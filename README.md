@@ -4,11 +4,8 @@ Baikal-RPB is the zero-copy transmit buffer and replay engine of one PCIe switch
 
 ![Routed layout of run route-8, drawn from its final DEF by flow/layout_image.py: the six bank SRAMs in three mirrored columns, the metadata and ring columns, the standard-cell density in grey, M6 signal wires in blue and long M4 and M5 signal wires in orange](doc/images/layout_routed.png)
 
-**Status at commit of this README (third closure round).** The block is not signed off. The last sign-off run is `sign-6`, on run `route-11`: `make signoff RECORD=--record` on commit 082f902 on 12 threads, which continued in the build folder of `route-10` and `hold-4` and took over synthesis to global route from them, since make found every input of those stages unchanged; detailed route (2 h 24 min), the Vt swap stage, the final stage, GDS, `signoff` and the own scripts ran in `route-11`. `sign-6` gave SIGNOFF FAIL with 25 checks passed: setup +3.4 ps at SS and hold +3.0 ps at FF in both modes, the worst slew 311.8 ps at SS, routing, DRC, LVS and IR drop all pass; slack and electrical failed only on their pending rows, which had nothing left under them and are now removed. Open is the clocks check (core_clk port skew 59.9 ps at SS on 2 of 614 port registers, limit 47.05; clock slew 71.9 ps at TT on 2 pins, limit 60), and the own clock report (core_clk skew 94.6 ps, insertion 354.4 ps, four SRAM clock pins off plan). Each of these lies under a clock-tree net that crosses an SRAM column (`runs/closure.rst`, section "Third round"); the tree change and its run are still to come, and no clean run of this round from an empty build folder exists yet. The post-route buffer ECO now runs in make as stage `5_4_eco` after the Vt swap stage, with a second route in a session of its own; its trial `eco-6` routed clean, and on `route-11` it would repair nothing. The figures in the table below are `sign-6`'s where the run column names it.
+**Status.** The block is not signed off. The last layout and sign-off are run `route-11` and its sign-off run `sign-6` (`make signoff RECORD=--record` on commit 082f902, 12 threads). `sign-6` gave SIGNOFF FAIL with 25 checks passed: setup +3.4 ps at SS, hold +3.0 ps at FF in both modes, the worst slew 311.8 ps at SS, and routing, DRC, LVS and IR drop pass. Open are the clocks check (`core_clk` port skew 59.9 ps at SS on 2 of 614 port registers, clock slew 71.9 ps at TT on 2 pins) and the own clock report (skew 94.6 ps, insertion 354.4 ps, four SRAM clock pins off plan), each under a clock-tree net that crosses an SRAM column (`runs/closure.rst`, "Third round"). Commit 2e3e5e6 mends the read-side-clear level of the port reset handshake, which rose while a nullified beat still waited for the PHY, and the replay timer, which restarted at a timeout instead of stopping. `route-11` was laid out before those two changes, and the layout of commit 2e3e5e6 (`route-12`, from an empty build folder) has not finished. The table below gives `sign-6`'s figures where its run column names it.
 
-The block is not signed off. The latest sign-off run from an empty build folder, `sign-4`, is on run `route-8`: `make signoff RECORD=--record` on commit c0c63ea from an empty build folder, 3 h 2 min on this machine. It gave SIGNOFF FAIL with 24 checks passed, routing, DRC, LVS and IR drop among them; setup (-24.7 ps), hold (-7.6 ps), two slews at SS and two clock pins' slew at TT stayed open. A first run of the same commit, whose other results were lost with the machine that held it, recorded the same sign-off figures. Run `route-9` (`make signoff RECORD=--record` on commit 952342e, continuing from `route-8`'s stages) adds the post-route Vt swap stage (`flow/eco_vt.tcl`), which swaps ten cells between LVT and SLVT without changing a wire. Its sign-off run `sign-5` gave SIGNOFF OPEN: 25 checks passed, setup among them at +5.1 ps, and every failure stands on a pending row: hold (-7.6 ps), one slew at SS (331.7 ps) and two clock pins' slew at TT (62.7 ps); the clock report fails 14 items. `sign-5` is the last sign-off run, and the table below gives its figures.
-
-A second closure round followed (commits ad03d3a to 47604bd, recorded in `runs/closure.rst` and `runs/eco.rst`): the clock wire estimate measured against sign-off's extraction, a shift reading that times every endpoint that sign-off times, RVT in every stage and in the Vt swap stage, smaller and split clock leaves, and a global-route repair in both modes. Each change was tried on `route-9`'s databases; none has yet been through a whole sign-off run. Its clean run, `route-10` (`make signoff RECORD=--record` on commit 47604bd from an empty build folder), failed at global route and left no routed database. There the hold repair took some 2 h 20 min on one thread, since each hold buffer reroutes globally and the trees had put a `core_clk` branch buffer west of `u_bank2_lo` with its nine leaves east of it (hold -63.4 ps at FF before repair, 1,104 hold buffers); after two rounds the stage read setup +5.0 ps and hold +10.0 ps on its estimate, and then an electrical repair new in that commit stopped it with `ORD-2018`, 2 h 58 min in. That repair is now taken out again and the stage's time-out raised to 5 h. The stage's first hold round now times the clock network with its global-route delays held (annotated from SDF) and the data on the placement estimate, so that a hold buffer costs no global reroute: from `route-10`'s tree-repair database that stage (`hold-4`) ended in 50 min with setup +4.1 ps and hold +8.6 ps at FF on its estimate in both modes. The flow as it now stands has not been run past global route. Release 1.1 has not been made (below). Release 1.0 is described below.
 
 ## Targets and results
 
@@ -70,7 +67,7 @@ The schedule holds no offset: every group is planned at its domain's mean, and t
 
 ## Hold-buffer result
 
-On the final databases of `route-8` and `route-9` alike, hold buffers take 2.44% of the standard-cell area (5,536 buffers, 403.6 of 16,521 um2, by `scripts/check_hold_area.py`), against a limit of 10%. Hold is not clean: `sign-4` reads -7.6 ps at FF in func on 18 endpoints, and -7.4 ps at SS and -7.6 ps at FF in shift (`sign-5` the same, on 17 and 18 endpoints).
+On `route-11`'s final database, hold buffers take 3.76% of the standard-cell area (8,694 buffers, 633.8 of 16,841 um2, by `scripts/check_hold_area.py`), against a limit of 10%, and `sign-6` reads hold clean: +3.0 ps at FF in func and in shift.
 
 ## Hand-off views
 
@@ -176,37 +173,31 @@ The abstract obstructs every layer that holds a shape over the whole block, so M
 
 ## Pin order
 
-`doc/pin_order.rst` gives the pin order on every edge as placed, and the crossbar and port owners adopt it: the crossbar channel on the west edge, data bits 255:0 over the south half and 511:256 over the north half in bit order with the control pins between, the four port slices on the east edge with port 0 to the north, the clocks and the core reset on the north edge and the scan ports on the south edge. It is generated from the database by `make pin-order` (from `route-6`'s placement), and `make check-pin-order` fails when the database and the table differ. `doc/integration.rst` tells the chip team how to place the block: clocks, resets, budgets, supply and IR share, shift-mode clocking, and what rests on estimates.
+`doc/pin_order.rst` gives the pin order on every edge as placed, and the crossbar and port owners adopt it: the crossbar channel on the west edge, data bits 255:0 over the south half and 511:256 over the north half in bit order with the control pins between, the four port slices on the east edge with port 0 to the north, each `pclkN` and its reset inside its port's slice, `core_clk` and `core_rst_n` on the north edge and the scan ports on the south edge. It is generated from the database by `make pin-order` (from `route-6`'s placement), and `make check-pin-order` fails when the database and the table differ. `doc/integration.rst` tells the chip team how to place the block: clocks, resets, budgets, supply and IR share, shift-mode clocking, and what rests on estimates.
 
 ## Status
 
 Closed:
 
-- Specification, interface, review table and protocol models (`doc/`), and the RTL of every unit, frozen at 363e8c9 and changed after the freeze in the allocator only (commits 2d7ebfa and 101479d, on the setup miss of `route-4`'s sign-off run).
-- Testbench: ten runs pass, and coverage (100% of lines and branches) and mutants (26 of 30, 18 of 20) meet their bars in CI. A case that held 511 cells did not kill the copy-B survivor, whose stuck bit lies in a byte count that copy B never reads; every survivor has a written reason in `runs/bench.rst`.
+- Specification, interface, review table and protocol models (`doc/`), and the RTL of every unit. After the freeze at 363e8c9 the allocator changed (2d7ebfa, 101479d), and 2e3e5e6 mends the port's read-side-clear level and the replay timer.
+- Testbench: ten runs pass, and coverage (100% of lines and branches) and mutants (26 of 30, 18 of 20) meet their bars in CI. Every mutant survivor has a written reason in `runs/bench.rst`.
 - The outline is fixed at the frozen core (348.948 x 192.240 um), and the floorplan check holds it.
-- Routing, DRC and LVS: `route-7` and `route-8` route to no router marker, and `sign-4` passes routing, drc and lvs.
-- IR drop: the grid designed from the current reads 1.30% on VDD and 1.21% on VSS at sign-off (`sign-4`), against 3%.
-- Setup: `sign-4` read -24.7 ps on 11 endpoints, 47 ps of it skew between launch and capture clocks in the allocator; the post-route Vt swap stage, now in `make`, closes it (+5.1 ps in `sign-5`) without changing a wire.
-- `core_clk` insertion (330.2 ps at SS, own clock report) and port skew (22.5 ps, `sign-4`) are within their limits; shift-mode output hold no longer misses, with the pclk roots delayed.
-- `make signoff` from an empty build folder took 3 h 2 min with the flow of commit c0c63ea (`route-8`), and repeats exactly: two runs of that commit recorded the same figures.
-- Flow in the project's own Tcl stages to GDS; `make handoff` builds and reads back every hand-off view; `doc/integration.rst` is written.
-- The flow's shift reading times every endpoint that sign-off times (47,890 setup and 47,769 hold endpoints on `route-9`'s database, every slack equal to sign-off's), and a stage that reads shift with an unconstrained endpoint stops; `make case-shift-reading` shows that check failing on the old reading.
-- The delivered SDC reads without the sign-off command's helper: one file per mode and corner, whose port slacks equal those of `constraints/` read with the helper (all 2,934 per mode and corner on `route-9`).
-- Own scripts, each seen to fail on its bad input in `tests/cases/`: four-state reset check, utilization, hold-buffer area, Vt mix, pin order, floorplan and outline (in CI), scan shift simulation, clock report with its scheduled groups, the hand-off read-backs, and the Vt swap stage's twin and wire checks (in CI).
+- Routing, DRC, LVS and IR drop pass at sign-off (`sign-6`; IR drop 1.30% on VDD and 1.21% on VSS in `sign-4`, against 3%).
+- Setup, hold and slew pass at sign-off (`sign-6`): setup +3.4 ps at SS, hold +3.0 ps at FF in both modes, the worst slew 311.8 ps at SS. In `route-11` the post-route Vt swap stage closed the last setup and hold misses without changing a wire.
+- Flow in the project's own Tcl stages to GDS, with a content stamp per stage; `make handoff` builds and reads back every hand-off view; `doc/integration.rst` is written.
+- The flow's shift reading times every endpoint that sign-off times, and the delivered SDC reads without the sign-off command's helper.
+- Own scripts, each seen to fail on its bad input in `tests/cases/`: four-state reset check, utilization, hold-buffer area, Vt mix, pin order, floorplan and outline (in CI), scan shift simulation, clock report with its scheduled groups, the hand-off read-backs, the Vt swap stage's twin and wire checks (in CI) and the buffer ECO stage's route checks.
 
-Open (each stands in `signoff/pending` with its figure; `runs/closure.rst` records `route-6` to `route-10` and the second round's trials, `runs/eco.rst` the post-route stages):
+Open (each stands in `signoff/pending` with its figure; `runs/closure.rst` records the runs, `runs/eco.rst` the post-route stages):
 
-- Hold (`sign-5`): -7.6 ps at FF in func on 17 scan and SRAM write paths, -7.4 ps at SS and -7.6 ps at FF in shift. The Vt swap stage with RVT closed them on `route-9`'s routed database on its own extraction (`vt-3`: +3.01 ps at FF in both modes), not yet in a sign-off run. The ECO stage with buffers (`flow/eco.tcl`, not in `make`) stops on the M2 shorts that its reroute leaves against held nets.
-- Slew: one pin at SS over 320 ps (331.7 ps, `sign-5`), an inverter input 119 um from its driver; a repeated electrical repair after the global-route timing repairs stopped `route-10` (`ORD-2018`) and is not in the flow. Two clock pins at 62.7 ps at TT behind one leaf buffer of the crossbar group, already SLVT with 30 sinks; leaves are now of at most 24 sinks and a leaf over 36 ps at SS on the estimate is split, not yet routed.
-- Clock report (`route-8`): `core_clk` skew 80.2 ps at SS against 80; the pclk roots 17 to 27 ps late against the routed `core_clk` mean at SS; `u_bank2_hi`, `u_meta_b0` and `u_meta_b1` 18.8 to 28.0 ps from plan. The tree stage planned on an estimate that read the routed `core_clk` tree 20 ps slow; it now plans on a clock wire model within 5.2 ps of the extraction for every group (`rc-1`), not yet routed. The global-route estimate reads ten clock nets, most of them across an SRAM from their driver, 20 to 73 ps slower than the placement estimate (`runs/closure.rst`).
-- The second closure round (commits ad03d3a to 47604bd: a clock wire model measured against sign-off's extraction, a shift reading that times every endpoint that sign-off times, RVT in every stage and in the Vt swap stage, smaller and split clock leaves, and a global-route repair in both modes) has been tried stage by stage on `route-9`'s databases (`runs/closure.rst`, `runs/eco.rst`) and has not been through a whole sign-off run. Its clean run `route-10` failed at global route (above). The global-route estimate reads ten clock nets 20 to 73 ps slower than the placement estimate, most of them branch nets that cross an SRAM column, and the global-route hold repair is slow on this block; capping the tree's net length (`repair_clock_nets -max_wire_length 60`, trial `tree-2`) put `core_clk` at 312.3 to 408.9 ps at SS on the estimate, over the 350 ps insertion limit, and is not in the flow.
-- No clean `make signoff` of the closure round has run. `route-10` reached the end of global route 4 h 11 min after it started; with the held clock (`hold-4`, 50 min for the stage against 2 h 58 min) a whole run should take about four hours, which has not been measured.
-- The post-route buffer ECO (`flow/eco.tcl`) is not in `make`: its second route in a session of its own has not been tried.
+- Clocks (`sign-6`): `core_clk` port skew 59.9 ps at SS (limit 47.05) on 2 of 614 port registers, and clock slew 71.9 ps at TT (limit 60) on 2 pins.
+- Clock report (`route-11`): `core_clk` insertion 354.4 ps at SS (limit 350), skew 94.6 ps (limit 80), and four SRAM clock pins more than 15 ps off plan. Every one of these misses lies under a tree net that crosses an SRAM column (`flow/clock_spans.py` lists 65 such nets), and the tree change that keeps them off the columns is not made.
+- The layout of commit 2e3e5e6 (`route-12`), which carries the two RTL mends, has not finished.
+- A whole `make signoff` from an empty build folder of the current flow has not been timed. At `route-11`'s pace (detailed route 2 h 24 min) it takes about six hours.
 
 ## Release 1.1
 
-Release 1.1 has not been made. It is to be the database of the closure round's clean `make signoff` run, with its hand-off views built and read back. That run, `route-10`, failed at global route, and no routed database of the second round exists: `route-9`'s routed database, the best so far, was on a machine that has since been replaced, and rebuilding it takes a run of its own. The hand-off views below are therefore still those of `route-5`, with the SDC of `route-9`; the skew schedule table and the hold-buffer result are those of `route-8`, the Vt mix that of `route-8` without RVT, and the pin order that of `route-6`'s placement. The block is not signed off.
+Release 1.1 has not been made. The hand-off views below are still those of `route-5`, with the SDC of `route-9`, and the skew schedule table is that of `route-8`.
 
 ## Release 1.0
 
