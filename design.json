@@ -51,7 +51,9 @@
       "+test=core_reset",
       "+test=port_reset",
       "+test=banks",
-      "+test=models"
+      "+test=models",
+      "+test=stall_reset",
+      "+test=replay_timer"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1671,3 +1671,392 @@
     note($sformatf("models: R-2 ports 1 and 2, ACK during a held 12-cell replay, no credit back while cells wait in the store (eop %0d and %0d cycles after the ACK)",
                    held[1], held[2]));
   endtask
+
+  function automatic string join_text(string parts[$], string separator);
+    string text = "";
+    foreach (parts[i])
+      text = i == 0 ? parts[i] : {text, separator, parts[i]};
+    return text;
+  endfunction
+
+  // "port 2", "ports 0 and 3", "ports 0, 1, 2 and 3"
+  function automatic string port_names(bit [3:0] mask);
+    string text = "";
+    int count = 0;
+    int seen = 0;
+    for (int p = 0; p < Ports; p++)
+      count += mask[p];
+    for (int p = 0; p < Ports; p++)
+      if (mask[p]) begin
+        seen++;
+        if (seen == 1)
+          text = $sformatf("%0d", p);
+        else if (seen == count)
+          text = $sformatf("%s and %0d", text, p);
+        else
+          text = $sformatf("%s, %0d", text, p);
+      end
+    if (count == 1)
+      return {"port ", text};
+    return {"ports ", text};
+  endfunction
+
+  // one figure of every port, as a/b/c/d
+  function automatic string per_port(longint values[Ports]);
+    return $sformatf("%0d/%0d/%0d/%0d", values[0], values[1], values[2], values[3]);
+  endfunction
+
+  // The PHY takes the first two beats of t and then holds tx_ready low, so
+  // that the third beat stays on the pins.
+  task automatic stall_after_two_beats(int p, Tlp t);
+    int waited = 0;
+    while (!(phy[p].in_tlp && phy[p].cur == t && phy[p].beat_index >= 2)) begin
+      @(posedge pclk[p]);
+      waited++;
+      if (waited > 600) begin
+        fail($sformatf("stall_reset: port %0d never took two beats of its 32-cell TLP", p));
+        return;
+      end
+    end
+    phy[p].ready_mode = ReadyLow;
+    port_wait(p, 4);
+    if (!tx_valid[p] || tx_sop[p] || phy[p].beat_index != 2)
+      fail($sformatf("stall_reset: port %0d: third beat not held on the pins (tx_valid %0d, %0d beats taken)",
+                     p, tx_valid[p], phy[p].beat_index));
+  endtask
+
+  // Core reset while every PHY holds the third beat of a 32-cell TLP with
+  // tx_ready low. The nullify beat waits, so each port must stay down until
+  // tx_ready returns. One-cell TLPs sent meanwhile leave the port out of
+  // their masks, are not stored and give their credits back at once, and
+  // the link comes back with nothing queued.
+  task automatic run_stall_reset();
+    Tlp first[Ports];
+    Tlp late[Ports][3];
+    Tlp marker[Ports];
+    bit [31:0] status[Ports];
+    bit [31:0] free_before;
+    bit [31:0] free_after;
+    longint cells[Ports];
+    longint tlp_credits[Ports];
+    longint late_sent[Ports];
+    longint marker_seq[Ports];
+    int downs[Ports];
+    bit [3:0] down_clear = 0;
+    string symptoms[$];
+    bit credits_short = 0;
+    bit queued = 0;
+    int waited = 0;
+    watchdog_cycles = 5000;
+    power_on();
+
+    // third beat held on every port
+    for (int p = 0; p < Ports; p++)
+      first[p] = xbar.send(4'b0001 << p, 512);
+    fork
+      stall_after_two_beats(0, first[0]);
+      stall_after_two_beats(1, first[1]);
+      stall_after_two_beats(2, first[2]);
+      stall_after_two_beats(3, first[3]);
+    join
+
+    // core reset, stop acknowledged at once
+    #5.0;
+    for (int p = 0; p < Ports; p++)
+      downs[p] = phy[p].downs;
+    xbar.keep_sending = 0;
+    core_reset_pulse(5);
+
+    // The model takes the core reset as over when xbar_stop_req falls, but
+    // these ports stay down until their dl_reset has risen and fallen, so
+    // it must let the TLPs of that window be dropped.
+    for (int p = 0; p < Ports; p++)
+      phy[p].m.resetting = 1;
+    while (xbar.stopping) begin
+      core_wait(1);
+      waited++;
+      if (waited > 200) begin
+        fail("stall_reset: xbar_stop_req still high 200 cycles after the core reset");
+        return;
+      end
+    end
+    #50.0;
+
+    // one-cell TLPs while the nullify beats wait
+    for (int p = 0; p < Ports; p++) begin
+      log_start(p);
+      cfg_read(RegStatus + 8'(4 * p), status[p]);
+    end
+    cfg_read(RegFree, free_before);
+    for (int p = 0; p < Ports; p++)
+      for (int i = 0; i < 3; i++)
+        late[p][i] = xbar.send(4'b0001 << p, 16);
+    wait_sent();
+    core_wait(20);
+    for (int p = 0; p < Ports; p++) begin
+      cells[p] = xbar.cell_credit[p];
+      tlp_credits[p] = xbar.tlp_credit[p];
+      if (cells[p] != quota[p] || tlp_credits[p] != TlpCredits)
+        credits_short = 1;
+      down_clear[p] = !status[p][24];
+    end
+    cfg_read(RegFree, free_after);
+    #100.0;
+
+    // PHY ready again, nullify beat taken, link down and up
+    for (int p = 0; p < Ports; p++)
+      phy[p].ready_mode = ReadyAlways;
+    waited = 0;
+    forever begin
+      bit done = 1;
+      for (int p = 0; p < Ports; p++)
+        done &= phy[p].downs == downs[p] + 1 && phy[p].m.up;
+      if (done)
+        break;
+      core_wait(1);
+      waited++;
+      if (waited > 800) begin
+        fail($sformatf("stall_reset: links not back 800 cycles after tx_ready rose: dl_reset rose %0d/%0d/%0d/%0d times, up %0d%0d%0d%0d",
+                       phy[0].downs - downs[0], phy[1].downs - downs[1], phy[2].downs - downs[2], phy[3].downs - downs[3],
+                       phy[0].m.up, phy[1].m.up, phy[2].m.up, phy[3].m.up));
+        return;
+      end
+    end
+
+    // next TLP of each port
+    for (int p = 0; p < Ports; p++)
+      marker[p] = xbar.send(4'b0001 << p, 16);
+    for (int p = 0; p < Ports; p++)
+      wait_delivered(marker[p], p);
+    for (int p = 0; p < Ports; p++) begin
+      int index = log_find(p, marker[p], 0);
+      late_sent[p] = 0;
+      foreach (phy[p].log[i])
+        foreach (late[p][k])
+          if (phy[p].log[i].t == late[p][k])
+            late_sent[p]++;
+      marker_seq[p] = index >= 0 ? phy[p].log[index].seq : -1;
+      if (late_sent[p] != 0 || marker_seq[p] != 0)
+        queued = 1;
+    end
+
+    if (down_clear != 0)
+      symptoms.push_back($sformatf("PORT_STATUS bit 24 clear on %s while the nullify beat waited", port_names(down_clear)));
+    if (free_after != free_before)
+      symptoms.push_back($sformatf("FREE_CELLS went from %0d to %0d with the 12 one-cell TLPs", free_before[9:0], free_after[9:0]));
+    if (credits_short)
+      symptoms.push_back($sformatf("crossbar held %s cell and %s TLP credits with tx_ready low, expected %0d and %0d",
+                                   per_port(cells), per_port(tlp_credits), ResetQuota, TlpCredits));
+    if (queued)
+      symptoms.push_back($sformatf("%s of the one-cell TLPs sent after the link came back, the next TLP as seq %s",
+                                   per_port(late_sent), per_port(marker_seq)));
+    if (symptoms.size() > 0) begin
+      fail({"stall_reset: ", join_text(symptoms, "; ")});
+      return;
+    end
+    note($sformatf("stall_reset: ports 0-3 down while the nullify beat waited, 12 one-cell TLPs dropped with %0d cells free and credits back, next TLP seq 0",
+                   free_after[9:0]));
+  endtask
+
+  // resend of t after the enable returns, then its ACK
+  task automatic ack_after_resend(int p, Tlp t);
+    int index;
+    wait_logged(p, t, 1, 400, "replay_timer: no resend once the port was enabled again");
+    index = log_find(p, t, 0);
+    if (index >= 0)
+      send_dllp(p, 0, phy[p].log[index].seq, 0);
+  endtask
+
+  // Copies of a stalled replay leave as soon as tx_ready returns, and the
+  // ACK goes out once the pins are idle, well inside the 100-cycle timeout.
+  task automatic ack_after_drain(int p, Tlp t);
+    int idle = 0;
+    int waited = 0;
+    int index = log_find(p, t, 0);
+    while (idle < 8) begin
+      @(posedge pclk[p]);
+      idle = tx_valid[p] || phy[p].in_tlp ? 0 : idle + 1;
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("replay_timer: port %0d still sending 400 cycles after tx_ready rose", p));
+        return;
+      end
+    end
+    if (index >= 0)
+      send_dllp(p, 0, phy[p].log[index].seq, 0);
+  endtask
+
+  // One TLP with no DLLP and a ready PHY, until it has gone out four times.
+  // Each port starts 25 core cycles after the one before, so that the
+  // replay reads of the four ports never meet at the bank arbiter.
+  task automatic timer_spacing(int p, output realtime gap[3]);
+    Tlp t;
+    int waited = 0;
+    core_wait(25 * p);
+    log_start(p);
+    t = xbar.send(4'b0001 << p, 16);
+    while (!(phy[p].log.size() >= 4 && phy[p].log[3].ended)) begin
+      core_wait(1);
+      waited++;
+      if (waited > 4 * replay_timeout + 400) begin
+        fail($sformatf("replay_timer: port %0d sent its TLP %0d times in %0d cycles with no DLLP", p, phy[p].log.size(), waited));
+        return;
+      end
+    end
+    send_dllp(p, 0, phy[p].log[0].seq, 0);
+    foreach (gap[k]) begin
+      if (phy[p].log[k + 1].t != t || !phy[p].log[k + 1].replay)
+        fail($sformatf("replay_timer: port %0d: transmission %0d is not a replay of its TLP", p, k + 1));
+      gap[k] = phy[p].log[k + 1].sop_time - phy[p].log[k].sop_time;
+    end
+  endtask
+
+  // Replay timer at REPLAY_TIMEOUT 100 with no DLLP. A timeout starts a
+  // replay and stops the timer, which runs again only from the eop of the
+  // first TLP that the replay sends. So (a) a disabled port counts one
+  // replay however long it waits, (b) a stalled PHY counts one replay for
+  // each copy that still fits in the FIFO and then none, and (c) with a
+  // ready PHY the replays are spaced as the first one is from the original.
+  task automatic run_replay_timer();
+    Tlp t[Ports];
+    bit [31:0] count_start[Ports];
+    bit [31:0] count_middle[Ports];
+    bit [31:0] count_end[Ports];
+    int stall_log[Ports];
+    longint replays[Ports];
+    longint rollovers[Ports];
+    longint retrains[Ports];
+    longint started[Ports];
+    longint late_replays[Ports];
+    longint copies[Ports];
+    realtime gap[Ports][3];
+    string gaps = "";
+    string symptoms[$];
+    bit wrong = 0;
+    watchdog_cycles = 16000;
+    power_on();
+    cfg_write(RegTimeout, 100);
+    for (int p = 0; p < Ports; p++) begin
+      phy[p].auto_ack = 0;
+      phy[p].m.allow_timeout = 1;
+      phy[p].allow_retrain = 1;
+      log_start(p);
+    end
+
+    // (a) transmit off with one TLP unacknowledged
+    for (int p = 0; p < Ports; p++)
+      cfg_read(RegCount + 8'(4 * p), count_start[p]);
+    for (int p = 0; p < Ports; p++)
+      t[p] = xbar.send(4'b0001 << p, 16);
+    for (int p = 0; p < Ports; p++)
+      wait_delivered(t[p], p);
+    cfg_write(RegControl, control & ~32'h0000000F);
+    for (int p = 0; p < Ports; p++) begin
+      retrains[p] = phy[p].retrains;
+      started[p] = phy[p].tlps;
+    end
+    #5000.0;
+    for (int p = 0; p < Ports; p++) begin
+      cfg_read(RegCount + 8'(4 * p), count_end[p]);
+      replays[p] = count_end[p][15:0] - count_start[p][15:0];
+      rollovers[p] = count_end[p][23:16] - count_start[p][23:16];
+      retrains[p] = phy[p].retrains - retrains[p];
+      started[p] = phy[p].tlps - started[p] + phy[p].in_tlp;
+      if (replays[p] != 1 || rollovers[p] != 0 || retrains[p] != 0 || started[p] != 0)
+        wrong = 1;
+    end
+    if (wrong)
+      symptoms.push_back($sformatf("(a) transmit off for 5 us with one TLP unacknowledged: %s replays, %s rollovers, %s retrain pulses and %s TLPs started on ports 0-3, expected 1, 0, 0 and 0",
+                                   per_port(replays), per_port(rollovers), per_port(retrains), per_port(started)));
+    else
+      note("replay_timer: (a) ports 0-3 with transmit off counted one replay each in 5 us, no rollover, no TLP started");
+
+    // (b) PHY stalled after the TLP
+    cfg_write(RegControl, 32'h0000010F);
+    fork
+      ack_after_resend(0, t[0]);
+      ack_after_resend(1, t[1]);
+      ack_after_resend(2, t[2]);
+      ack_after_resend(3, t[3]);
+    join
+    core_wait(40);
+    for (int p = 0; p < Ports; p++) begin
+      cfg_read(RegCount + 8'(4 * p), count_start[p]);
+      retrains[p] = phy[p].retrains;
+    end
+    for (int p = 0; p < Ports; p++)
+      t[p] = xbar.send(4'b0001 << p, 16);
+    for (int p = 0; p < Ports; p++) begin
+      wait_delivered(t[p], p);
+      phy[p].ready_mode = ReadyLow;
+      stall_log[p] = phy[p].log.size();
+    end
+    #2500.0;
+    for (int p = 0; p < Ports; p++)
+      cfg_read(RegCount + 8'(4 * p), count_middle[p]);
+    #2500.0;
+    for (int p = 0; p < Ports; p++)
+      cfg_read(RegCount + 8'(4 * p), count_end[p]);
+    for (int p = 0; p < Ports; p++)
+      phy[p].ready_mode = ReadyAlways;
+    fork
+      ack_after_drain(0, t[0]);
+      ack_after_drain(1, t[1]);
+      ack_after_drain(2, t[2]);
+      ack_after_drain(3, t[3]);
+    join
+    wrong = 0;
+    for (int p = 0; p < Ports; p++) begin
+      replays[p] = count_end[p][15:0] - count_start[p][15:0];
+      late_replays[p] = count_end[p][15:0] - count_middle[p][15:0];
+      rollovers[p] = count_end[p][23:16] - count_start[p][23:16];
+      retrains[p] = phy[p].retrains - retrains[p];
+      copies[p] = 0;
+      for (int i = stall_log[p]; i < phy[p].log.size(); i++)
+        copies[p] += phy[p].log[i].t == t[p] && phy[p].log[i].replay;
+      if (late_replays[p] != 0 || copies[p] != replays[p] || retrains[p] != rollovers[p])
+        wrong = 1;
+    end
+    if (wrong)
+      symptoms.push_back($sformatf("(b) tx_ready low for 5 us after one TLP: %s replays (%s in the second half), %s copies sent once tx_ready rose, %s rollovers and %s retrain pulses on ports 0-3",
+                                   per_port(replays), per_port(late_replays), per_port(copies), per_port(rollovers), per_port(retrains)));
+    else
+      note($sformatf("replay_timer: (b) ports 0-3 with tx_ready low for 5 us counted %s replays, none in the second half, one for each copy sent, %s rollovers",
+                     per_port(replays), per_port(rollovers)));
+
+    // (c) PHY ready, replays one after another
+    core_wait(40);
+    for (int p = 0; p < Ports; p++)
+      phy[p].allow_retrain = 0;
+    fork
+      timer_spacing(0, gap[0]);
+      timer_spacing(1, gap[1]);
+      timer_spacing(2, gap[2]);
+      timer_spacing(3, gap[3]);
+    join
+    // Every sop waits for a pclk edge behind the FIFO crossing, so one gap
+    // moves by up to a port cycle and two gaps differ by up to two (2.14
+    // core cycles at the slowest pclk). Hence 2.5 core cycles.
+    wrong = 0;
+    for (int p = 0; p < Ports; p++) begin
+      string text = $sformatf("%0.1f/%0.1f/%0.1f", gap[p][0] / core_period, gap[p][1] / core_period, gap[p][2] / core_period);
+      gaps = p == 0 ? text : {gaps, ", ", text};
+      for (int k = 1; k < 3; k++)
+        if (gap[p][k] - gap[p][0] > 2.5 * core_period || gap[p][0] - gap[p][k] > 2.5 * core_period)
+          wrong = 1;
+    end
+    if (wrong)
+      symptoms.push_back({"(c) sop to sop of the original and three timer replays ", gaps,
+                          " core cycles on ports 0-3, expected equal within 2.5 cycles"});
+    else
+      note({"replay_timer: (c) sop to sop of the original and three timer replays ", gaps, " core cycles on ports 0-3"});
+
+    core_wait(40);
+    cfg_write(RegTimeout, 2048);
+    for (int p = 0; p < Ports; p++) begin
+      phy[p].m.allow_timeout = 0;
+      phy[p].log_on = 0;
+    end
+    if (symptoms.size() > 0)
+      fail({"replay_timer: ", join_text(symptoms, "; ")});
+  endtask

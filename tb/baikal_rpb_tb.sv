@@ -519,6 +519,8 @@ module baikal_rpb_tb;
       "port_reset": run_port_reset();
       "banks": run_banks();
       "models": run_models();
+      "stall_reset": run_stall_reset();
+      "replay_timer": run_replay_timer();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
