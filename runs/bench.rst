@@ -196,3 +196,81 @@ The same setup with bit 42 in place of bit 56 changed the outputs and failed
 the four runs named above. The comparison covers these ten runs only. No
 formal proof was run for any of the six, beyond the check's own, which
 stopped undecided.
+
+Stall and replay timer runs
+---------------------------
+
+Two runs cover the fix in 2e3e5e6. It keeps a port down through a core
+reset until its nullify beat has been taken, and it stops the replay timer
+at a timeout. Both runs work on all four ports, so that every sequencer
+instance is reached. They were added in 1e50b7c.
+
+``stall_reset`` holds the third beat of a 32-cell TLP on every port with
+``tx_ready`` low while ``core_rst_n`` is low for five cycles. Three one-cell
+TLPs per port arrive 50 ns after ``xbar_stop_req`` falls, and ``tx_ready``
+returns 100 ns later. The run checks that ``PORT_STATUS_N`` shows each port
+down while its nullify beat waits and that ``FREE_CELLS`` does not move. The
+crossbar must hold its full cell and TLP credits again 20 cycles after the
+TLPs, and none of them may be sent once the link is back, where the next
+TLP must have sequence number 0. The reference model takes a core reset as
+over when ``xbar_stop_req`` falls, so the run marks the ports as resetting
+until ``dl_reset`` falls, which lets the model accept the dropped TLPs.
+
+``replay_timer`` sets ``REPLAY_TIMEOUT`` to 100 and sends no DLLP. In part
+(a) transmit is off for 5 us with one TLP unacknowledged, and each port must
+count one replay and no rollover. In part (b) the PHY holds ``tx_ready`` low
+for 5 us after one TLP. The replays counted must stop within the first half
+and equal the copies sent once the PHY is ready again, and the retrain
+pulses must equal the rollovers. In part (c) the PHY is ready, and the
+second and third timer replays must follow the one before by the same time
+as the first replay follows the original, within 2.5 core cycles. Each sop
+waits for a pclk edge, so two gaps can differ by up to two port cycles
+(2.14 core cycles) on a correct block.
+
+On the RTL of fd71d9f, the commit before the fix, the two runs stopped with
+these lines.
+
+::
+
+   BENCH FAIL at 389.104 ns: stall_reset: PORT_STATUS bit 24 clear on ports
+   0, 1, 2 and 3 while the nullify beat waited; FREE_CELLS went from 768 to
+   756 with the 12 one-cell TLPs; crossbar held 124/124/124/124 cell and
+   8/8/8/8 TLP credits with tx_ready low, expected 127 and 8; 3/3/3/3 of the
+   one-cell TLPs sent after the link came back, the next TLP as seq 3/3/3/3
+
+   BENCH FAIL at 10709.051 ns: replay_timer: (a) transmit off for 5 us with
+   one TLP unacknowledged: 53/53/53/53 replays, 13/13/13/13 rollovers,
+   13/13/13/13 retrain pulses and 0/0/0/0 TLPs started on ports 0-3,
+   expected 1, 0, 0 and 0; (b) tx_ready low for 5 us after one TLP:
+   53/53/53/53 replays (27/27/27/27 in the second half), 7/7/7/7 copies sent
+   once tx_ready rose, 13/13/13/13 rollovers and 13/13/13/13 retrain pulses
+   on ports 0-3; (c) sop to sop of the original and three timer replays
+   106.3/99.9/99.9, 105.8/99.5/100.6, 106.7/100.3/99.2, 105.9/99.5/100.6
+   core cycles on ports 0-3, expected equal within 2.5 cycles
+
+The figures were the same on all four ports except the gaps of part (c).
+
+======================================  ===================  ===============
+Item, per port                          fd71d9f              2e3e5e6
+======================================  ===================  ===============
+port down while the nullify beat waits  no                   yes
+``FREE_CELLS`` after the 12 TLPs        756                  768
+cell credits held with tx_ready low     124 of 127           127 of 127
+TLPs of the down window sent            3, as seq 0 to 2     none
+part (a), replays and rollovers         53 and 13            1 and 0
+part (b), replays, copies, rollovers    53, 7 and 13         7, 7 and 1
+part (c), later sop gaps in cycles      99.2 to 100.6        105.2 to 106.7
+part (c), first sop gap in cycles       105.8 to 106.7       105.8 to 106.7
+======================================  ===================  ===============
+
+On 2e3e5e6 with the bench of 1e50b7c all 12 runs pass, 19 of 19 bench
+items, with the figures of the other runs unchanged. ``stall_reset`` takes
+465 core cycles and 0.05 s, and ``replay_timer`` 11,417 core cycles and
+1.1 s, most of them in its two 5 us waits.
+
+Only the design and bench checks of ``signoff run`` were run, once on each
+RTL, with Verilator 5.046 and the default seed of each run. Only
+``FIFO_DEPTH`` 6, the default, was simulated. The count of part (b) follows
+the depth, which is why the run compares it with the copies sent rather
+than with a fixed number. Coverage, the mutant draws and the gate-level
+simulation were not run.
