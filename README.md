@@ -180,7 +180,7 @@ The abstract obstructs every layer that holds a shape over the whole block, so M
 Closed:
 
 - Specification, interface, review table and protocol models (`doc/`), and the RTL of every unit. After the freeze at 363e8c9 the allocator changed (2d7ebfa, 101479d), and 2e3e5e6 mends the port's read-side-clear level and the replay timer.
-- Testbench: ten runs pass, and coverage (100% of lines and branches) and mutants (26 of 30, 18 of 20) meet their bars in CI. Every mutant survivor has a written reason in `runs/bench.rst`.
+- Testbench: twelve runs pass, and coverage (100% of lines and branches) and mutants (26 of 30, 18 of 20) meet their bars in CI. Every mutant survivor has a written reason in `runs/bench.rst`.
 - The outline is fixed at the frozen core (348.948 x 192.240 um), and the floorplan check holds it.
 - Routing, DRC, LVS and IR drop pass at sign-off (`sign-6`; IR drop 1.30% on VDD and 1.21% on VSS in `sign-4`, against 3%).
 - Setup, hold and slew pass at sign-off (`sign-6`): setup +3.4 ps at SS, hold +3.0 ps at FF in both modes, the worst slew 311.8 ps at SS. In `route-11` the post-route Vt swap stage closed the last setup and hold misses without changing a wire.
