@@ -57,11 +57,12 @@ set_global_routing_layer_adjustment M4-M7 0.15
 source $::env(PROJECT_ROOT)/flow/eco_common.tcl
 source $::env(PROJECT_ROOT)/flow/eco_wires.tcl
 
-define_process_corner -ext_model_index 0 X
-
 # Extracted parasitics and what fails on them
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef_file
+# They come from flow/eco_extract.tcl, run on the same input just before,
+# because extraction here would reorder the wires that this session writes.
+if {![file exists $spef_file] || [file mtime $spef_file] < [file mtime $eco_input]} {
+    error "eco: no extraction of [file tail $eco_input] in $spef_file, run flow/eco_extract.tcl first"
+}
 read_parasitics
 check_fast_corner
 report_figures "func before"
@@ -149,6 +150,13 @@ report_figures "shift hold"
 # repairs made have no parasitics here until the reroute.
 read_mode func
 report_figures "func after repair"
+
+# A hold buffer can load a net past its slew limit, so the electrical
+# repair runs once more after the hold repairs.
+if {[violation_count -max_slew slow] || [violation_count -max_capacitance slow]} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    report_figures "func repair_design again"
+}
 lassign [slack_figures max slow] setup_worst
 if {$setup_worst < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin -max_passes 400 \

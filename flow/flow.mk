@@ -134,13 +134,14 @@ $(eval $(call stage_rule,5_3_vt_swap,$(RESULTS)/5_2_detail_route.odb $(CLOCKED) 
 # a second route of the held nets that a new router marker names, then the
 # route's checks. With no check failing on its extraction, the stage repairs
 # nothing and 5_4_eco.odb is a copy of its input (runs/eco.rst).
-ECO_FILES := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_wires.tcl $(MODE_READ)
+ECO_FILES := $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_wires.tcl $(MODE_READ)
 $(FLOW_BUILD)/sums/5_4_eco.sum: $(RESULTS)/5_3_vt_swap.odb $(CLOCKED) $(ECO_FILES) $(STAGE_COMMON) FORCE
 	$(call write_sum,5_4_eco)
 
 $(RESULTS)/5_4_eco.odb: private STAGE_TIMEOUT := 3h
 $(RESULTS)/5_4_eco.odb: $(FLOW_BUILD)/sums/5_4_eco.sum
 	@mkdir -p $(RESULTS)
+	$(call run_stage,5_4_eco_extract,$(FLOW_DIR)/eco_extract.tcl)
 	$(call run_stage,5_4_eco,$(FLOW_DIR)/eco.tcl)
 	$(call run_stage,5_4_eco_route,$(FLOW_DIR)/eco_route.tcl)
 
