@@ -151,12 +151,6 @@ report_figures "shift hold"
 read_mode func
 report_figures "func after repair"
 
-# A hold buffer can load a net past its slew limit, so the electrical
-# repair runs once more after the hold repairs.
-if {[violation_count -max_slew slow] || [violation_count -max_capacitance slow]} {
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-    report_figures "func repair_design again"
-}
 lassign [slack_figures max slow] setup_worst
 if {$setup_worst < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin -max_passes 400 \
