@@ -10,13 +10,13 @@ edge, and the scan ports on the south edge. Inside are 14 SRAM macros
 and about 100,000 standard cells, routed on M2 to M7, with the supply
 brought out as straps on M9. The pins, packet formats and registers are
 given in "Baikal-RPB interface". This note covers what the chip around the
-block must provide, with the figures of the latest layout, run ``route-8``,
-and of its sign-off run (``sign-4`` in the run table).
+block must provide, with the figures of the latest layout, run ``route-12``,
+and of its sign-off run (``sign-7`` in the run table).
 
 The block is not signed off yet. Its outline, pins, supply straps and
-constraints are ready for the chip floorplan, and its GDS passes the
-routing, DRC and LVS checks, but setup, hold and a few slews still miss
-(see Known limitations).
+constraints are ready for the chip floorplan, its GDS passes the routing,
+DRC and LVS checks, and setup and hold pass, but one slew and the
+``core_clk`` port skew still miss (see Known limitations).
 
 .. list-table::
    :header-rows: 1
@@ -26,16 +26,16 @@ routing, DRC and LVS checks, but setup, hold and a few slews still miss
      - Source
    * - Outline
      - 353.268 x 196.56 um (69,438 um2), core inset by 2.16 um
-     - final database of ``route-8``
+     - final database of ``route-12``
    * - Macros
      - 6 ``fakeram7_256x256``, 4 ``fakeregfile_128x64``, 4 ``fakeram7_256x32``
      - netlist
    * - Standard cells
-     - 99,200, taps, fillers and decaps aside
-     - sign-off run on ``route-8``
+     - 103,699, taps, fillers and decaps aside
+     - final database of ``route-12`` (Vt mix check)
    * - Power, workload run at TT
-     - 163.3 mW, of which 103.8 mW in the SRAMs (an estimate, see below)
-     - sign-off run on ``route-8``
+     - 166.9 mW, of which 103.8 mW in the SRAMs (an estimate, see below)
+     - sign-off run on ``route-12``
 
 The power is taken from the activity of the bench's workload run, which has
 no cell delays, so glitch power is left out.
@@ -77,19 +77,19 @@ crossing between them is made inside the block.
 The block was timed with these uncertainties, so jitter and chip-level skew
 beyond them are not covered. The port budgets below count from each clock's
 mean arrival at the block's registers, measured from the edge at its pin.
-The sign-off run on ``route-8`` gives these means (midway between the early
-and the late arrival); the pclk roots are delayed to about the ``core_clk``
-mean, for shift mode:
+The sign-off run on ``route-12`` gives these means (midway between the
+early and the late arrival); the pclk roots are delayed to about the
+``core_clk`` mean, for shift mode:
 
 ================  ==========  ==========  ==========
 Clock             SS (ps)     TT (ps)     FF (ps)
 ================  ==========  ==========  ==========
-``core_clk``      267.6       216.1       190.1
-``pclk0``         287.8       223.7       188.8
-``pclk1``         287.8       224.4       189.9
-``pclk2``         296.8       230.8       195.0
-``pclk3``         292.2       227.2       191.8
-``test_clk``      269.6       217.0       190.2
+``core_clk``      273.6       221.6       195.4
+``pclk0``         266.4       207.7       175.8
+``pclk1``         271.0       211.5       179.2
+``pclk2``         276.3       216.1       183.6
+``pclk3``         271.3       211.2       178.6
+``test_clk``      273.4       220.8       194.0
 ================  ==========  ==========  ==========
 
 The trees themselves are described in "Clock trees and skew schedule",
@@ -254,10 +254,10 @@ A weaker driver or a larger load at chip level takes time from the block's
 side. In ``func`` mode ``scan_en`` is held at 0.
 
 An input must reach the pin no later than its maximum after the mean
-arrival. At SS in ``route-8`` that is 267.6 + 423 = 690.6 ps after the
+arrival. At SS in ``route-12`` that is 273.6 + 423 = 696.6 ps after the
 ``core_clk`` edge enters its pin for ``xbar_data``. The minimum of 0 means
 that the data must not change at the pin before that mean, which at FF is
-190.1 ps after the edge enters the pin. A crossbar register clocked from the
+195.4 ps after the edge enters the pin. A crossbar register clocked from the
 same chip node as ``core_clk`` with a short path to the pin will therefore
 need hold delay on these nets, or a clock delayed by about the block's
 insertion. An output is valid at the pin by the period less its maximum and
@@ -324,9 +324,9 @@ and the M9 straps keep the count and pitch above.
 
 The block's share of static IR drop is 3% on each rail, measured from its M9
 straps. The drop in the chip grid up to the straps adds to it. The sign-off
-run on ``route-8`` gives 1.30% (9.07 mV) on ``VDD``, worst at a
-``core_clk`` leaf buffer, and 1.21% (8.44 mV) on ``VSS``, worst at a
-``core_clk`` trunk buffer, so the share is met with room for the chip grid
+run on ``route-12`` gives 1.73% (12.1 mV) on ``VDD``, worst at a crossbar
+write-data register by the west edge, and 1.24% (8.65 mV) on ``VSS``,
+worst at a ``core_clk`` leaf buffer, so the share is met with room for the chip grid
 (on the platform's stock grid, ``route-5`` read 6.98% on ``VSS``).
 
 Shift mode
@@ -336,19 +336,19 @@ While shifting, the tester clock (``test_clk``) drives all five clock pins
 in phase and ``scan_en`` is held at 1. ``scan_en`` is also the test enable
 of every clock gate, which lets the gated FIFO entries shift. Every flop
 except the synchronizer stages is a scan flop, on one of 16 chains, and no
-chain crosses a domain. In ``route-5`` the chains are:
+chain crosses a domain. In ``route-12`` the chains are:
 
 ================================  ============  ======  ================
 Chains                            Clock (func)  Length  ``scan_out``
 ================================  ============  ======  ================
 0, 1, 3, 5, 6, 8, 10              ``core_clk``  1,713   inverted
 2, 4, 7, 9, 11                    ``core_clk``  1,714   not inverted
-12, 13, 14, 15 (12 + N)           ``pclkN``     441     inverted
+12, 13, 14, 15 (12 + N)           ``pclkN``     442     not inverted
 ================================  ============  ======  ================
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Data comes out of a
 chain inverted when its length is odd, as the scan shift simulation of the
-final netlist of ``route-5`` showed for all 16 chains. A full load takes
+final netlist of ``route-12`` showed for all 16 chains. A full load takes
 1,714 shift cycles, 17.1 us at 100 MHz.
 
 Each ``pclkN`` tree has a chain of buffers at its root that brings its
@@ -360,7 +360,7 @@ as port clock latency in the timing models.
 The constraints assume that the five clock pins see the test clock at the
 same time. Skew between them at chip level moves the port slices against
 the rest of the block and changes the hold at the ports, where shift mode
-already misses (see Known limitations). Only
+has 7.5 ps of hold slack at FF in ``sign-7``. Only
 shifting is timed. A capture with ``scan_en`` low under the test clock has
 no mode of its own in the constraints.
 
@@ -381,45 +381,26 @@ the kit's cells. These figures rest on those views and are estimates:
 Known limitations
 -----------------
 
-The sign-off run on ``route-8`` failed, and each miss below stands in the
+The sign-off run on ``route-12`` failed, and each miss below stands in the
 project's pending list with its figure.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Figure (``route-8``)
+     - Figure (``route-12``)
      - Effect at chip level
-   * - Setup, func
-     - -24.7 ps at SS on 11 endpoints, the worst inside the allocator, 47 ps of it
-       skew between launch and capture clocks
-     - Inside the block; no port path misses. A post-route Vt swap closes
-       it on the flow's own extraction, not yet in a sign-off run.
-   * - Hold, func
-     - -7.6 ps at FF on 18 endpoints, scan paths and SRAM write data
-       inside the block
-     - Inside the block.
-   * - Hold, shift
-     - -7.4 ps at SS on 2 endpoints, ``scan_in[13]`` into its first scan
-       flop, and -7.6 ps at FF on 19 inside the block
-     - ``scan_in[13]`` needs a minimum input delay of 7.4 ps instead of 0
-       in shift mode.
-   * - Clocks
-     - Clock slew 62.7 ps at TT on 2 clock pins of the write channel's
-       registers (limit 60 ps); ``core_clk`` skew 80.2 ps at SS on the
-       project's clock report (limit 80 ps)
-     - None beyond the slacks above.
    * - Electrical
-     - 2 slews over 320 ps at SS (348.8 and 333.3 ps), in the bank arbiter
-       and in the top-level logic
+     - One slew of 353.5 ps at SS (limit 320), at the input of a buffer in
+       the bank arbiter
      - Inside the block.
+   * - Clocks
+     - ``core_clk`` port skew 80.2 ps at SS, 83.7 ps at TT and 88.4 ps at
+       FF (limit 47.05 ps) on 47 of 615 port registers, the worst among the
+       crossbar's write-data registers
+     - The port budgets count from the mean arrival, so a late register
+       leaves less of the input budget than the table above suggests. Every
+       port path passes at sign-off with those budgets.
 
-The causes and the tool's lines are in the sign-off record, "The fourth
-whole sign-off run (route-8)". ``route-9`` added the post-route Vt swap
-stage to ``route-8``'s routed database, and its sign-off run read setup
-+5.1 ps at SS, func hold -7.6 ps at FF on 17 endpoints, shift hold as above
-and one slew of 331.7 ps at SS, with the clock figures unchanged; its
-hand-off views were not built. The flow that followed (RVT swaps for hold,
-a shift reading that times every endpoint, smaller clock leaves) has not
-yet produced a routed database, so the figures in this document stay those
-of ``route-8``.
+The causes and the tool's lines are in the run record, "Layout of the RTL
+mends (route-12)".

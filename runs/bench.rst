@@ -274,3 +274,12 @@ RTL, with Verilator 5.046 and the default seed of each run. Only
 the depth, which is why the run compares it with the copies sent rather
 than with a fixed number. Coverage, the mutant draws and the gate-level
 simulation were not run.
+
+In the sign-off run of ``route-12`` (``sign-7``, on the RTL of 2e3e5e6 with
+both runs in the bench), all 12 runs passed and the mutant draws caught 26
+of 30 in all modules and 19 of 20 in the control logic. The draw is made
+from the RTL, so its numbering moved with the new registers. Control mutant
+109 of that draw, ``flush_done`` inverted in ``u_fifo1``'s clearing term,
+is caught by ``stall_reset``. The survivors are mutants 3, 14, 25 and 31 of
+the all-module draw and 99 of the control draw, with the changes and
+reasons given under Survivors.

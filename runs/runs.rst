@@ -46,6 +46,8 @@ hold-4    (z)      6      global route        +4.1      0         +8.6   0      
 route-11  (aa)     6      Vt swap, final      +3.4      0         +1.7   0         0           90,591   348.9 x 192.2  16,841
 sign-6    (aa)     6      sign-off            +3.4      0         +3.0   0         0           90,591   348.9 x 192.2  16,841
 eco-6     (aa)     6      buffer ECO          -21.8     -0.05     +7.1             0           90,591   348.9 x 192.2
+route-12  (bb)     6      buffer ECO, final   +5.3      0         +7.5   0         0           91,707   348.9 x 192.2  16,959
+sign-7    (bb)     6      sign-off            +5.5      0         +3.6   0         0           91,707   348.9 x 192.2  16,959
 ========  =======  =====  ==================  ========  ========  =====  ========  ==========  =======  =============  ==========
 
 (a) The RTL of commit 183cd02 with ``FIFO_DEPTH`` 8, before the flow
@@ -195,6 +197,13 @@ of ``route-11`` are the Vt swap stage's figures on its own extraction;
 sessions (``runs/eco.rst``), on three threads, from ``route-11``'s detailed
 route before the Vt swap; WNS and hold are its figures after the reroute
 on its own extraction (``closure.rst``).
+
+(bb) ``make signoff RECORD=--record`` on commit 2e3e5e6 on 12 threads from
+an empty build folder, continued in the same folder on commits 680e5a8 and
+5684022 from the buffer ECO stage on, after the first sign-off run of that
+database had failed drc and lvs on wires reordered by the stage's
+extraction (``closure.rst``). WNS and hold of ``route-12`` are the buffer
+ECO stage's figures on its own extraction, ``sign-7``'s are sign-off's.
 
 The area column is the standard-cell area that the hold-buffer check
 counts, given from ``route-8`` on.

@@ -2,9 +2,9 @@
 
 Baikal-RPB is the zero-copy transmit buffer and replay engine of one PCIe switch station, in ASAP7. TLPs arrive from the switch crossbar on a 512-bit write channel in `core_clk` (1.0625 GHz) and are stored once, as linked 64-byte cells, in three banks of two 256x256 SRAMs. Four x4 ports, each in its own asynchronous 1.0 GHz `pclkN`, read them out through per-port FIFOs, add sequence numbers and LCRC, and replay them on NAK or timeout. A TLP stays in place until its port acknowledges it, so a replay is a second read, not a copy.
 
-![Routed layout of run route-8, drawn from its final DEF by flow/layout_image.py: the six bank SRAMs in three mirrored columns, the metadata and ring columns, the standard-cell density in grey, M6 signal wires in blue and long M4 and M5 signal wires in orange](doc/images/layout_routed.png)
+![Routed layout of run route-12, drawn from its final DEF by flow/layout_image.py: the six bank SRAMs in three mirrored columns, the metadata and ring columns, the standard-cell density in grey, M6 signal wires in blue and long M4 and M5 signal wires in orange](doc/images/layout_routed.png)
 
-**Status.** The block is not signed off. The last layout and sign-off are run `route-11` and its sign-off run `sign-6` (`make signoff RECORD=--record` on commit 082f902, 12 threads). `sign-6` gave SIGNOFF FAIL with 25 checks passed: setup +3.4 ps at SS, hold +3.0 ps at FF in both modes, the worst slew 311.8 ps at SS, and routing, DRC, LVS and IR drop pass. Open are the clocks check (`core_clk` port skew 59.9 ps at SS on 2 of 614 port registers, clock slew 71.9 ps at TT on 2 pins) and the own clock report (skew 94.6 ps, insertion 354.4 ps, four SRAM clock pins off plan), each under a clock-tree net that crosses an SRAM column (`runs/closure.rst`, "Third round"). Commit 2e3e5e6 mends the read-side-clear level of the port reset handshake, which rose while a nullified beat still waited for the PHY, and the replay timer, which restarted at a timeout instead of stopping. `route-11` was laid out before those two changes, and the layout of commit 2e3e5e6 (`route-12`, from an empty build folder) has not finished. The table below gives `sign-6`'s figures where its run column names it.
+**Status.** The block is not signed off. The last layout and sign-off are run `route-12` and its sign-off run `sign-7`: `make signoff RECORD=--record` on 12 threads from an empty build folder on commit 2e3e5e6 (the mended read-side-clear level and replay timer), continued in the same folder on commits 680e5a8 and 5684022 from the buffer ECO stage on (`runs/closure.rst`, "Layout of the RTL mends"). `sign-7` gave SIGNOFF FAIL with 26 checks passed: setup +5.5 ps at SS, hold +3.6 ps at FF in func and +7.5 ps in shift, and routing, DRC, LVS, IR drop, the bench, coverage and mutants pass. Open are the electrical check (one pin at 353.5 ps at SS against 320, left by the buffer ECO stage's hold repair), the clocks check (`core_clk` port skew 80.2 ps at SS on 47 of 615 port registers, limit 47.05) and the own clock report (`core_clk` insertion 383.6 ps and skew 158.0 ps at SS, seven SRAM clock pins and the crossbar input group off plan, and the pclk root groups one pin over the schedule's count). The table below gives `route-12`'s and `sign-7`'s figures where its run column names them.
 
 
 ## Targets and results
@@ -13,61 +13,61 @@ Each figure names its run; `runs/runs.rst` gives each run's commit and `runs/` i
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cells written per 1000 core cycles, credits held | 1000 | 1000 | bench `workload`, commit 101479d |
-| beats per 1000 port cycles, lowest port | 1000 | 1000 | bench `workload`, commit 101479d |
-| cut-through, accepted cell to first beat | at most 12,000 ps | 7,773 ps | bench `latency`, commit 101479d |
-| 272-byte TLPs, lowest port | at least 903 permille | 903 permille | bench `rate272`, commit 101479d |
-| coverage, lines and branches | 90% each | 100% and 100% | bench, commit 101479d |
-| mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20; every survivor has a written reason (`runs/bench.rst`) | bench, commit 101479d |
+| cells written per 1000 core cycles, credits held | 1000 | 1000 | bench `workload`, `sign-7` |
+| beats per 1000 port cycles, lowest port | 1000 | 1000 | bench `workload`, `sign-7` |
+| cut-through, accepted cell to first beat | at most 12,000 ps | 7,773 ps | bench `latency`, `sign-7` |
+| 272-byte TLPs, lowest port | at least 903 permille | 903 permille | bench `rate272`, `sign-7` |
+| coverage, lines and branches | 90% each | 100% and 100% | `sign-7` |
+| mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 19 of 20; every survivor has a written reason (`runs/bench.rst`) | `sign-7` |
 | outline | die at most 69,500 um2, 1.8 to 1 at 52% | 353.268 x 196.560 um (69,438 um2), core 348.948 x 192.240 um, 52.0% after the scan swap | `route-6` |
-| cells at synthesis | planned about 50,000 | 90,591 at `FIFO_DEPTH` 6 (`doc/plan.rst` gives each unit) | `route-6` |
-| setup after placement repair (SS, ideal clocks) | 0 | +0.8 ps | `route-8` |
-| setup and hold after the tree and repair (SS, FF, placement RC) | 0 | +4.9 ps, hold +7.6 ps, 4,810 hold buffers | `route-8` |
+| cells at synthesis | planned about 50,000 | 91,707 at `FIFO_DEPTH` 6 (`doc/plan.rst` gives each unit of `route-5`) | `route-12` |
+| setup after detailed placement (SS, ideal clocks) | 0 | +4.6 ps | `route-12` |
+| setup and hold after the tree and repair (SS, FF, placement RC) | 0 | +6.3 ps, hold +7.5 ps, 5,470 hold buffers | `route-12` |
 | SRAM clock pins against the register mean after the tree (placement RC) | within 15 ps | -7.9 to +9.4 ps at SS and FF, all 18 pins | `route-8` |
-| global-route overflow | none | 0 | `route-8` |
-| setup and hold at global route after repair (SS, FF) | 0 | +3.4 ps, hold +3.3 ps, 726 hold buffers, after -289.2 ps on 313 endpoints before repair | `route-8` |
-| detailed-route markers | none | 0 after 8 rounds (39,683 after the first) | `route-8` |
-| setup, signoff, func (SS) | 0 | +3.4 ps (`sign-5`: +5.1 ps) | `sign-6` |
-| hold, signoff, func (FF) | 0 | +3.0 ps (`sign-5`: -7.6 ps on 17) | `sign-6` |
-| hold, signoff, shift (SS, FF) | 0 | +17.4 ps at SS, +3.0 ps at FF (`sign-5`: -7.4 and -7.6 ps) | `sign-6` |
-| routing, signoff | no marker | pass, no marker | `sign-4` |
-| DRC, signoff | none | pass, no judged marker | `sign-4` |
-| LVS, signoff | no short or open | pass | `sign-4` |
-| IR drop, static, signoff | at most 3% | 1.30% VDD (9.07 mV), 1.21% VSS (8.44 mV) | `sign-4` |
-| power, signoff (TT, workload) | none set | 163.3 mW | `sign-4` |
-| core_clk port skew, signoff | at most 47.05 ps | 59.9 ps at SS, 65.8 ps at TT, 71.8 ps at FF, 2 of 614 port registers over (`sign-4`: 22.5 ps at SS) | `sign-6` |
-| slew, signoff (SS) | at most 320 ps; clock pins 60 ps at TT | 311.8 ps, none over; clock pins 71.9 ps at TT on 2 | `sign-6` |
+| global-route overflow | none | 0 | `route-12` |
+| setup and hold at global route after repair (SS, FF) | 0 | +2.0 ps, hold +2.4 ps, after -239.9 ps on 337 endpoints and hold -66.4 ps before repair | `route-12` |
+| detailed-route markers | none | 0 after 5 rounds (39,058 after the first) | `route-12` |
+| setup, signoff, func (SS) | 0 | +5.5 ps | `sign-7` |
+| hold, signoff, func (FF) | 0 | +3.6 ps | `sign-7` |
+| hold, signoff, shift (SS, FF) | 0 | +22.8 ps at SS, +7.5 ps at FF | `sign-7` |
+| routing, signoff | no marker | pass, no marker | `sign-7` |
+| DRC, signoff | none | pass, no judged marker (144 of 720 windows) | `sign-7` |
+| LVS, signoff | no short or open | pass | `sign-7` |
+| IR drop, static, signoff | at most 3% | 1.73% VDD (12.1 mV), 1.24% VSS (8.65 mV) | `sign-7` |
+| power, signoff (TT, workload) | none set | 166.9 mW | `sign-7` |
+| core_clk port skew, signoff | at most 47.05 ps | 80.2 ps at SS, 83.7 ps at TT, 88.4 ps at FF, 47 of 615 port registers over | `sign-7` |
+| slew, signoff (SS) | at most 320 ps; clock pins 60 ps at TT | 353.5 ps on 1 pin; clock pins 53.6 ps at TT, none over | `sign-7` |
 | insertion delay, core_clk (own clock report) | at most 350 ps | 354.4 ps at SS | `route-11` final |
 | skew within a domain (own clock report) | at most 80 ps | core_clk 94.6 ps at SS | `route-11` final |
-| hold-buffer area (own check) | at most 10% of standard-cell area, hold clean at SS and FF in both modes | 3.76% (8,694 buffers, 633.8 of 16,841 um2); hold clean at sign-off | `route-11` final, `sign-6` |
-| Vt mix (own check) | at most 25% SLVT | SLVT 15.3%, LVT 84.7%, RVT 39 cells | `route-11` final |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack and electrical failed only on their stale pending rows (now removed), clocks open | `sign-6` |
+| hold-buffer area (own check) | at most 10% of standard-cell area, hold clean at SS and FF in both modes | 3.68% (8,556 buffers, 623.7 of 16,959 um2); hold clean at sign-off | `route-12` final, `sign-7` |
+| Vt mix (own check) | at most 25% SLVT | SLVT 14.4%, LVT 85.6%, RVT 5 cells | `route-12` final |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical failed, clocks open | `sign-7` |
 
 ## Skew schedule
 
-The schedule holds no offset: every group is planned at its domain's mean, and the pclk roots are delayed to the `core_clk` mean for shift mode. `doc/skew_schedule.rst` derives it, and `doc/skew_schedule_table.rst` (generated by `scripts/skew_table.py` from the clock report, `make skew-table CLOCK_RUN=route-8`) gives each group's reason. The routed latencies below are those of `route-8`. Its routed `core_clk` tree came out about 20 ps faster than the placement estimate that the tree stage plans with (mean 289.2 ps against 309.3 ps at SS), so the pclk roots, delayed to that estimate, stand 17 to 27 ps late at SS, and five SRAM pins at SS and four at FF miss their plan by more than 15 ps. The crossbar and FIFO groups and the port registers land within 15 ps. The schedule holds no offset on the evidence of the path reports in `runs/skew_offsets.rst`.
+The schedule holds no offset: every group is planned at its domain's mean, and the pclk roots are delayed to the `core_clk` mean for shift mode. `doc/skew_schedule.rst` derives it, and `doc/skew_schedule_table.rst` (generated by `scripts/skew_table.py` from the clock report, `make skew-table CLOCK_RUN=route-12`) gives each group's reason. The routed latencies below are those of `route-12`. The pclk roots and port registers land within 15 ps of plan. The crossbar input group is 17.2 ps late at FF, its latest register `u_write_port.write_data[342]` at 383.6 ps at SS, and five SRAM pins at SS and two at FF miss their plan by more than 15 ps (`u_ring2` by 50.3 ps at SS). Each pclk root group holds 460 pins where the schedule plans 459, since the RTL of 2e3e5e6 adds one register a port, and the schedule's count is not yet changed. The schedule holds no offset on the evidence of the path reports in `runs/skew_offsets.rst`.
 
 | group | clock | mode | pins | planned FF / SS (ps) | mean FF / SS (ps) | within 15 ps FF / SS |
 |---|---|---|---|---|---|---|
-| `sram_with_registers` | core_clk | offset | 18 | 166.4 / 289.2 | 165.6 / 288.2 | no, 4 of 18 pins / no, 5 of 18 pins |
-| `xbar_inputs` | core_clk | report | 539 | 166.4 / 289.2 | 168.0 / 282.4 | yes / yes |
-| `xbar_outputs` | core_clk | report | 50 | 166.4 / 289.2 | 165.0 / 277.9 | yes / yes |
-| `fifo0_write` | core_clk | report | 3264 | 166.4 / 289.2 | 170.8 / 300.3 | yes / yes |
-| `fifo1_write` | core_clk | report | 3264 | 166.4 / 289.2 | 166.2 / 293.9 | yes / yes |
-| `fifo2_write` | core_clk | report | 3264 | 166.4 / 289.2 | 160.7 / 283.3 | yes / yes |
-| `fifo3_write` | core_clk | report | 3264 | 166.4 / 289.2 | 171.1 / 303.9 | yes / yes |
-| `port0_registers` | pclk0 | report | 193 | 172.9 / 306.5 | 173.7 / 307.4 | yes / yes |
-| `port1_registers` | pclk1 | report | 193 | 173.8 / 306.5 | 174.4 / 307.4 | yes / yes |
-| `port2_registers` | pclk2 | report | 193 | 178.6 / 315.9 | 178.5 / 315.5 | yes / yes |
-| `port3_registers` | pclk3 | report | 193 | 175.8 / 311.1 | 175.4 / 310.6 | yes / yes |
-| `pclk0_root` | pclk0 | report | 459 | 166.4 / 289.2 | 172.9 / 306.5 | yes / no, mean 17.3 late |
-| `pclk1_root` | pclk1 | report | 459 | 166.4 / 289.2 | 173.8 / 306.5 | yes / no, mean 17.3 late |
-| `pclk2_root` | pclk2 | report | 459 | 166.4 / 289.2 | 178.6 / 315.9 | yes / no, mean 26.7 late |
-| `pclk3_root` | pclk3 | report | 459 | 166.4 / 289.2 | 175.8 / 311.1 | yes / no, mean 21.9 late |
+| `sram_with_registers` | core_clk | offset | 18 | 170.8 / 295.8 | 159.4 / 281.2 | no, 2 of 18 pins / no, 5 of 18 pins |
+| `xbar_inputs` | core_clk | report | 539 | 170.8 / 295.8 | 188.0 / 308.1 | no, mean 17.2 late / yes |
+| `xbar_outputs` | core_clk | report | 50 | 170.8 / 295.8 | 177.4 / 292.9 | yes / yes |
+| `fifo0_write` | core_clk | report | 3264 | 170.8 / 295.8 | 172.9 / 303.2 | yes / yes |
+| `fifo1_write` | core_clk | report | 3264 | 170.8 / 295.8 | 170.1 / 298.9 | yes / yes |
+| `fifo2_write` | core_clk | report | 3264 | 170.8 / 295.8 | 165.2 / 292.8 | yes / yes |
+| `fifo3_write` | core_clk | report | 3264 | 170.8 / 295.8 | 168.8 / 299.1 | yes / yes |
+| `port0_registers` | pclk0 | report | 193 | 160.6 / 284.1 | 162.4 / 286.4 | yes / yes |
+| `port1_registers` | pclk1 | report | 193 | 163.3 / 289.0 | 164.6 / 290.9 | yes / yes |
+| `port2_registers` | pclk2 | report | 193 | 167.2 / 294.7 | 167.4 / 294.6 | yes / yes |
+| `port3_registers` | pclk3 | report | 193 | 163.1 / 289.1 | 165.5 / 292.2 | yes / yes |
+| `pclk0_root` | pclk0 | report | 460 | 170.8 / 295.8 | 160.6 / 284.1 | yes / yes |
+| `pclk1_root` | pclk1 | report | 460 | 170.8 / 295.8 | 163.3 / 289.0 | yes / yes |
+| `pclk2_root` | pclk2 | report | 460 | 170.8 / 295.8 | 167.2 / 294.7 | yes / yes |
+| `pclk3_root` | pclk3 | report | 460 | 170.8 / 295.8 | 163.1 / 289.1 | yes / yes |
 
 ## Hold-buffer result
 
-On `route-11`'s final database, hold buffers take 3.76% of the standard-cell area (8,694 buffers, 633.8 of 16,841 um2, by `scripts/check_hold_area.py`), against a limit of 10%, and `sign-6` reads hold clean: +3.0 ps at FF in func and in shift.
+On `route-12`'s final database, hold buffers take 3.68% of the standard-cell area (8,556 buffers, 623.7 of 16,959 um2, by `scripts/check_hold_area.py`), against a limit of 10%, and `sign-7` reads hold clean: +3.6 ps at FF in func and +7.5 ps in shift.
 
 ## Hand-off views
 
@@ -173,31 +173,30 @@ The abstract obstructs every layer that holds a shape over the whole block, so M
 
 ## Pin order
 
-`doc/pin_order.rst` gives the pin order on every edge as placed, and the crossbar and port owners adopt it: the crossbar channel on the west edge, data bits 255:0 over the south half and 511:256 over the north half in bit order with the control pins between, the four port slices on the east edge with port 0 to the north, each `pclkN` and its reset inside its port's slice, `core_clk` and `core_rst_n` on the north edge and the scan ports on the south edge. It is generated from the database by `make pin-order` (from `route-6`'s placement), and `make check-pin-order` fails when the database and the table differ. `doc/integration.rst` tells the chip team how to place the block: clocks, resets, budgets, supply and IR share, shift-mode clocking, and what rests on estimates.
+`doc/pin_order.rst` gives the pin order on every edge as placed, and the crossbar and port owners adopt it: the crossbar channel on the west edge, data bits 255:0 over the south half and 511:256 over the north half in bit order with the control pins between, the four port slices on the east edge with port 0 to the north, each `pclkN` and its reset inside its port's slice, `core_clk` and `core_rst_n` on the north edge and the scan ports on the south edge. It is generated from the database by `make pin-order` (from `route-6`'s placement), and `make check-pin-order` fails when the database and the table differ; it passes on `route-12`'s final database. `doc/integration.rst` tells the chip team how to place the block: clocks, resets, budgets, supply and IR share, shift-mode clocking, and what rests on estimates.
 
 ## Status
 
 Closed:
 
 - Specification, interface, review table and protocol models (`doc/`), and the RTL of every unit. After the freeze at 363e8c9 the allocator changed (2d7ebfa, 101479d), and 2e3e5e6 mends the port's read-side-clear level and the replay timer.
-- Testbench: twelve runs pass, and coverage (100% of lines and branches) and mutants (26 of 30, 18 of 20) meet their bars in CI. Every mutant survivor has a written reason in `runs/bench.rst`.
+- Testbench: twelve runs pass, two of them (`stall_reset`, `replay_timer`) failing on the RTL before 2e3e5e6, and coverage (100% of lines and branches) and mutants (26 of 30, 19 of 20) meet their bars in CI and in `sign-7`. Every mutant survivor has a written reason in `runs/bench.rst`.
 - The outline is fixed at the frozen core (348.948 x 192.240 um), and the floorplan check holds it.
-- Routing, DRC, LVS and IR drop pass at sign-off (`sign-6`; IR drop 1.30% on VDD and 1.21% on VSS in `sign-4`, against 3%).
-- Setup, hold and slew pass at sign-off (`sign-6`): setup +3.4 ps at SS, hold +3.0 ps at FF in both modes, the worst slew 311.8 ps at SS. In `route-11` the post-route Vt swap stage closed the last setup and hold misses without changing a wire.
+- Routing, DRC, LVS and IR drop pass at sign-off (`sign-7`; IR drop 1.73% on VDD and 1.24% on VSS, against 3%).
+- Setup and hold pass at sign-off (`sign-7`): setup +5.5 ps at SS, hold +3.6 ps at FF in func and +7.5 ps in shift. The post-route Vt swap stage and the buffer ECO stage after it, which ran inside `make signoff` for the first time in `route-12`, closed the last misses of global route.
 - Flow in the project's own Tcl stages to GDS, with a content stamp per stage; `make handoff` builds and reads back every hand-off view; `doc/integration.rst` is written.
 - The flow's shift reading times every endpoint that sign-off times, and the delivered SDC reads without the sign-off command's helper.
 - Own scripts, each seen to fail on its bad input in `tests/cases/`: four-state reset check, utilization, hold-buffer area, Vt mix, pin order, floorplan and outline (in CI), scan shift simulation, clock report with its scheduled groups, the hand-off read-backs, the Vt swap stage's twin and wire checks (in CI) and the buffer ECO stage's route checks.
 
 Open (each stands in `signoff/pending` with its figure; `runs/closure.rst` records the runs, `runs/eco.rst` the post-route stages):
 
-- Clocks (`sign-6`): `core_clk` port skew 59.9 ps at SS (limit 47.05) on 2 of 614 port registers, and clock slew 71.9 ps at TT (limit 60) on 2 pins.
-- Clock report (`route-11`): `core_clk` insertion 354.4 ps at SS (limit 350), skew 94.6 ps (limit 80), and four SRAM clock pins more than 15 ps off plan. Every one of these misses lies under a tree net that crosses an SRAM column (`flow/clock_spans.py` lists 65 such nets), and the tree change that keeps them off the columns is not made.
-- The layout of commit 2e3e5e6 (`route-12`), which carries the two RTL mends, has not finished.
-- A whole `make signoff` from an empty build folder of the current flow has not been timed. At `route-11`'s pace (detailed route 2 h 24 min) it takes about six hours.
+- Electrical (`sign-7`): one pin over the slew limit, `u_bank_arbiter/place16033/A` at 353.5 ps at SS (limit 320), on a 43 um net from a flop to a buffer. The buffer ECO stage's hold repair left it after the stage's electrical repair, and a second electrical repair after the hold repairs stopped with signal 11, so it is not in the flow.
+- Clocks (`sign-7`): `core_clk` port skew 80.2 ps at SS (limit 47.05) on 47 of 615 port registers, the worst `u_write_port.write_data[342]` at 353.9 ps against the mean 273.6 ps. In `route-11` every clock miss lay under a tree net that crosses an SRAM column (`flow/clock_spans.py` lists such nets), and the tree change that keeps register-tree nets off the columns is not made.
+- Clock report (`route-12`): `core_clk` insertion 383.6 ps at SS (limit 350) and skew 158.0 ps at SS and 110.1 ps at FF (limit 80), the latest register `u_write_port.write_data[342]`; SRAM clock pins off plan by more than 15 ps (`u_ring2` 50.3 ps late at SS and 33.8 ps at FF, `u_bank2_lo` 23.5 and 19.3 ps, `u_meta_a1` rclk and wclk and `u_ring1` 15.6 to 15.8 ps at SS); the crossbar input group 17.2 ps late at FF; and each pclk root group holds 460 pins where `flow/skew_schedule.tcl` plans 459, since the RTL of 2e3e5e6 adds one register a port. The count is an input of the SRAM clock stage, so changing it means a new layout from that stage.
 
 ## Release 1.1
 
-Release 1.1 has not been made. The hand-off views below are still those of `route-5`, with the SDC of `route-9`, and the skew schedule table is that of `route-8`.
+Release 1.1 has not been made. The hand-off views below are still those of `route-5`, with the SDC of `route-9`; the hand-off of `route-12` has not been built.
 
 ## Release 1.0
 
@@ -240,24 +239,24 @@ CI places without the placer's timing-driven passes (`GPL_TIMING_DRIVEN=0`), whi
 
 ## Build time
 
-`make signoff` runs each stage on 12 threads (`NUM_CORES`) and the `signoff` command with `-j 8`. Stage times on this machine (15 cores, 48 GB) for `route-8`, from an empty build folder on commit c0c63ea, with trials of the Vt swap stage on two to four threads beside it from global route on, and for `route-10`, from an empty build folder on commit 47604bd on a machine of the same kind, with the CI rehearsal and trials on four to eight threads beside its global-route stage, whose hold repair runs on one thread:
+`make signoff` runs each stage on 12 threads (`NUM_CORES`) and the `signoff` command with `-j 8`, or with `THREADS`. Stage times on this machine (15 cores, 48 GB) for `route-12`, from an empty build folder with `THREADS=12`, beside the CI rehearsal during its global-route stage, and for `route-8` (commit c0c63ea, which had neither the Vt swap nor the buffer ECO stage):
 
-| stage | `route-8` | `route-10` |
+| stage | `route-12` | `route-8` |
 |---|---|---|
-| synthesis | 2 min 30 s | 4 min 19 s |
-| floorplan, macros, pins, taps, power grid, scan swap | 2 min 44 s | 3 min 53 s |
-| global placement | 16 min 38 s | 22 min 6 s |
-| legalization, scan stitching, repair, detailed placement | 4 min 19 s | 6 min 30 s |
-| clock trees | 4 min 19 s | 9 min 9 s |
-| SRAM clocks, scan reorder, tree repair | 7 min 23 s | 13 min 1 s |
-| global route with repair | 20 min 43 s | 2 h 58 min, stopped with `ORD-2018` |
-| detailed route, 8 rounds to no marker | 52 min 44 s | |
-| final stage and GDS | 3 min 18 s | |
-| `signoff` command | about 45 min | |
-| own scripts, scan shift simulation and clock report with their bad inputs | about 22 min | |
-| whole `make signoff` | 3 h 2 min | |
-
-The Vt swap stage, which `route-8` did not have, took 19 min 22 s on 12 threads in `route-9`, and the final stage then 2 min 31 s. Global placement took 27 min 4 s on the machine that ran `route-7`.
+| synthesis | 2 min 18 s | 2 min 30 s |
+| floorplan, macros, pins, taps, power grid, scan swap | 2 min 28 s | 2 min 44 s |
+| global placement | 15 min 4 s | 16 min 38 s |
+| legalization, scan stitching, repair, detailed placement | 4 min 27 s | 4 min 19 s |
+| clock trees | 5 min 41 s | 4 min 19 s |
+| SRAM clocks, scan reorder, tree repair | 8 min 32 s | 7 min 23 s |
+| global route with repair | 47 min 53 s | 20 min 43 s |
+| detailed route, to no marker | 51 min 38 s (5 rounds) | 52 min 44 s (8 rounds) |
+| Vt swap | 20 min 56 s | |
+| buffer ECO, three sessions | 29 min 11 s | |
+| final stage and GDS | 4 min 44 s | 3 min 18 s |
+| `signoff` command | about 39 min | about 45 min |
+| own scripts, scan shift simulation and clock report with their bad inputs | about 10 min for the checks, the scan shift simulation and the clock report; the bad-input cases after them were not timed | about 22 min |
+| whole `make signoff` | about 4 h 2 min to the clock report, summed over the stages that made the final database, without the stopped sign-off run and ECO attempts | 3 h 2 min |
 
 ## Make targets
 
