@@ -37,8 +37,8 @@ Each figure names its run; `runs/runs.rst` gives each run's commit and `runs/` i
 | power, signoff (TT, workload) | none set | 166.9 mW | `sign-7` |
 | core_clk port skew, signoff | at most 47.05 ps | 80.2 ps at SS, 83.7 ps at TT, 88.4 ps at FF, 47 of 615 port registers over | `sign-7` |
 | slew, signoff (SS) | at most 320 ps; clock pins 60 ps at TT | 353.5 ps on 1 pin; clock pins 53.6 ps at TT, none over | `sign-7` |
-| insertion delay, core_clk (own clock report) | at most 350 ps | 354.4 ps at SS | `route-11` final |
-| skew within a domain (own clock report) | at most 80 ps | core_clk 94.6 ps at SS | `route-11` final |
+| insertion delay, core_clk (own clock report) | at most 350 ps | 383.6 ps at SS | `route-12` final |
+| skew within a domain (own clock report) | at most 80 ps | core_clk 158.0 ps at SS, 110.1 ps at FF | `route-12` final |
 | hold-buffer area (own check) | at most 10% of standard-cell area, hold clean at SS and FF in both modes | 3.68% (8,556 buffers, 623.7 of 16,959 um2); hold clean at sign-off | `route-12` final, `sign-7` |
 | Vt mix (own check) | at most 25% SLVT | SLVT 14.4%, LVT 85.6%, RVT 5 cells | `route-12` final |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical failed, clocks open | `sign-7` |
