@@ -255,8 +255,8 @@ CI places without the placer's timing-driven passes (`GPL_TIMING_DRIVEN=0`), whi
 | buffer ECO, three sessions | 29 min 11 s | |
 | final stage and GDS | 4 min 44 s | 3 min 18 s |
 | `signoff` command | about 39 min | about 45 min |
-| own scripts, scan shift simulation and clock report with their bad inputs | about 10 min for the checks, the scan shift simulation and the clock report; the bad-input cases after them were not timed | about 22 min |
-| whole `make signoff` | about 4 h 2 min to the clock report, summed over the stages that made the final database, without the stopped sign-off run and ECO attempts | 3 h 2 min |
+| own scripts, scan shift simulation and clock report with their bad inputs | about 22 min | about 22 min |
+| whole `make signoff` | about 4 h 14 min, summed over the stages that made the final database, without the stopped sign-off run and ECO attempts | 3 h 2 min |
 
 ## Make targets
 
