@@ -233,7 +233,7 @@ The project needs the installed `signoff` command, which is its sign-off. It als
 
     make -j2 -Otarget ci THREADS=7
 
-`.ci/run` calls it on a clean clone. The bench run and the flow run side by side (`-j2`), the bench's `signoff` run on 7 threads and the flow stages on 8, and `-Otarget` keeps each target's output together. A rehearsal with an empty HOME on a clean clone of commit cd96a9c passed in 16 min 47 s under `nice -n 5` beside the global-route stage of a flow run; one of commit 8d3e0f4 passed in 27 min 4 s alone on the machine; one of commit 47a2222 passed in 27 min 11 s under `nice -n 5`, beside the global-route stage of a flow run (one of commit 47604bd in 23 min 24 s); one of commit 1ee763d took 769 s (12.8 minutes) under `nice -n 10` beside a flow stage on 12 threads, and the CI run of the landing before that took 648 s. It runs `signoff run signoff/baikal_rpb.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, legalization and scan stitching (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check `scripts/check_floorplan.tcl` on the stitched database, `signoff run --early` on it, the floorplan check on its three bad inputs, the four-state reset check, and every own check on its bad input, the Vt swap stage's two among them (1.6 minutes on the placed database).
+`.ci/run` calls it on a clean clone. The bench run and the flow run side by side (`-j2`), the bench's `signoff` run on 7 threads and the flow stages on 8, and `-Otarget` keeps each target's output together. A rehearsal with an empty HOME on a clean clone of commit 3b4a5f9 passed in 17 min 44 s, beside the last own checks of a flow run; one of commit cd96a9c passed in 16 min 47 s under `nice -n 5` beside the global-route stage of a flow run; one of commit 8d3e0f4 passed in 27 min 4 s alone on the machine; one of commit 47a2222 passed in 27 min 11 s under `nice -n 5`, beside the global-route stage of a flow run (one of commit 47604bd in 23 min 24 s); one of commit 1ee763d took 769 s (12.8 minutes) under `nice -n 10` beside a flow stage on 12 threads, and the CI run of the landing before that took 648 s. It runs `signoff run signoff/baikal_rpb.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, legalization and scan stitching (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check `scripts/check_floorplan.tcl` on the stitched database, `signoff run --early` on it, the floorplan check on its three bad inputs, the four-state reset check, and every own check on its bad input, the Vt swap stage's two among them (1.6 minutes on the placed database).
 
 CI places without the placer's timing-driven passes (`GPL_TIMING_DRIVEN=0`), which took 32 of its 64 minutes; global placement now takes 3 minutes there. Those passes move cells and add buffers for timing, but every check that CI makes on the placed database (constraints, macros, supplies, utilization within two points, keep-outs, pin sides, orientations, chains and routing layers) holds either way, and the stage's content stamp records the choice, so a CI database is never taken for a `make signoff` one.
 
