@@ -109,6 +109,7 @@ module port_sequencer
   logic        replaying;
   seq_t        replay_seq;
   logic        timer_running;
+  logic        timer_wait;
   logic [15:0] timer_count;
 
   logic        release_pending;
@@ -443,11 +444,16 @@ module port_sequencer
   assign fifo_info.len_dw = tx_len;
 
   // replay and timer
+  logic timer_restart;
+
+  assign timer_restart = ack_progress || (issue2 && eop2 && !timer_running && !timer_wait);
+
   always_ff @(posedge clk) begin
     if (reset || port_down) begin
       replay_pending <= 1'b0;
       replaying <= 1'b0;
       timer_running <= 1'b0;
+      timer_wait <= 1'b0;
       replay_num <= 2'd0;
     end else begin
       if (replay_begin) begin
@@ -459,7 +465,16 @@ module port_sequencer
         replaying <= 1'b0;
       end
 
-      timer_running <= !all_acked && !timer_fire && (timer_running || ack_progress || (issue2 && eop2));
+      // After a timeout the timer waits for the replay: the TLP that was in
+      // transmission ends before replay_begin and restarts nothing, so the
+      // next restart is the end of the replay's first TLP, or progress.
+      if (ack_progress || replay_begin) begin
+        timer_wait <= 1'b0;
+      end else if (timer_fire) begin
+        timer_wait <= 1'b1;
+      end
+
+      timer_running <= !all_acked && !timer_fire && (timer_running || timer_restart);
 
       replay_num <= replay_base + 2'(counted);
     end
@@ -481,7 +496,7 @@ module port_sequencer
       replay_seq <= replay_seq + 12'd1;
     end
 
-    if (ack_progress || (issue2 && eop2 && !timer_running)) begin
+    if (timer_restart) begin
       timer_count <= replay_timeout;
     end else if (timer_running && timer_enable) begin
       timer_count <= timer_count - 16'd1;
