@@ -43,13 +43,17 @@ if {[llength $sram_pins] != 18} {
 # The west strip lies farthest from the clock root, behind bank 0. The
 # common tree reached it through a few long leaf nets, so its registers came
 # 25 to 60 ps after the core_clk mean at SS in route-5 and up to 200 ps at
-# FF in route-6, where the crossbar port budgets count from the mean. The
-# crossbar port registers and every other ungated register west of bank 0
-# get a tree of their own behind one buffer. Its input stays open while the
-# trees are built, with a build clock on its output, and is tied to the
-# core_clk tree once they exist. On the core_clk tree itself the buffer
-# would join the clock gates' tree and stretch it over the whole core, 50 ps
-# later for every gated register.
+# FF in route-6, where the crossbar port budgets count from the mean. Every
+# ungated register west of bank 0, the crossbar port registers among them,
+# gets a tree of its own behind one buffer. Crossbar port registers that
+# placement puts east of bank 0 stay on the core_clk tree. In route-12, 53
+# of them, out to 184 um, stretched the group's tree over bank 0, whose
+# level-3 nets then crossed it for up to 93 um, and the strip's latest
+# registers came 80 ps after the core_clk mean at SS. The group buffer's
+# input stays open while the trees are built, with a build clock on its
+# output, and is tied to the core_clk tree once they exist. On the core_clk
+# tree itself the buffer would join the clock gates' tree and stretch it
+# over the whole core, 50 ps later for every gated register.
 proc passes_through {inst} {
     return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
 }
@@ -97,11 +101,19 @@ proc port_registers {pattern} {
     return [dict values $found]
 }
 
-set xbar_group [port_registers xbar_*]
 set west_edge 1e30
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
         set west_edge [expr {min($west_edge, [[$inst getBBox] xMin])}]
+    }
+}
+set xbar_group {}
+set xbar_east 0
+foreach inst [port_registers xbar_*] {
+    if {[[$inst getBBox] xMax] < $west_edge} {
+        lappend xbar_group $inst
+    } else {
+        incr xbar_east
     }
 }
 foreach iterm [[$block findNet core_clk] getITerms] {
@@ -132,8 +144,8 @@ foreach inst $xbar_group {
 }
 global_connect
 create_clock -name core_clk_xbar_build -period 941 [get_pins core_clk_xbar_root/Y]
-puts [format "West strip registers: %d on their own tree, root at %.1f %.1f um" \
-    [llength $xbar_group] [expr {$group_x / double($dbu)}] [expr {$group_y / double($dbu)}]]
+puts [format "West strip registers: %d on their own tree, root at %.1f %.1f um; %d crossbar port registers east of bank 0 left on the core_clk tree" \
+    [llength $xbar_group] [expr {$group_x / double($dbu)}] [expr {$group_y / double($dbu)}] $xbar_east]
 
 # Trees
 # SLVT buffers and clusters of up to 30 sinks took the mean core_clk latency
@@ -297,12 +309,13 @@ puts "Clock gates: $removed_leaves leaves of gates alone taken out, [llength $ga
 # the next channel and drives its leaves across the macro. In route-7 the
 # level-4 buffer of channel 0's north half stood 73 um from its leaves, in
 # channel 1, and they came 60 ps after the mean at SS. Each buffer of the
-# core_clk register tree above the leaves that stands more than 20 um from
-# the centre of its sinks is moved there, the deepest level first.
+# core_clk register and west strip trees above the leaves that stands more
+# than 20 um from the centre of its sinks is moved there, the deepest level
+# first.
 set moved_trunk 0
 foreach level {4 3 2 1} {
     foreach inst [$block getInsts] {
-        if {![regexp "^clkbuf_${level}_.*core_clk_regs\$" [$inst getName]]} {
+        if {![regexp "^clkbuf_${level}_.*(core_clk_regs|core_clk_xbar)\$" [$inst getName]]} {
             continue
         }
         set sum_x 0.0
@@ -391,6 +404,41 @@ foreach leaf [$block getInsts] {
     }
 }
 puts "Far leaves: $moved_leaves moved to a nearer level-$trunk_level buffer"
+
+# Registers on trunk nets
+# The tree builder can hang a register on a trunk net, one or two levels
+# short of the leaves. In route-12 u_sequencer2/sop2 hung on a level-5 net
+# and came 63 ps ahead of the core_clk mean at SS, which set the domain's
+# skew. Such a register takes its clock from the nearest leaf of its tree.
+set moved_registers {}
+foreach trunk [$block getInsts] {
+    if {![regexp {^clkbuf_\d+_.*(core_clk_regs|core_clk_xbar)$} [$trunk getName] -> tree]} {
+        continue
+    }
+    foreach iterm [[[$trunk findITerm Y] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![is_register $inst]} {
+            continue
+        }
+        set best ""
+        set best_distance 1e30
+        foreach leaf [$block getInsts] {
+            if {[regexp "^clkbuf_leaf_\\d+_${tree}\$" [$leaf getName]]} {
+                set length [distance $inst $leaf]
+                if {$length < $best_distance} {
+                    set best $leaf
+                    set best_distance $length
+                }
+            }
+        }
+        if {$best ne ""} {
+            $iterm disconnect
+            $iterm connect [[$best findITerm Y] getNet]
+            lappend moved_registers [format "%s to %s (%.1f um)" [$inst getName] [$best getName] $best_distance]
+        }
+    }
+}
+puts "Registers on trunk nets: [llength $moved_registers] moved to the nearest leaf[expr {[llength $moved_registers] ? ": [join $moved_registers {, }]" : ""}]"
 
 # Leaf slew
 # A leaf of 30 sinks drove two crossbar registers at 62.7 ps at TT once
@@ -748,10 +796,14 @@ for {set port 0} {$port < 4} {incr port} {
         set step [expr {([mean_arrival [all_registers -clock $clock -clock_pins]] - $port_mean) / $count}]
     }
     # The first buffer's step can undershoot the rest, so a chain that
-    # ends late loses buffers from its end while that brings it nearer.
+    # ends late loses buffers from its end while that brings it nearer. A
+    # buffer stays where its removal would leave the tree more than the
+    # tolerance short, since early port outputs cost shift-mode hold: in
+    # a trial on route-12's placement, pclk2 read 11.0 ps late with eight
+    # buffers and 10.7 ps short with seven.
     while {$added > 0} {
         set late [expr {[mean_arrival [all_registers -clock $clock -clock_pins]] - $core_mean}]
-        if {$late <= 0 || abs($late - $step) >= abs($late)} {
+        if {$late <= 0 || abs($late - $step) >= abs($late) || $step - $late > $root_delay_tolerance} {
             break
         }
         set last [$block findInst "${clock}_root_delay_[expr {$added - 1}]"]

@@ -158,6 +158,97 @@ if {$setup_worst < 0} {
     report_figures "func setup, sizing again"
 }
 
+# Slews on the extraction
+# Once it resizes a driver, the resizer times that net from placement, so a
+# routed net that detours round an SRAM reads short. In route-12 it sized
+# u_bank_arbiter/read_data[67] from SDFHx1 SLVT to SDFHx2 LVT for a net of
+# 43 um between its pins and 200 um as routed round bank 2, which then read
+# 353.5 ps at SS against 320. With the extraction read again above, the
+# driver of each pin still over its limit takes the smallest cell of its
+# function that meets the limit and leaves func hold at FF above zero.
+proc slew_drivers {} {
+    set drivers [dict create]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scene slow
+    foreach line [split [sta::redirect_string_end] "\n"] {
+        if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction==output"] {
+            set pin [sta::sta_to_db_pin $driver]
+            if {$pin ne "NULL"} {
+                dict set drivers [[$pin getInst] getName] [$pin getInst]
+            }
+        }
+    }
+    return [dict values $drivers]
+}
+
+proc net_slew_slack {inst} {
+    set slack 1e30
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        sta::redirect_string_begin
+        report_check_types -max_slew -net [get_nets [[$iterm getNet] getName]] -scene slow -max_count 1
+        foreach line [split [sta::redirect_string_end] "\n"] {
+            if {[regexp {^\s*\S+\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)} $line -> limit slew pin_slack]} {
+                set slack [expr {min($slack, $pin_slack)}]
+            }
+        }
+    }
+    return $slack
+}
+
+set slew_swaps {}
+foreach inst [slew_drivers] {
+    set master [$inst getMaster]
+    if {![regexp {^(.*?)x[0-9p]+_(ASAP7_75t)_[A-Z]+$} [$master getName] -> function kit]} {
+        continue
+    }
+    set candidates {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set name [$candidate getName]
+            if {![regexp "^${function}x\[0-9p\]+_${kit}_\[A-Z\]+\$" $name]
+                || ![llength [get_lib_cells -quiet $name]]} {
+                continue
+            }
+            set usable 1
+            foreach pattern $dont_use_cells {
+                if {[string match $pattern $name]} {
+                    set usable 0
+                }
+            }
+            if {$usable} {
+                lappend candidates [list [$candidate getWidth] $name]
+            }
+        }
+    }
+    set original [$master getName]
+    set before [net_slew_slack $inst]
+    set chosen ""
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        set name [lindex $candidate 1]
+        replace_cell [$inst getName] $name
+        lassign [slack_figures min fast] hold_worst
+        if {[net_slew_slack $inst] >= 0 && $hold_worst > 0} {
+            set chosen $name
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        replace_cell [$inst getName] $original
+        lappend slew_swaps [format "%s %s kept at a slack of %.1f ps, no cell of its function meets the limit" [$inst getName] $original $before]
+    } else {
+        lappend slew_swaps [format "%s %s to %s, slack %.1f to %.1f ps" [$inst getName] $original $chosen \
+            $before [net_slew_slack $inst]]
+    }
+}
+eco_note "ECO slew drivers: [llength $slew_swaps][expr {[llength $slew_swaps] ? " ([join $slew_swaps {; }])" : ""}]"
+report_figures "func slew drivers"
+
 # Legalize new and changed cells
 # Unchanged cells are locked, so only the repair's own cells move.
 set locked {}

@@ -105,7 +105,7 @@ foreach port {0 1 2 3} {
         mode report \
         pins * \
         reference core_clk \
-        count 459 \
+        count 460 \
         offset_fast 0.0 \
         offset_slow 0.0 \
         reason "Shift-mode hold. One test clock drives all five trees, and the port budgets count from its mean, so the pclk$port tree is delayed at its root to the core_clk mean."]
