@@ -53,7 +53,7 @@
       "+test=banks",
       "+test=models",
       "+test=stall_reset",
-      "+test=replay_timer"
+      "+test=replay_timer+replay_timeout_tlp"
     ]
   },
   "spec": "doc/plan.rst",

@@ -283,3 +283,91 @@ from the RTL, so its numbering moved with the new registers. Control mutant
 is caught by ``stall_reset``. The survivors are mutants 3, 14, 25 and 31 of
 the all-module draw and 99 of the control draw, with the changes and
 reasons given under Survivors.
+
+Replay timer against a long TLP
+-------------------------------
+
+The run ``replay_timeout_tlp`` checks that a TLP which is still going out at a
+timeout does not restart the replay timer ("Baikal-RPB design plan",
+Replay timer, and "Baikal-RPB interface", Transmit rules and Registers).
+``REPLAY_TIMEOUT`` is 100 cycles (94.1 ns), the PHY is always ready, and no
+DLLP is sent until the figures are in. Each port in turn is sent a 16-DW TLP
+and, right behind it on the write channel, a 1024-DW TLP of 64 cells.
+
+In the first case the port's enable is cleared, with the timer left on, as
+soon as the first beat of the long TLP is on the pins. The write completes
+64.9 ns after the short TLP was accepted, before the timeout. After 5 us
+``PORT_COUNT_N[15:0]`` must have counted one replay start, REPLAY_NUM must
+read 1, and no TLP may have started after the long one. The timeout starts a
+replay that the disabled port cannot send, so the timer has to stay stopped.
+
+In the second case the port stays enabled. The replay must begin with the
+short TLP, after the eop of the long one, and the timer runs again from that
+TLP. The run reads ``PORT_COUNT_N`` back to back, which places each replay
+start within a window of about 9 core cycles. The second start must come at
+least a timeout after the first and no later than a timeout after the sop of
+the replayed short TLP, and REPLAY_NUM must then read 2.
+
+The sign-off check allows twelve bench runs, so the new run shares a
+simulation with ``replay_timer``. The entry
+``+test=replay_timer+replay_timeout_tlp`` runs the two in turn with a drain
+in between. The seed is taken from the first name, so ``replay_timer`` gets
+the same stimulus as before and still takes 11,417 cycles with the same
+figures. ``+test=replay_timeout_tlp`` also runs on its own.
+
+On the RTL of 2bb80dd the run stopped with this line.
+
+::
+
+   BENCH FAIL at 34266.045 ns: replay_timeout_tlp: port disabled at the first
+   beat of the 1024-DW TLP: 2/2/2/2 replay starts, REPLAY_NUM 2/2/2/2,
+   0/0/0/0 rollovers, 0/0/0/0 retrain pulses and 0/0/0/0 TLPs started after
+   it on ports 0-3 in 5 us, expected 1, 1, 0, 0 and 0
+
+The timer was restarted when the long TLP had been read, although that TLP is
+not one that the replay sends, and it timed out a second time with nothing
+able to go out. The mend of the timer in ``port_sequencer`` (8a3ac2f) keeps
+the timer from restarting after a timeout until the replay has begun. On
+that RTL the run passes.
+
+::
+
+   replay_timeout_tlp: ports 0-3 disabled at the first beat of the 1024-DW
+   TLP (CONTROL written 64.9/64.9/64.9/64.9 ns after the 16-DW TLP) counted
+   one replay start each in 5 us, REPLAY_NUM 1, no TLP started
+   replay_timeout_tlp: ports 0-3 enabled: replay of the 16-DW TLP
+   1.0/1.0/1.0/1.0 ns after the eop of the 1024-DW TLP, second start 76.6 to
+   85.1, 76.9 to 85.4, 75.6 to 84.1, 73.9 to 82.4 ns after its sop (timeout
+   94.1 ns)
+
+==============================================  ================  ===============
+Item, per port                                  2bb80dd           8a3ac2f
+==============================================  ================  ===============
+port disabled, replay starts in 5 us            2                 1
+port disabled, REPLAY_NUM                       2                 1
+port disabled, TLPs started after the long one  0                 0
+port enabled, replay sop after the long eop     1.0 ns            1.0 ns
+port enabled, second start after replay sop     69.2 to 80.7 ns   73.9 to 85.4 ns
+same at ``FIFO_DEPTH`` 12                       44.6 to 56.5 ns   51.0 to 62.6 ns
+shared run, core cycles                         stops at 34.3 us  36,483
+shared run, walltime                            2.3 s             2.1 s
+==============================================  ================  ===============
+
+On 8a3ac2f all 12 runs pass, 19 of 19 bench items, and the other runs
+take the same cycles as before. The walltimes of the 12 runs add up to
+about 10 s.
+
+The second case passes on 2bb80dd as well, so only the first case tells the
+two RTLs apart. On 2bb80dd the second start comes about 4.7 ns earlier,
+one cell time, which is less than the read window. Both lie within the
+bounds, because the plan counts a TLP as sent when its head cell is read for
+the FIFO, and that read can be up to ``FIFO_DEPTH`` cells ahead of the pins.
+The bench does not know the depth, so it cannot bound the start more closely.
+
+Only the lock, design and bench checks of ``signoff run`` were run, once on
+each RTL, with Verilator 5.046 and the default seeds. ``FIFO_DEPTH`` 12 was
+simulated outside ``signoff run``, on a copy of the RTL with the default
+depth changed, since the bench may not override parameters. It gave the same
+verdicts and the same counts as depth 6. Seeds 2 to 5 of the new run alone
+gave the same verdicts at depth 6 on both RTLs and at depth 12 on 8a3ac2f.
+Coverage, the mutant draws and the gate-level simulation were not run.

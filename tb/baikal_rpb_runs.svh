@@ -2060,3 +2060,230 @@
     if (symptoms.size() > 0)
       fail({"replay_timer: ", join_text(symptoms, "; ")});
   endtask
+
+  // Read of PORT_COUNT_N. The register is sampled between the packet's
+  // acceptance (from) and the moment the bench sees the completion (to).
+  task automatic count_window(int p, output bit [31:0] value, output realtime from, output realtime to);
+    ConfigRequest request = new(0, RegCount + 8'(4 * p), 0);
+    int waited = 0;
+    xbar.cfg_queue.push_back(request);
+    while (!request.done && !request.aborted) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("replay_timeout_tlp: read of PORT_COUNT_%0d never completed", p));
+        return;
+      end
+    end
+    #(Skew);
+    to = $realtime;
+    from = xbar.edge_time - (xbar.cycle - request.accept_cycle) * core_period;
+    value = request.rdata;
+  endtask
+
+  // Port p is disabled once the first beat of the 1024-DW TLP b is on the
+  // pins, well before the timeout. The replay that the timeout starts can
+  // send nothing, so the timer must stay stopped and count no more starts.
+  task automatic timeout_tlp_disabled(int p, output longint starts, output longint replay_num, output longint rollovers,
+                                      output longint retrains, output longint late, output realtime landed);
+    Tlp a;
+    Tlp b;
+    bit [31:0] count_before;
+    bit [31:0] count_after;
+    bit [31:0] status;
+    int index;
+    int waited = 0;
+    wait_port_idle(p);
+    cfg_read(RegCount + 8'(4 * p), count_before);
+    retrains = phy[p].retrains;
+    log_start(p);
+    a = xbar.send(4'b0001 << p, 16);
+    b = xbar.send(4'b0001 << p, 1024);
+    while (!(phy[p].in_tlp && phy[p].cur == b)) begin
+      @(posedge pclk[p]);
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("replay_timeout_tlp: port %0d never started its 1024-DW TLP", p));
+        return;
+      end
+    end
+
+    // port off, timer left on
+    cfg_write(RegControl, 32'h0000010F & ~(32'h1 << p));
+    landed = $realtime - a.accept_time;
+    if (landed >= replay_timeout * core_period) begin
+      fail($sformatf("replay_timeout_tlp: port %0d: CONTROL write completed %0.1f ns after the 16-DW TLP was accepted, not before the timeout (%0.1f ns)",
+                     p, landed, replay_timeout * core_period));
+      return;
+    end
+    #5000.0;
+
+    cfg_read(RegCount + 8'(4 * p), count_after);
+    cfg_read(RegStatus + 8'(4 * p), status);
+    starts = count_after[15:0] - count_before[15:0];
+    rollovers = count_after[23:16] - count_before[23:16];
+    replay_num = status[17:16];
+    retrains = phy[p].retrains - retrains;
+    index = log_find(p, b, 0);
+    if (index < 0 || !phy[p].log[index].ended) begin
+      fail($sformatf("replay_timeout_tlp: port %0d: the 1024-DW TLP did not finish in 5 us after the port was disabled", p));
+      return;
+    end
+    late = phy[p].log.size() - index - 1 + phy[p].in_tlp;
+
+    // port on again, then an ACK of both once the replay has begun
+    cfg_write(RegControl, 32'h0000010F);
+    wait_logged(p, a, 1, 600, "replay_timeout_tlp: no replay once the port was enabled again");
+    send_dllp(p, 0, phy[p].log[index].seq, 0);
+    wait_port_idle(p);
+  endtask
+
+  // The same pair with the port enabled. The replay's first TLP is a, and
+  // it may start only after b has ended. The timer runs again from a, so
+  // the second start comes a full timeout after the first one and no later
+  // than a timeout after a's replay reached the pins. Back-to-back reads
+  // of PORT_COUNT_N place both starts to within about 9 core cycles.
+  task automatic timeout_tlp_enabled(int p, output string symptom, output realtime after_eop,
+                                     output realtime second_from, output realtime second_to);
+    Tlp a;
+    Tlp b;
+    bit [31:0] count_before;
+    bit [31:0] value;
+    bit [31:0] status;
+    realtime from;
+    realtime to;
+    realtime last_from = 0;
+    realtime start_from[2] = '{0, 0};
+    realtime start_to[2] = '{0, 0};
+    realtime timeout = replay_timeout * core_period;
+    realtime resend_sop;
+    string problems[$];
+    int seen = 0;
+    int index;
+    int resend;
+    int reads = 0;
+    symptom = "";
+    after_eop = 0;
+    second_from = 0;
+    second_to = 0;
+    wait_port_idle(p);
+    cfg_read(RegCount + 8'(4 * p), count_before);
+    log_start(p);
+    a = xbar.send(4'b0001 << p, 16);
+    b = xbar.send(4'b0001 << p, 1024);
+    while (b.accept_cycle == 0)
+      core_wait(1);
+
+    // replay starts, read back to back
+    while (seen < 2) begin
+      int counted;
+      count_window(p, value, from, to);
+      counted = 16'(value[15:0] - count_before[15:0]);
+      while (seen < counted && seen < 2) begin
+        start_from[seen] = last_from;
+        start_to[seen] = to;
+        seen++;
+      end
+      last_from = from;
+      reads++;
+      if (reads > 200) begin
+        fail($sformatf("replay_timeout_tlp: port %0d: %0d replay starts in %0d reads of PORT_COUNT_%0d, expected 2",
+                       p, seen, reads, p));
+        return;
+      end
+    end
+    cfg_read(RegStatus + 8'(4 * p), status);
+    index = log_find(p, b, 0);
+    if (index >= 0)
+      send_dllp(p, 0, phy[p].log[index].seq, 0);
+    wait_port_idle(p);
+
+    resend = log_find(p, a, 1);
+    if (log_find(p, a, 0) != 0 || index != 1 || resend != 2) begin
+      symptom = $sformatf("port %0d: the replay of the 16-DW TLP is transmission %0d, expected the third, after both originals", p, resend);
+      return;
+    end
+    resend_sop = phy[p].log[resend].sop_time;
+    after_eop = resend_sop - phy[p].log[1].eop_time;
+    second_from = start_from[1] - resend_sop;
+    second_to = start_to[1] - resend_sop;
+    if (after_eop <= 0)
+      problems.push_back($sformatf("replay sop %0.1f ns from the eop of the 1024-DW TLP, expected after it", after_eop));
+    if (start_to[0] < a.accept_time + timeout)
+      problems.push_back($sformatf("first start within %0.1f ns of the 16-DW TLP's acceptance, less than the timeout", start_to[0] - a.accept_time));
+    if (start_to[1] < start_from[0] + timeout)
+      problems.push_back($sformatf("second start within %0.1f ns of the first, less than the timeout", start_to[1] - start_from[0]));
+    if (start_from[1] > resend_sop + timeout)
+      problems.push_back($sformatf("second start at least %0.1f ns after the replay sop, more than the timeout", second_from));
+    if (status[17:16] != 2)
+      problems.push_back($sformatf("REPLAY_NUM %0d after the second start", status[17:16]));
+    if (problems.size() > 0)
+      symptom = $sformatf("port %0d: %s", p, join_text(problems, ", "));
+  endtask
+
+  // Replay timer at REPLAY_TIMEOUT 100 against a TLP that is still going
+  // out at the timeout, on one port after another. No DLLP is sent until
+  // the figures are in.
+  task automatic run_replay_timeout_tlp();
+    longint starts[Ports];
+    longint replay_num[Ports];
+    longint rollovers[Ports];
+    longint retrains[Ports];
+    longint late[Ports];
+    realtime landed[Ports];
+    realtime after_eop[Ports];
+    realtime second_from[Ports];
+    realtime second_to[Ports];
+    string symptom[Ports];
+    string symptoms[$];
+    string enabled = "";
+    bit wrong = 0;
+    watchdog_cycles = core_cycles + 34000;
+    power_on();
+    cfg_write(RegTimeout, 100);
+    for (int p = 0; p < Ports; p++) begin
+      phy[p].auto_ack = 0;
+      phy[p].m.allow_timeout = 1;
+      phy[p].allow_retrain = 1;
+    end
+
+    for (int p = 0; p < Ports; p++) begin
+      timeout_tlp_disabled(p, starts[p], replay_num[p], rollovers[p], retrains[p], late[p], landed[p]);
+      timeout_tlp_enabled(p, symptom[p], after_eop[p], second_from[p], second_to[p]);
+    end
+
+    // port disabled
+    for (int p = 0; p < Ports; p++)
+      if (starts[p] != 1 || replay_num[p] != 1 || rollovers[p] != 0 || retrains[p] != 0 || late[p] != 0)
+        wrong = 1;
+    if (wrong)
+      symptoms.push_back($sformatf("port disabled at the first beat of the 1024-DW TLP: %s replay starts, REPLAY_NUM %s, %s rollovers, %s retrain pulses and %s TLPs started after it on ports 0-3 in 5 us, expected 1, 1, 0, 0 and 0",
+                                   per_port(starts), per_port(replay_num), per_port(rollovers), per_port(retrains), per_port(late)));
+    else
+      note($sformatf("replay_timeout_tlp: ports 0-3 disabled at the first beat of the 1024-DW TLP (CONTROL written %0.1f/%0.1f/%0.1f/%0.1f ns after the 16-DW TLP) counted one replay start each in 5 us, REPLAY_NUM 1, no TLP started",
+                     landed[0], landed[1], landed[2], landed[3]));
+
+    // port enabled
+    wrong = 0;
+    for (int p = 0; p < Ports; p++) begin
+      string text = $sformatf("%0.1f to %0.1f", second_from[p], second_to[p]);
+      enabled = p == 0 ? text : {enabled, ", ", text};
+      if (symptom[p] != "") begin
+        symptoms.push_back({"port enabled, ", symptom[p]});
+        wrong = 1;
+      end
+    end
+    if (!wrong)
+      note($sformatf("replay_timeout_tlp: ports 0-3 enabled: replay of the 16-DW TLP %0.1f/%0.1f/%0.1f/%0.1f ns after the eop of the 1024-DW TLP, second start %s ns after its sop (timeout %0.1f ns)",
+                     after_eop[0], after_eop[1], after_eop[2], after_eop[3], enabled, replay_timeout * core_period));
+
+    cfg_write(RegTimeout, 2048);
+    for (int p = 0; p < Ports; p++) begin
+      phy[p].auto_ack = 1;
+      phy[p].m.allow_timeout = 0;
+      phy[p].allow_retrain = 0;
+      phy[p].log_on = 0;
+    end
+    if (symptoms.size() > 0)
+      fail({"replay_timeout_tlp: ", join_text(symptoms, "; ")});
+  endtask

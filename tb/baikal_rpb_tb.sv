@@ -376,6 +376,9 @@ module baikal_rpb_tb;
   endtask
 
   task automatic power_on();
+    // a run chained behind another finds the block up already
+    if (core_rst_n)
+      return;
     for (int p = 0; p < Ports; p++) begin
       phy[p].pin_reset = 1;
       phy[p].port_reset_active = 1;
@@ -494,35 +497,53 @@ module baikal_rpb_tb;
 
   initial begin
     int seed = 1;
+    int first = 0;
+    string names[$];
     real period;
     void'($value$plusargs("test=%s", test));
     if ($value$plusargs("period_ns=%f", period))
       core_period = period;
     if (crc_text("123456789") != 32'hCBF43926)
       fail($sformatf("CRC self-test: \"123456789\" gives %08h, expected CBF43926", crc_text("123456789")));
-    foreach (test[i])
-      seed = seed * 31 + test[i];
+
+    // "+test=a+b" runs b after a in one simulation, since the bench may
+    // have no more than twelve runs. The seed comes from the first name,
+    // so that a run keeps its stimulus when another is chained behind it.
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == "+") begin
+        names.push_back(test.substr(first, i - 1));
+        first = i + 1;
+      end
+    for (int i = 0; i < names[0].len(); i++)
+      seed = seed * 31 + names[0][i];
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     init();
     xbar = new();
     for (int p = 0; p < Ports; p++)
       phy[p] = new(p);
-    case (test)
-      "workload": run_workload();
-      "latency": run_latency();
-      "rate272": run_rate272();
-      "replay": run_replay();
-      "quota": run_quota();
-      "metadata": run_metadata();
-      "core_reset": run_core_reset();
-      "port_reset": run_port_reset();
-      "banks": run_banks();
-      "models": run_models();
-      "stall_reset": run_stall_reset();
-      "replay_timer": run_replay_timer();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    foreach (names[k]) begin
+      if (k > 0) begin
+        drain();
+        settle_credits();
+      end
+      case (names[k])
+        "workload": run_workload();
+        "latency": run_latency();
+        "rate272": run_rate272();
+        "replay": run_replay();
+        "quota": run_quota();
+        "metadata": run_metadata();
+        "core_reset": run_core_reset();
+        "port_reset": run_port_reset();
+        "banks": run_banks();
+        "models": run_models();
+        "stall_reset": run_stall_reset();
+        "replay_timer": run_replay_timer();
+        "replay_timeout_tlp": run_replay_timeout_tlp();
+        default: fail($sformatf("unknown test %s", names[k]));
+      endcase
+    end
     finish_run();
   end
 
