@@ -1,8 +1,10 @@
 Testbench and mutants on the RTL
 ================================
 
-The self-checking testbench runs nine cases on the RTL through
-``signoff run signoff/baikal_rpb.toml --only design,bench``. The first full
+The self-checking testbench runs thirteen cases in twelve simulations on
+the RTL through ``signoff run signoff/baikal_rpb.toml --only design,bench``,
+since sign-off allows twelve runs and ``replay_timeout_tlp`` follows
+``replay_timer`` in one of them. The first full
 pass, at ``FIFO_DEPTH`` 8, stopped every run at power-on:
 
 ::
@@ -203,7 +205,7 @@ Stall and replay timer runs
 Two runs cover the fix in 2e3e5e6. It keeps a port down through a core
 reset until its nullify beat has been taken, and it stops the replay timer
 at a timeout. Both runs work on all four ports, so that every sequencer
-instance is reached. They were added in 1e50b7c.
+instance is reached. They were added in 264f9fd.
 
 ``stall_reset`` holds the third beat of a 32-cell TLP on every port with
 ``tx_ready`` low while ``core_rst_n`` is low for five cycles. Three one-cell
@@ -263,7 +265,7 @@ part (c), later sop gaps in cycles      99.2 to 100.6        105.2 to 106.7
 part (c), first sop gap in cycles       105.8 to 106.7       105.8 to 106.7
 ======================================  ===================  ===============
 
-On 2e3e5e6 with the bench of 1e50b7c all 12 runs pass, 19 of 19 bench
+On 2e3e5e6 with the bench of 264f9fd all 12 runs pass, 19 of 19 bench
 items, with the figures of the other runs unchanged. ``stall_reset`` takes
 465 core cycles and 0.05 s, and ``replay_timer`` 11,417 core cycles and
 1.1 s, most of them in its two 5 us waits.
