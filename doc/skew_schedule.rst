@@ -42,7 +42,7 @@ counts come from the clock report on the trial trees described below.
      - 24
    * - ``pclk0`` to ``pclk3``
      - 1000
-     - 459 each
+     - 460 each
      - 0
      - 0
 
@@ -98,6 +98,21 @@ the mean at SS that way. The stage therefore moves every trunk buffer that
 stands more than 20 um from the centre of its sinks to that centre, the
 deepest level first, before it reads any arrival (``runs/closure.rst``,
 section "Route-7").
+
+The west strip, west of bank 0, lies farthest from the clock pin, and the
+crossbar port budgets count from the ``core_clk`` mean. Its ungated
+registers therefore get a tree of their own (``clkbuf_*_core_clk_xbar``)
+behind the buffer ``core_clk_xbar_root``, which is tied to the ``core_clk``
+tree once the trees exist, with delay buffers ahead of it if the group
+would land early. Only registers west of bank 0 join it. A crossbar port
+register that placement puts in a channel stays on the register tree,
+because the tree builder lays a group's upper levels over its whole
+bounding box. In ``route-12`` 53 such registers put the strip's trunk in
+channel 0, its level-3 nets ran up to 93 um across bank 0, and its latest
+registers came 80 ps after the ``core_clk`` mean at SS. The trunk mover
+serves both trees. A register that the tree builder hangs on a trunk net
+instead of a leaf moves to the nearest leaf, since such a register came
+63 ps before the mean in ``route-12``.
 
 Clusters of at most 40 um replace the 60 um of the earlier trees. On
 ``route-5``'s placement they cut the latest ``core_clk`` register by 30 ps at
