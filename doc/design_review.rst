@@ -160,9 +160,10 @@ the clocking that the architecture plan set out.
 |     |          | router left 367 markers within 30  |                                    |                    |
 |     |          | um of them.                        |                                    |                    |
 +-----+----------+------------------------------------+------------------------------------+--------------------+
-| L3  | minor    | The west strip lies farthest from  | The crossbar port registers get a  | run route-6, port  |
-|     |          | the clock root, and its crossbar   | tree of their own, tied to the     | skew in sign-off,  |
-|     |          | port registers came 25 to 60 ps    | ``core_clk`` tree where its mean   | clock report       |
-|     |          | after the ``core_clk`` mean,       | lands on the domain's mean.        |                    |
-|     |          | against a 47 ps port budget.       |                                    |                    |
+| L3  | minor    | The west strip lies farthest from  | The registers west of bank 0, the  | run route-6, port  |
+|     |          | the clock root, and its crossbar   | crossbar port registers there      | skew in sign-off,  |
+|     |          | port registers came 25 to 60 ps    | among them, get a tree of their    | clock report       |
+|     |          | after the ``core_clk`` mean,       | own, tied to the ``core_clk`` tree |                    |
+|     |          | against a 47 ps port budget.       | where its mean lands on the        |                    |
+|     |          |                                    | domain's mean.                     |                    |
 +-----+----------+------------------------------------+------------------------------------+--------------------+

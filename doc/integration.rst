@@ -10,13 +10,13 @@ edge, and the scan ports on the south edge. Inside are 14 SRAM macros
 and about 100,000 standard cells, routed on M2 to M7, with the supply
 brought out as straps on M9. The pins, packet formats and registers are
 given in "Baikal-RPB interface". This note covers what the chip around the
-block must provide, with the figures of the latest layout, run ``route-12``,
-and of its sign-off run (``sign-7`` in the run table).
+block must provide, with the figures of the latest layout, run ``route-13``,
+and of its sign-off run (``sign-8`` in the run table).
 
 The block is not signed off yet. Its outline, pins, supply straps and
 constraints are ready for the chip floorplan, its GDS passes the routing,
-DRC and LVS checks, and setup and hold pass, but one slew and the
-``core_clk`` port skew still miss (see Known limitations).
+DRC and LVS checks, and hold, clocks and slews pass, but one setup path
+still misses (see Known limitations).
 
 .. list-table::
    :header-rows: 1
@@ -26,16 +26,16 @@ DRC and LVS checks, and setup and hold pass, but one slew and the
      - Source
    * - Outline
      - 353.268 x 196.56 um (69,438 um2), core inset by 2.16 um
-     - final database of ``route-12``
+     - final database of ``route-13``
    * - Macros
      - 6 ``fakeram7_256x256``, 4 ``fakeregfile_128x64``, 4 ``fakeram7_256x32``
      - netlist
    * - Standard cells
-     - 103,699, taps, fillers and decaps aside
-     - final database of ``route-12`` (Vt mix check)
+     - 101,321, taps, fillers and decaps aside
+     - final database of ``route-13`` (Vt mix check)
    * - Power, workload run at TT
-     - 166.9 mW, of which 103.8 mW in the SRAMs (an estimate, see below)
-     - sign-off run on ``route-12``
+     - 165.7 mW, of which 103.8 mW in the SRAMs (an estimate, see below)
+     - sign-off run on ``route-13``
 
 The power is taken from the activity of the bench's workload run, which has
 no cell delays, so glitch power is left out.
@@ -77,19 +77,19 @@ crossing between them is made inside the block.
 The block was timed with these uncertainties, so jitter and chip-level skew
 beyond them are not covered. The port budgets below count from each clock's
 mean arrival at the block's registers, measured from the edge at its pin.
-The sign-off run on ``route-12`` gives these means (midway between the
+The sign-off run on ``route-13`` gives these means (midway between the
 early and the late arrival); the pclk roots are delayed to about the
 ``core_clk`` mean, for shift mode:
 
 ================  ==========  ==========  ==========
 Clock             SS (ps)     TT (ps)     FF (ps)
 ================  ==========  ==========  ==========
-``core_clk``      273.6       221.6       195.4
-``pclk0``         266.4       207.7       175.8
-``pclk1``         271.0       211.5       179.2
-``pclk2``         276.3       216.1       183.6
-``pclk3``         271.3       211.2       178.6
-``test_clk``      273.4       220.8       194.0
+``core_clk``      262.4       211.3       185.3
+``pclk0``         266.3       207.2       175.2
+``pclk1``         265.9       207.0       175.0
+``pclk2``         257.4       201.4       171.3
+``pclk3``         253.6       197.9       167.9
+``test_clk``      262.2       210.7       184.3
 ================  ==========  ==========  ==========
 
 The trees themselves are described in "Clock trees and skew schedule",
@@ -254,10 +254,10 @@ A weaker driver or a larger load at chip level takes time from the block's
 side. In ``func`` mode ``scan_en`` is held at 0.
 
 An input must reach the pin no later than its maximum after the mean
-arrival. At SS in ``route-12`` that is 273.6 + 423 = 696.6 ps after the
+arrival. At SS in ``route-13`` that is 262.4 + 423 = 685.4 ps after the
 ``core_clk`` edge enters its pin for ``xbar_data``. The minimum of 0 means
 that the data must not change at the pin before that mean, which at FF is
-195.4 ps after the edge enters the pin. A crossbar register clocked from the
+185.3 ps after the edge enters the pin. A crossbar register clocked from the
 same chip node as ``core_clk`` with a short path to the pin will therefore
 need hold delay on these nets, or a clock delayed by about the block's
 insertion. An output is valid at the pin by the period less its maximum and
@@ -324,9 +324,9 @@ and the M9 straps keep the count and pitch above.
 
 The block's share of static IR drop is 3% on each rail, measured from its M9
 straps. The drop in the chip grid up to the straps adds to it. The sign-off
-run on ``route-12`` gives 1.73% (12.1 mV) on ``VDD``, worst at a crossbar
-write-data register by the west edge, and 1.24% (8.65 mV) on ``VSS``,
-worst at a ``core_clk`` leaf buffer, so the share is met with room for the chip grid
+run on ``route-13`` gives 1.48% (10.4 mV) on ``VDD``, worst at a buffer of
+the west strip's clock tree by the west edge, and 1.09% (7.66 mV) on
+``VSS``, worst at ``u_meta_a1``, so the share is met with room for the chip grid
 (on the platform's stock grid, ``route-5`` read 6.98% on ``VSS``).
 
 Shift mode
@@ -336,19 +336,19 @@ While shifting, the tester clock (``test_clk``) drives all five clock pins
 in phase and ``scan_en`` is held at 1. ``scan_en`` is also the test enable
 of every clock gate, which lets the gated FIFO entries shift. Every flop
 except the synchronizer stages is a scan flop, on one of 16 chains, and no
-chain crosses a domain. In ``route-12`` the chains are:
+chain crosses a domain. In ``route-13`` the chains are:
 
 ================================  ============  ======  ================
 Chains                            Clock (func)  Length  ``scan_out``
 ================================  ============  ======  ================
-0, 1, 3, 5, 6, 8, 10              ``core_clk``  1,713   inverted
-2, 4, 7, 9, 11                    ``core_clk``  1,714   not inverted
+0, 4, 8                           ``core_clk``  1,713   inverted
+1, 2, 3, 5, 6, 7, 9, 10, 11       ``core_clk``  1,714   not inverted
 12, 13, 14, 15 (12 + N)           ``pclkN``     442     not inverted
 ================================  ============  ======  ================
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Data comes out of a
 chain inverted when its length is odd, as the scan shift simulation of the
-final netlist of ``route-12`` showed for all 16 chains. A full load takes
+final netlist of ``route-13`` showed for all 16 chains. A full load takes
 1,714 shift cycles, 17.1 us at 100 MHz.
 
 Each ``pclkN`` tree has a chain of buffers at its root that brings its
@@ -360,7 +360,7 @@ as port clock latency in the timing models.
 The constraints assume that the five clock pins see the test clock at the
 same time. Skew between them at chip level moves the port slices against
 the rest of the block and changes the hold at the ports, where shift mode
-has 7.5 ps of hold slack at FF in ``sign-7``. Only
+has 6.7 ps of hold slack at FF in ``sign-8``. Only
 shifting is timed. A capture with ``scan_en`` low under the test clock has
 no mode of its own in the constraints.
 
@@ -381,26 +381,19 @@ the kit's cells. These figures rest on those views and are estimates:
 Known limitations
 -----------------
 
-The sign-off run on ``route-12`` failed, and each miss below stands in the
+The sign-off run on ``route-13`` failed, and the miss below stands in the
 project's pending list with its figure.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Figure (``route-12``)
+     - Figure (``route-13``)
      - Effect at chip level
-   * - Electrical
-     - One slew of 353.5 ps at SS (limit 320), at the input of a buffer in
-       the bank arbiter
-     - Inside the block.
-   * - Clocks
-     - ``core_clk`` port skew 80.2 ps at SS, 83.7 ps at TT and 88.4 ps at
-       FF (limit 47.05 ps) on 47 of 615 port registers, the worst among the
-       crossbar's write-data registers
-     - The port budgets count from the mean arrival, so a late register
-       leaves less of the input budget than the table above suggests. Every
-       port path passes at sign-off with those budgets.
+   * - Slack
+     - Setup -18.5 ps at SS in func on one path inside the block, from
+       ``u_config/tx_enable[0]`` to ``u_allocator/write_rows[1]``
+     - Inside the block. At SS ``core_clk`` has no margin on that path.
 
-The causes and the tool's lines are in the run record, "Layout of the RTL
-mends (route-12)".
+The cause and the tool's lines are in the run record, "Layout of the timer
+mend (route-13)".

@@ -25,7 +25,7 @@ Domains
 Registers are the flop clock pins of a clock, gated flops included, and the
 SRAM clock pins are counted apart as a scheduled group. The clock gates are
 ICGx1 cells, one per FIFO entry, and they are tree cells, not sinks. The
-counts come from the clock report on the trial trees described below.
+counts come from the clock report on the final database of ``route-13``.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +37,7 @@ counts come from the clock report on the trial trees described below.
      - Clock gates
    * - ``core_clk``
      - 941
-     - 19,796
+     - 20,631
      - 18
      - 24
    * - ``pclk0`` to ``pclk3``

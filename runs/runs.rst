@@ -48,6 +48,10 @@ sign-6    (aa)     6      sign-off            +3.4      0         +3.0   0      
 eco-6     (aa)     6      buffer ECO          -21.8     -0.05     +7.1             0           90,591   348.9 x 192.2
 route-12  (bb)     6      buffer ECO, final   +5.3      0         +7.5   0         0           91,707   348.9 x 192.2  16,959
 sign-7    (bb)     6      sign-off            +5.5      0         +3.6   0         0           91,707   348.9 x 192.2  16,959
+tree-3    (cc)     6      SRAM clocks                                                          91,707   348.9 x 192.2
+route-13  (cc)     6      buffer ECO, final   -18.5     -0.02     +6.7   0         0           91,273   348.9 x 192.2  16,763
+sign-8    (cc)     6      sign-off            -18.5     -0.02     +6.7   0         0           91,273   348.9 x 192.2  16,763
+eco-7     (cc)     6      buffer ECO          -8.8      -0.01     +8.0             0           91,273   348.9 x 192.2
 ========  =======  =====  ==================  ========  ========  =====  ========  ==========  =======  =============  ==========
 
 (a) The RTL of commit 183cd02 with ``FIFO_DEPTH`` 8, before the flow
@@ -204,6 +208,17 @@ an empty build folder, continued in the same folder on commits 680e5a8 and
 database had failed drc and lvs on wires reordered by the stage's
 extraction (``closure.rst``). WNS and hold of ``route-12`` are the buffer
 ECO stage's figures on its own extraction, ``sign-7``'s are sign-off's.
+
+(cc) ``tree-3``: the tree and SRAM clock stages of the flow of commit
+99d4cff on ``route-12``'s detailed placement, three threads, read with the
+clock report on the placement estimate (``closure.rst``). ``route-13``:
+``make signoff RECORD=--record`` on commit 99d4cff on 12 threads from an
+empty build folder. WNS and hold of ``route-13`` are the buffer ECO stage's
+figures after its reroute, on its own extraction, ``sign-8``'s are
+sign-off's. ``eco-7``: a second round of the buffer ECO stage's three
+sessions on ``route-13``'s ``5_4_eco.odb`` (``ECO_DB``), eight threads, in
+a folder of its own; WNS and hold are its figures after the reroute on its
+own extraction. It is not part of the flow.
 
 The area column is the standard-cell area that the hold-buffer check
 counts, given from ``route-8`` on.

@@ -2,9 +2,9 @@
 
 Baikal-RPB is the zero-copy transmit buffer and replay engine of one PCIe switch station, in ASAP7. TLPs arrive from the switch crossbar on a 512-bit write channel in `core_clk` (1.0625 GHz) and are stored once, as linked 64-byte cells, in three banks of two 256x256 SRAMs. Four x4 ports, each in its own asynchronous 1.0 GHz `pclkN`, read them out through per-port FIFOs, add sequence numbers and LCRC, and replay them on NAK or timeout. A TLP stays in place until its port acknowledges it, so a replay is a second read, not a copy.
 
-![Routed layout of run route-12, drawn from its final DEF by flow/layout_image.py: the six bank SRAMs in three mirrored columns, the metadata and ring columns, the standard-cell density in grey, M6 signal wires in blue and long M4 and M5 signal wires in orange](doc/images/layout_routed.png)
+![Routed layout of run route-13, drawn from its final DEF by flow/layout_image.py: the six bank SRAMs in three mirrored columns, the metadata and ring columns, the standard-cell density in grey, M6 signal wires in blue and long M4 and M5 signal wires in orange](doc/images/layout_routed.png)
 
-**Status.** The block is not signed off. The last layout and sign-off are run `route-12` and its sign-off run `sign-7`: `make signoff RECORD=--record` on 12 threads from an empty build folder on commit 2e3e5e6 (the mended read-side-clear level and replay timer), continued in the same folder on commits 680e5a8 and 5684022 from the buffer ECO stage on (`runs/closure.rst`, "Layout of the RTL mends"). `sign-7` gave SIGNOFF FAIL with 26 checks passed: setup +5.5 ps at SS, hold +3.6 ps at FF in func and +7.5 ps in shift, and routing, DRC, LVS, IR drop, the bench, coverage and mutants pass. Open are the electrical check (one pin at 353.5 ps at SS against 320, left by the buffer ECO stage's hold repair), the clocks check (`core_clk` port skew 80.2 ps at SS on 47 of 615 port registers, limit 47.05) and the own clock report (`core_clk` insertion 383.6 ps and skew 158.0 ps at SS, seven SRAM clock pins and the crossbar input group off plan, and the pclk root groups one pin over the schedule's count). The table below gives `route-12`'s and `sign-7`'s figures where its run column names them.
+**Status.** The block is not signed off. The last layout and sign-off are run `route-13` and its sign-off run `sign-8`: `make signoff RECORD=--record` on 12 threads from an empty build folder on commit 99d4cff, which carries the replay timer mend of 8a3ac2f, the west strip's tree kept west of bank 0, the buffer ECO stage's slew step and the pclk root count of 460 (`runs/closure.rst`, "Layout of the timer mend (route-13)"). `sign-8` gave SIGNOFF FAIL with 25 checks passed. The one check that the layout fails is slack: setup -18.5 ps at SS on one endpoint, `u_config/tx_enable[0]` to `u_allocator/write_rows[1]`, left by the buffer ECO stage's reroute of a net across bank 0. Hold passes (+6.7 ps at FF in both modes), and so do the clocks check (`core_clk` port skew 25.2 ps at SS, limit 47.05) and the electrical check (worst slew 317.0 ps at SS, limit 320); those two failed in `sign-8` only because their pending rows from `sign-7` were still listed, and the rows are now removed. The own clock report passes insertion (319.6 ps at SS) and skew (62.8 ps at SS) and fails six SRAM clock pins that sit 15.2 to 22.1 ps early at SS. The table below gives `route-13`'s and `sign-8`'s figures where its run column names them.
 
 
 ## Targets and results
@@ -13,61 +13,61 @@ Each figure names its run; `runs/runs.rst` gives each run's commit and `runs/` i
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cells written per 1000 core cycles, credits held | 1000 | 1000 | bench `workload`, `sign-7` |
-| beats per 1000 port cycles, lowest port | 1000 | 1000 | bench `workload`, `sign-7` |
-| cut-through, accepted cell to first beat | at most 12,000 ps | 7,773 ps | bench `latency`, `sign-7` |
-| 272-byte TLPs, lowest port | at least 903 permille | 903 permille | bench `rate272`, `sign-7` |
-| coverage, lines and branches | 90% each | 100% and 100% | `sign-7` |
-| mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 19 of 20; every survivor has a written reason (`runs/bench.rst`) | `sign-7` |
+| cells written per 1000 core cycles, credits held | 1000 | 1000 | bench `workload`, `sign-8` |
+| beats per 1000 port cycles, lowest port | 1000 | 1000 | bench `workload`, `sign-8` |
+| cut-through, accepted cell to first beat | at most 12,000 ps | 7,773 ps | bench `latency`, `sign-8` |
+| 272-byte TLPs, lowest port | at least 903 permille | 903 permille | bench `rate272`, `sign-8` |
+| coverage, lines and branches | 90% each | 100% and 100% | `sign-8` |
+| mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 19 of 20; every survivor has a written reason (`runs/bench.rst`) | `sign-8` |
 | outline | die at most 69,500 um2, 1.8 to 1 at 52% | 353.268 x 196.560 um (69,438 um2), core 348.948 x 192.240 um, 52.0% after the scan swap | `route-6` |
-| cells at synthesis | planned about 50,000 | 91,707 at `FIFO_DEPTH` 6 (`doc/plan.rst` gives each unit of `route-5`) | `route-12` |
-| setup after detailed placement (SS, ideal clocks) | 0 | +4.6 ps | `route-12` |
-| setup and hold after the tree and repair (SS, FF, placement RC) | 0 | +6.3 ps, hold +7.5 ps, 5,470 hold buffers | `route-12` |
+| cells at synthesis | planned about 50,000 | 91,273 at `FIFO_DEPTH` 6 (`doc/plan.rst` gives each unit of `route-5`) | `route-13` |
+| setup after detailed placement (SS, ideal clocks) | 0 | +2.5 ps | `route-13` |
+| setup and hold after the tree and repair (SS, FF, placement RC) | 0 | +4.9 ps, hold +7.9 ps, 4,349 hold buffers | `route-13` |
 | SRAM clock pins against the register mean after the tree (placement RC) | within 15 ps | -7.9 to +9.4 ps at SS and FF, all 18 pins | `route-8` |
-| global-route overflow | none | 0 | `route-12` |
-| setup and hold at global route after repair (SS, FF) | 0 | +2.0 ps, hold +2.4 ps, after -239.9 ps on 337 endpoints and hold -66.4 ps before repair | `route-12` |
-| detailed-route markers | none | 0 after 5 rounds (39,058 after the first) | `route-12` |
-| setup, signoff, func (SS) | 0 | +5.5 ps | `sign-7` |
-| hold, signoff, func (FF) | 0 | +3.6 ps | `sign-7` |
-| hold, signoff, shift (SS, FF) | 0 | +22.8 ps at SS, +7.5 ps at FF | `sign-7` |
-| routing, signoff | no marker | pass, no marker | `sign-7` |
-| DRC, signoff | none | pass, no judged marker (144 of 720 windows) | `sign-7` |
-| LVS, signoff | no short or open | pass | `sign-7` |
-| IR drop, static, signoff | at most 3% | 1.73% VDD (12.1 mV), 1.24% VSS (8.65 mV) | `sign-7` |
-| power, signoff (TT, workload) | none set | 166.9 mW | `sign-7` |
-| core_clk port skew, signoff | at most 47.05 ps | 80.2 ps at SS, 83.7 ps at TT, 88.4 ps at FF, 47 of 615 port registers over | `sign-7` |
-| slew, signoff (SS) | at most 320 ps; clock pins 60 ps at TT | 353.5 ps on 1 pin; clock pins 53.6 ps at TT, none over | `sign-7` |
-| insertion delay, core_clk (own clock report) | at most 350 ps | 383.6 ps at SS | `route-12` final |
-| skew within a domain (own clock report) | at most 80 ps | core_clk 158.0 ps at SS, 110.1 ps at FF | `route-12` final |
-| hold-buffer area (own check) | at most 10% of standard-cell area, hold clean at SS and FF in both modes | 3.68% (8,556 buffers, 623.7 of 16,959 um2); hold clean at sign-off | `route-12` final, `sign-7` |
-| Vt mix (own check) | at most 25% SLVT | SLVT 14.4%, LVT 85.6%, RVT 5 cells | `route-12` final |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical failed, clocks open | `sign-7` |
+| global-route overflow | none | 0 | `route-13` |
+| setup and hold at global route after repair (SS, FF) | 0 | -22.3 ps on 5 endpoints, hold +7.7 ps, after -143.4 ps on 734 endpoints and hold -21.4 ps before repair | `route-13` |
+| detailed-route markers | none | 0 after 7 rounds (39,520 after the first) | `route-13` |
+| setup, signoff, func (SS) | 0 | -18.5 ps on 1 of 47,068 endpoints | `sign-8` |
+| hold, signoff, func (FF) | 0 | +6.7 ps | `sign-8` |
+| hold, signoff, shift (SS, FF) | 0 | +21.5 ps at SS, +6.7 ps at FF | `sign-8` |
+| routing, signoff | no marker | pass, no marker | `sign-8` |
+| DRC, signoff | none | pass, no judged marker | `sign-8` |
+| LVS, signoff | no short or open | pass | `sign-8` |
+| IR drop, static, signoff | at most 3% | 1.48% VDD (10.4 mV), 1.09% VSS (7.66 mV) | `sign-8` |
+| power, signoff (TT, workload) | none set | 165.7 mW | `sign-8` |
+| core_clk port skew, signoff | at most 47.05 ps | 25.2 ps at SS, 26.4 ps at TT, 30.5 ps at FF, none of 615 port registers over | `sign-8` |
+| slew, signoff (SS) | at most 320 ps; clock pins 60 ps at TT | 317.0 ps, none over; clock pins 52.7 ps at TT, none over | `sign-8` |
+| insertion delay, core_clk (own clock report) | at most 350 ps | 319.6 ps at SS | `route-13` final |
+| skew within a domain (own clock report) | at most 80 ps | core_clk 62.8 ps at SS, 41.8 ps at FF | `route-13` final |
+| hold-buffer area (own check) | at most 10% of standard-cell area, hold clean at SS and FF in both modes | 2.85% (6,543 buffers, 477.0 of 16,763 um2); hold clean at sign-off | `route-13` final, `sign-8` |
+| Vt mix (own check) | at most 25% SLVT | SLVT 14.9%, LVT 85.1%, RVT 23 cells | `route-13` final |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack failed (setup), clocks and electrical failed only on their stale pending rows | `sign-8` |
 
 ## Skew schedule
 
-The schedule holds no offset: every group is planned at its domain's mean, and the pclk roots are delayed to the `core_clk` mean for shift mode. `doc/skew_schedule.rst` derives it, and `doc/skew_schedule_table.rst` (generated by `scripts/skew_table.py` from the clock report, `make skew-table CLOCK_RUN=route-12`) gives each group's reason. The routed latencies below are those of `route-12`. The pclk roots and port registers land within 15 ps of plan. The crossbar input group is 17.2 ps late at FF, its latest register `u_write_port.write_data[342]` at 383.6 ps at SS, and five SRAM pins at SS and two at FF miss their plan by more than 15 ps (`u_ring2` by 50.3 ps at SS). Each pclk root group holds 460 pins where the schedule plans 459, since the RTL of 2e3e5e6 adds one register a port, and the schedule's count is not yet changed. The schedule holds no offset on the evidence of the path reports in `runs/skew_offsets.rst`.
+The schedule holds no offset: every group is planned at its domain's mean, and the pclk roots are delayed to the `core_clk` mean for shift mode. `doc/skew_schedule.rst` derives it, and `doc/skew_schedule_table.rst` (generated by `scripts/skew_table.py` from the clock report, `make skew-table CLOCK_RUN=route-13`) gives each group's reason. The routed latencies below are those of `route-13`. Every group but the SRAM pins lands within 15 ps of plan at both corners, the crossbar input group 12.0 ps late at FF and 9.9 ps at SS. Six SRAM pins sit 15.2 to 22.1 ps early at SS (`u_meta_a0`'s rclk by 22.1 ps), and all 18 are within 15 ps at FF, the corner at which their feeds are sized. The schedule holds no offset on the evidence of the path reports in `runs/skew_offsets.rst`.
 
 | group | clock | mode | pins | planned FF / SS (ps) | mean FF / SS (ps) | within 15 ps FF / SS |
 |---|---|---|---|---|---|---|
-| `sram_with_registers` | core_clk | offset | 18 | 170.8 / 295.8 | 159.4 / 281.2 | no, 2 of 18 pins / no, 5 of 18 pins |
-| `xbar_inputs` | core_clk | report | 539 | 170.8 / 295.8 | 188.0 / 308.1 | no, mean 17.2 late / yes |
-| `xbar_outputs` | core_clk | report | 50 | 170.8 / 295.8 | 177.4 / 292.9 | yes / yes |
-| `fifo0_write` | core_clk | report | 3264 | 170.8 / 295.8 | 172.9 / 303.2 | yes / yes |
-| `fifo1_write` | core_clk | report | 3264 | 170.8 / 295.8 | 170.1 / 298.9 | yes / yes |
-| `fifo2_write` | core_clk | report | 3264 | 170.8 / 295.8 | 165.2 / 292.8 | yes / yes |
-| `fifo3_write` | core_clk | report | 3264 | 170.8 / 295.8 | 168.8 / 299.1 | yes / yes |
-| `port0_registers` | pclk0 | report | 193 | 160.6 / 284.1 | 162.4 / 286.4 | yes / yes |
-| `port1_registers` | pclk1 | report | 193 | 163.3 / 289.0 | 164.6 / 290.9 | yes / yes |
-| `port2_registers` | pclk2 | report | 193 | 167.2 / 294.7 | 167.4 / 294.6 | yes / yes |
-| `port3_registers` | pclk3 | report | 193 | 163.1 / 289.1 | 165.5 / 292.2 | yes / yes |
-| `pclk0_root` | pclk0 | report | 460 | 170.8 / 295.8 | 160.6 / 284.1 | yes / yes |
-| `pclk1_root` | pclk1 | report | 460 | 170.8 / 295.8 | 163.3 / 289.0 | yes / yes |
-| `pclk2_root` | pclk2 | report | 460 | 170.8 / 295.8 | 167.2 / 294.7 | yes / yes |
-| `pclk3_root` | pclk3 | report | 460 | 170.8 / 295.8 | 163.1 / 289.1 | yes / yes |
+| `sram_with_registers` | core_clk | offset | 18 | 162.4 / 283.7 | 154.8 / 274.0 | yes / no, 6 of 18 pins |
+| `xbar_inputs` | core_clk | report | 539 | 162.4 / 283.7 | 174.4 / 293.6 | yes / yes |
+| `xbar_outputs` | core_clk | report | 50 | 162.4 / 283.7 | 170.1 / 286.3 | yes / yes |
+| `fifo0_write` | core_clk | report | 3264 | 162.4 / 283.7 | 162.7 / 286.4 | yes / yes |
+| `fifo1_write` | core_clk | report | 3264 | 162.4 / 283.7 | 160.1 / 283.3 | yes / yes |
+| `fifo2_write` | core_clk | report | 3264 | 162.4 / 283.7 | 158.3 / 284.2 | yes / yes |
+| `fifo3_write` | core_clk | report | 3264 | 162.4 / 283.7 | 162.8 / 290.1 | yes / yes |
+| `port0_registers` | pclk0 | report | 193 | 159.9 / 283.9 | 160.2 / 284.1 | yes / yes |
+| `port1_registers` | pclk1 | report | 193 | 159.9 / 283.5 | 160.9 / 285.2 | yes / yes |
+| `port2_registers` | pclk2 | report | 193 | 155.5 / 274.8 | 155.4 / 274.3 | yes / yes |
+| `port3_registers` | pclk3 | report | 193 | 152.9 / 270.6 | 154.4 / 272.4 | yes / yes |
+| `pclk0_root` | pclk0 | report | 460 | 162.4 / 283.7 | 159.9 / 283.9 | yes / yes |
+| `pclk1_root` | pclk1 | report | 460 | 162.4 / 283.7 | 159.9 / 283.5 | yes / yes |
+| `pclk2_root` | pclk2 | report | 460 | 162.4 / 283.7 | 155.5 / 274.8 | yes / yes |
+| `pclk3_root` | pclk3 | report | 460 | 162.4 / 283.7 | 152.9 / 270.6 | yes / yes |
 
 ## Hold-buffer result
 
-On `route-12`'s final database, hold buffers take 3.68% of the standard-cell area (8,556 buffers, 623.7 of 16,959 um2, by `scripts/check_hold_area.py`), against a limit of 10%, and `sign-7` reads hold clean: +3.6 ps at FF in func and +7.5 ps in shift.
+On `route-13`'s final database, hold buffers take 2.85% of the standard-cell area (6,543 buffers, 477.0 of 16,763 um2, by `scripts/check_hold_area.py`), against a limit of 10%, and `sign-8` reads hold clean: +6.7 ps at FF in func and in shift.
 
 ## Hand-off views
 
@@ -173,30 +173,31 @@ The abstract obstructs every layer that holds a shape over the whole block, so M
 
 ## Pin order
 
-`doc/pin_order.rst` gives the pin order on every edge as placed, and the crossbar and port owners adopt it: the crossbar channel on the west edge, data bits 255:0 over the south half and 511:256 over the north half in bit order with the control pins between, the four port slices on the east edge with port 0 to the north, each `pclkN` and its reset inside its port's slice, `core_clk` and `core_rst_n` on the north edge and the scan ports on the south edge. It is generated from the database by `make pin-order` (from `route-6`'s placement), and `make check-pin-order` fails when the database and the table differ; it passes on `route-12`'s final database. `doc/integration.rst` tells the chip team how to place the block: clocks, resets, budgets, supply and IR share, shift-mode clocking, and what rests on estimates.
+`doc/pin_order.rst` gives the pin order on every edge as placed, and the crossbar and port owners adopt it: the crossbar channel on the west edge, data bits 255:0 over the south half and 511:256 over the north half in bit order with the control pins between, the four port slices on the east edge with port 0 to the north, each `pclkN` and its reset inside its port's slice, `core_clk` and `core_rst_n` on the north edge and the scan ports on the south edge. It is generated from the database by `make pin-order` (from `route-6`'s placement), and `make check-pin-order` fails when the database and the table differ; it passes on `route-13`'s final database. `doc/integration.rst` tells the chip team how to place the block: clocks, resets, budgets, supply and IR share, shift-mode clocking, and what rests on estimates.
 
 ## Status
 
 Closed:
 
-- Specification, interface, review table and protocol models (`doc/`), and the RTL of every unit. After the freeze at 363e8c9 the allocator changed (2d7ebfa, 101479d), and 2e3e5e6 mends the port's read-side-clear level and the replay timer.
-- Testbench: twelve runs pass, two of them (`stall_reset`, `replay_timer`) failing on the RTL before 2e3e5e6, and coverage (100% of lines and branches) and mutants (26 of 30, 19 of 20) meet their bars in CI and in `sign-7`. Every mutant survivor has a written reason in `runs/bench.rst`.
+- Specification, interface, review table and protocol models (`doc/`), and the RTL of every unit. After the freeze at 363e8c9 the allocator changed (2d7ebfa, 101479d), 2e3e5e6 mends the port's read-side-clear level and the replay timer, and 8a3ac2f keeps the replay timer stopped after a timeout until the replay's first TLP ends.
+- Testbench: thirteen cases in twelve runs pass. Three of them fail on the RTL before a mend: `stall_reset` and `replay_timer` before 2e3e5e6, and `replay_timeout_tlp` (two replay starts instead of one on every port) before 8a3ac2f. Coverage (100% of lines and branches) and mutants (26 of 30, 19 of 20) meet their bars in CI and in `sign-8`. Every mutant survivor has a written reason in `runs/bench.rst`. `sign-8` ran the bench of 99d4cff, without `replay_timeout_tlp`, which came in b509fda and passes in CI.
 - The outline is fixed at the frozen core (348.948 x 192.240 um), and the floorplan check holds it.
-- Routing, DRC, LVS and IR drop pass at sign-off (`sign-7`; IR drop 1.73% on VDD and 1.24% on VSS, against 3%).
-- Setup and hold pass at sign-off (`sign-7`): setup +5.5 ps at SS, hold +3.6 ps at FF in func and +7.5 ps in shift. The post-route Vt swap stage and the buffer ECO stage after it, which ran inside `make signoff` for the first time in `route-12`, closed the last misses of global route.
+- Routing, DRC, LVS and IR drop pass at sign-off (`sign-8`; IR drop 1.48% on VDD and 1.09% on VSS, against 3%).
+- Hold passes at sign-off (`sign-8`): +6.7 ps at FF in func and in shift, +21.5 ps at SS in shift.
+- Clocks and electrical pass at sign-off (`sign-8`): `core_clk` port skew 25.2 ps at SS, 26.4 ps at TT and 30.5 ps at FF (limit 47.05), clock slew 52.7 ps at TT (limit 60), worst slew 317.0 ps at SS (limit 320). The west strip's tree now stays west of bank 0, and the buffer ECO stage gives a driver that still breaks the slew limit on the extraction the smallest cell of its function that meets it (no driver needed it in `route-13`).
+- Own clock report on `route-13`: `core_clk` insertion 319.6 ps at SS (limit 350), skew 62.8 ps at SS and 41.8 ps at FF (limit 80), the crossbar input and output groups, the FIFO write sides, the port registers and the pclk roots (460 pins each, as planned) within 15 ps of plan.
 - Flow in the project's own Tcl stages to GDS, with a content stamp per stage; `make handoff` builds and reads back every hand-off view; `doc/integration.rst` is written.
 - The flow's shift reading times every endpoint that sign-off times, and the delivered SDC reads without the sign-off command's helper.
 - Own scripts, each seen to fail on its bad input in `tests/cases/`: four-state reset check, utilization, hold-buffer area, Vt mix, pin order, floorplan and outline (in CI), scan shift simulation, clock report with its scheduled groups, the hand-off read-backs, the Vt swap stage's twin and wire checks (in CI) and the buffer ECO stage's route checks.
 
 Open (each stands in `signoff/pending` with its figure; `runs/closure.rst` records the runs, `runs/eco.rst` the post-route stages):
 
-- Electrical (`sign-7`): one pin over the slew limit, `u_bank_arbiter/place16033/A` at 353.5 ps at SS (limit 320), on a 43 um net from a flop to a buffer. The buffer ECO stage's hold repair left it after the stage's electrical repair, and a second electrical repair after the hold repairs stopped with signal 11, so it is not in the flow.
-- Clocks (`sign-7`): `core_clk` port skew 80.2 ps at SS (limit 47.05) on 47 of 615 port registers, the worst `u_write_port.write_data[342]` at 353.9 ps against the mean 273.6 ps. In `route-11` every clock miss lay under a tree net that crosses an SRAM column (`flow/clock_spans.py` lists such nets), and the tree change that keeps register-tree nets off the columns is not made.
-- Clock report (`route-12`): `core_clk` insertion 383.6 ps at SS (limit 350) and skew 158.0 ps at SS and 110.1 ps at FF (limit 80), the latest register `u_write_port.write_data[342]`; SRAM clock pins off plan by more than 15 ps (`u_ring2` 50.3 ps late at SS and 33.8 ps at FF, `u_bank2_lo` 23.5 and 19.3 ps, `u_meta_a1` rclk and wclk and `u_ring1` 15.6 to 15.8 ps at SS); the crossbar input group 17.2 ps late at FF; and each pclk root group holds 460 pins where `flow/skew_schedule.tcl` plans 459, since the RTL of 2e3e5e6 adds one register a port. The count is an input of the SRAM clock stage, so changing it means a new layout from that stage.
+- Slack (`sign-8`): setup -18.5 ps at SS in func on one endpoint, `u_config/tx_enable[0]` to `u_allocator/write_rows[1]`. The Vt swap stage left it at -0.7 ps. The buffer ECO stage's repair read +6.4 ps on its estimate, but its reroute brought the net `u_allocator/_12743_`, which crosses bank 0's upper SRAM, back 2.1 fF heavier. A trial of a second round of the same stage on `route-13`'s database ended at -8.8 ps after its reroute, so the stage's estimate of nets across an SRAM column is what stands in the way.
+- Clock report (`route-13`): six SRAM clock pins 15.2 to 22.1 ps early at SS (limit 15), `u_meta_a0`'s rclk and wclk, `u_bank2_hi`, `u_meta_b0`'s rclk and wclk and `u_meta_b1`'s rclk. All 18 are within 15 ps at FF, where their feeds are sized.
 
 ## Release 1.1
 
-Release 1.1 has not been made. The hand-off views below are still those of `route-5`, with the SDC of `route-9`; the hand-off of `route-12` has not been built.
+Release 1.1 has not been made. The hand-off views below are still those of `route-5`, with the SDC of `route-9`; the hand-off of `route-13` has not been built.
 
 ## Release 1.0
 
@@ -233,30 +234,30 @@ The project needs the installed `signoff` command, which is its sign-off. It als
 
     make -j2 -Otarget ci THREADS=7
 
-`.ci/run` calls it on a clean clone. The bench run and the flow run side by side (`-j2`), the bench's `signoff` run on 7 threads and the flow stages on 8, and `-Otarget` keeps each target's output together. A rehearsal with an empty HOME on a clean clone of commit 3b4a5f9 passed in 17 min 44 s, beside the last own checks of a flow run; one of commit cd96a9c passed in 16 min 47 s under `nice -n 5` beside the global-route stage of a flow run; one of commit 8d3e0f4 passed in 27 min 4 s alone on the machine; one of commit 47a2222 passed in 27 min 11 s under `nice -n 5`, beside the global-route stage of a flow run (one of commit 47604bd in 23 min 24 s); one of commit 1ee763d took 769 s (12.8 minutes) under `nice -n 10` beside a flow stage on 12 threads, and the CI run of the landing before that took 648 s. It runs `signoff run signoff/baikal_rpb.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, legalization and scan stitching (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check `scripts/check_floorplan.tcl` on the stitched database, `signoff run --early` on it, the floorplan check on its three bad inputs, the four-state reset check, and every own check on its bad input, the Vt swap stage's two among them (1.6 minutes on the placed database).
+`.ci/run` calls it on a clean clone. The bench run and the flow run side by side (`-j2`), the bench's `signoff` run on 7 threads and the flow stages on 8, and `-Otarget` keeps each target's output together. A rehearsal with an empty HOME on a clean clone of commit 54e088f passed in 24 min 24 s under `nice -n 10`, beside the detailed-route stage of a flow run on 12 threads; one of commit 3b4a5f9 passed in 17 min 44 s, beside the last own checks of a flow run; one of commit cd96a9c passed in 16 min 47 s under `nice -n 5` beside the global-route stage of a flow run; one of commit 8d3e0f4 passed in 27 min 4 s alone on the machine; one of commit 47a2222 passed in 27 min 11 s under `nice -n 5`, beside the global-route stage of a flow run (one of commit 47604bd in 23 min 24 s); one of commit 1ee763d took 769 s (12.8 minutes) under `nice -n 10` beside a flow stage on 12 threads, and the CI run of the landing before that took 648 s. It runs `signoff run signoff/baikal_rpb.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, legalization and scan stitching (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check `scripts/check_floorplan.tcl` on the stitched database, `signoff run --early` on it, the floorplan check on its three bad inputs, the four-state reset check, and every own check on its bad input, the Vt swap stage's two among them (1.6 minutes on the placed database).
 
 CI places without the placer's timing-driven passes (`GPL_TIMING_DRIVEN=0`), which took 32 of its 64 minutes; global placement now takes 3 minutes there. Those passes move cells and add buffers for timing, but every check that CI makes on the placed database (constraints, macros, supplies, utilization within two points, keep-outs, pin sides, orientations, chains and routing layers) holds either way, and the stage's content stamp records the choice, so a CI database is never taken for a `make signoff` one.
 
 ## Build time
 
-`make signoff` runs each stage on 12 threads (`NUM_CORES`) and the `signoff` command with `-j 8`, or with `THREADS`. Stage times on this machine (15 cores, 48 GB) for `route-12`, from an empty build folder with `THREADS=12`, beside the CI rehearsal during its global-route stage, and for `route-8` (commit c0c63ea, which had neither the Vt swap nor the buffer ECO stage):
+`make signoff` runs each stage on 12 threads (`NUM_CORES`) and the `signoff` command with `-j 8`, or with `THREADS`. Stage times on this machine (15 cores, 48 GB) for `route-13`, from an empty build folder with `THREADS=12`, beside the CI rehearsal during its detailed-route stage, and for `route-8` (commit c0c63ea, which had neither the Vt swap nor the buffer ECO stage):
 
-| stage | `route-12` | `route-8` |
+| stage | `route-13` | `route-8` |
 |---|---|---|
-| synthesis | 2 min 18 s | 2 min 30 s |
-| floorplan, macros, pins, taps, power grid, scan swap | 2 min 28 s | 2 min 44 s |
-| global placement | 15 min 4 s | 16 min 38 s |
-| legalization, scan stitching, repair, detailed placement | 4 min 27 s | 4 min 19 s |
-| clock trees | 5 min 41 s | 4 min 19 s |
-| SRAM clocks, scan reorder, tree repair | 8 min 32 s | 7 min 23 s |
-| global route with repair | 47 min 53 s | 20 min 43 s |
-| detailed route, to no marker | 51 min 38 s (5 rounds) | 52 min 44 s (8 rounds) |
-| Vt swap | 20 min 56 s | |
-| buffer ECO, three sessions | 29 min 11 s | |
-| final stage and GDS | 4 min 44 s | 3 min 18 s |
-| `signoff` command | about 39 min | about 45 min |
-| own scripts, scan shift simulation and clock report with their bad inputs | about 22 min | about 22 min |
-| whole `make signoff` | about 4 h 14 min, summed over the stages that made the final database, without the stopped sign-off run and ECO attempts | 3 h 2 min |
+| synthesis | 2 min 50 s | 2 min 30 s |
+| floorplan, macros, pins, taps, power grid, scan swap | 2 min 49 s | 2 min 44 s |
+| global placement | 15 min 31 s | 16 min 38 s |
+| legalization, scan stitching, repair, detailed placement | 4 min 31 s | 4 min 19 s |
+| clock trees | 4 min 43 s | 4 min 19 s |
+| SRAM clocks, scan reorder, tree repair | 9 min 2 s | 7 min 23 s |
+| global route with repair | 1 h 14 min 41 s | 20 min 43 s |
+| detailed route, to no marker | 55 min 28 s (7 rounds) | 52 min 44 s (8 rounds) |
+| Vt swap | 20 min 59 s | |
+| buffer ECO, three sessions | 25 min 46 s | |
+| final stage and GDS | 4 min 23 s | 3 min 18 s |
+| `signoff` command | about 32 min | about 45 min |
+| own scripts, scan shift simulation and clock report with their bad inputs | about 27 min | about 22 min |
+| whole `make signoff` | about 4 h 40 min | 3 h 2 min |
 
 ## Make targets
 
