@@ -382,8 +382,9 @@ and including n. A DLLP whose n is neither an unacknowledged TLP nor the
 last acknowledged one is ignored and counted. A NAK also asks for a replay.
 
 Replay timer. The timer runs while the port has unacknowledged TLPs. It
-restarts when a TLP is sent and the timer is not running, and when an ACK
-or NAK acknowledges at least one TLP. It stops when nothing is left
+restarts when the last cell of a TLP is read into the port's FIFO, at most
+``FIFO_DEPTH`` cells ahead of the TLP's last beat, and the timer is not
+running, and when an ACK or NAK acknowledges at least one TLP. It stops when nothing is left
 unacknowledged. When it reaches ``REPLAY_TIMEOUT`` core cycles, a replay
 starts and the timer stops until the replay sends its first TLP. A new
 ``REPLAY_TIMEOUT`` applies from the timer's next restart.

@@ -283,10 +283,10 @@ ACK and NAK
 
 Replay timer
   The timer counts core cycles while the port has unacknowledged TLPs and
-  ``CONTROL[8]`` is set. It restarts when a TLP is sent and the timer is not
-  running, and on progress. When it reaches ``REPLAY_TIMEOUT`` a replay
-  starts and the timer stops, so it runs again from the first TLP that the
-  replay sends.
+  ``CONTROL[8]`` is set. It restarts when the last cell of a TLP is read for
+  the FIFO and the timer is not running, and on progress. When it reaches
+  ``REPLAY_TIMEOUT`` a replay starts and the timer stops, so it runs again
+  from the first TLP that the replay sends.
 
 REPLAY_NUM
   Every replay start adds one to the 2-bit REPLAY_NUM. The replay that takes

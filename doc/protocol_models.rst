@@ -263,9 +263,8 @@ R-2. Release while the TLP is being sent
    A single TLP is sent and not acknowledged, the timer replays it, and its
    ACK arrives while the replay is in transmission. Released at the ACK, its
    cell and credit are free while its beats are still being read.
-   In the design a TLP counts as sent once its last cell is in the port's
-   FIFO, which holds a copy, so the hazard lies in the cells still in the
-   store. Testbench case: a 12-cell TLP, ``tx_ready`` low after the replay's
+   In the design the port's FIFO holds a copy of every cell read for it, so
+   the hazard lies in the cells still in the store. Testbench case: a 12-cell TLP, ``tx_ready`` low after the replay's
    ``sop`` beat, the ACK, and a new TLP as soon as a credit returns. No cell
    credit of the port may return while ``tx_ready`` stays low, because at
    most ``FIFO_DEPTH`` of the cells can have left the store, and the
