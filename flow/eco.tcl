@@ -1,38 +1,53 @@
 # Post-route buffer ECO, first session: repair on extracted parasitics, and
 # a detailed route of the touched nets with every other routed net held
 #
-# The stage follows the Vt swap stage and runs as two OpenROAD sessions
-# (flow/flow.mk). This one reads 5_3_vt_swap.odb and extracts it. Where no
-# check fails there, it repairs nothing and leaves the database to pass
-# through. Otherwise it repairs, legalizes the new and changed cells, routes
-# the nets that the repair touched and writes 5_4_eco_routed.odb with the
-# lists that the second session (flow/eco_route.tcl) needs. That session
-# frees the held nets that a new router marker names, routes them again
-# with the touched nets in a router of its own, checks the route and writes
-# 5_4_eco.odb. A second route in the first session stopped with DRT-0218
-# (eco-4, runs/eco.rst).
+# The stage follows the Vt swap stage and runs in up to three rounds of
+# three OpenROAD sessions each (flow/flow.mk): flow/eco_extract.tcl
+# extracts the round's input, this session repairs and routes, and
+# flow/eco_route.tcl routes again where needed and judges the round on the
+# extraction of its own route. Where no check fails on the extraction, this
+# session repairs nothing and the database passes through. Otherwise it
+# repairs, legalizes the new and changed cells, routes the nets that the
+# repair touched and writes 5_4_eco_routed.odb with the lists that the
+# second session needs. That session frees the held nets that a new router
+# marker names, routes them again with the touched nets in a router of its
+# own, checks the route, extracts it and keeps the round only if no judged
+# figure got worse. A second route in the first session stopped with
+# DRT-0218 (eco-4, runs/eco.rst).
 
 source $::env(PROJECT_ROOT)/flow/settings.tcl
 source $::env(PROJECT_ROOT)/flow/common.tcl
 source $::env(PROJECT_ROOT)/flow/clocked.tcl
 
-# ECO_DB names another input, for a trial of the stage
-set eco_input $results_dir/5_3_vt_swap.odb
-if {[info exists ::env(ECO_DB)]} {
-    set eco_input $::env(ECO_DB)
-}
+set report_file $build_dir/reports/5_4_eco_steps.rpt
+file mkdir $build_dir/reports
+source $::env(PROJECT_ROOT)/flow/eco_common.tcl
+source $::env(PROJECT_ROOT)/flow/eco_rounds.tcl
+source $::env(PROJECT_ROOT)/flow/eco_wires.tcl
+
+# The round and its input (flow/eco_rounds.tcl)
+set state [eco_round_state]
+set eco_round [dict get $state round]
 set routed_db $results_dir/5_4_eco_routed.odb
 set routed_lists $results_dir/5_4_eco_routed.tcl
-file delete -force $routed_db $routed_lists $results_dir/5_4_eco.odb
+file delete -force $routed_db $routed_lists
+if {$eco_round == 1} {
+    file delete -force $results_dir/5_4_eco.odb $results_dir/5_4_eco.spef $results_dir/5_4_eco_state.tcl \
+        {*}[glob -nocomplain $results_dir/5_4_eco_r*.odb $results_dir/5_4_eco_r*.spef]
+    close [open $report_file w]
+}
+if {[dict get $state done]} {
+    eco_note "ECO round $eco_round: not needed"
+    exit 0
+}
+set eco_input [dict get $state input]
+eco_note "ECO round $eco_round from [file tail $eco_input]"
 read_db $eco_input
 set ::clock_tree_built 1
 read_constraints
 
 set block [ord::get_db_block]
-file mkdir $build_dir/reports
-set report_file $build_dir/reports/5_4_eco_steps.rpt
 set spef_file $results_dir/5_4_eco_before.spef
-close [open $report_file w]
 
 # Limits of the stage
 # Port paths read a few ps apart from sign-off, which times one corner at a
@@ -43,10 +58,6 @@ set eco_hold_margin 8
 set eco_slew_margin 10
 set eco_max_rerouted_percent 3.0
 set eco_route_rounds 5
-# The stage repairs only when a check reads below these on its extraction
-# (ps), or a slew or load limit is broken
-set eco_trigger_setup 0
-set eco_trigger_hold 0
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -54,47 +65,38 @@ set_global_routing_layer_adjustment M2 0.6
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M7 0.15
 
-source $::env(PROJECT_ROOT)/flow/eco_common.tcl
-source $::env(PROJECT_ROOT)/flow/eco_wires.tcl
-
-# Extracted parasitics and what fails on them
-# They come from flow/eco_extract.tcl, run on the same input just before,
-# because extraction here would reorder the wires that this session writes.
+# Parasitics
+# Every net is first estimated from the global route and then takes its
+# extraction, which comes from flow/eco_extract.tcl, run on the same input
+# just before, because extraction here would reorder the wires that this
+# session writes. A net that a repair changes loses its extraction and is
+# estimated again from its own incremental global route, which detours
+# round the SRAMs as the router does. The placement estimate, which the
+# stage used before, crossed them: in route-13 a pin swap on a net across
+# bank 0's upper SRAM read 17 ps better than the route that followed.
 if {![file exists $spef_file] || [file mtime $spef_file] < [file mtime $eco_input]} {
     error "eco: no extraction of [file tail $eco_input] in $spef_file, run flow/eco_extract.tcl first"
 }
+# Congestion is allowed from the start, since otherwise every incremental
+# reroute that meets an overflow also rips up the routed nets that cross it.
+global_route -start_incremental -allow_congestion
+proc read_parasitics {} {
+    global spef_file
+    estimate_parasitics -global_routing
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef_file
+    }
+}
+
+# What fails on the extraction
 read_parasitics
 check_fast_corner
 report_figures "func before"
-
-proc eco_misses {mode} {
-    global eco_trigger_setup eco_trigger_hold
-    set misses {}
-    if {$mode eq "func"} {
-        lassign [slack_figures max slow] worst
-        if {$worst < $eco_trigger_setup} {
-            lappend misses [format "func setup %.2f ps at SS" $worst]
-        }
-    }
-    foreach scene {fast slow} corner {FF SS} {
-        lassign [slack_figures min $scene] worst
-        if {$worst < $eco_trigger_hold} {
-            lappend misses [format "%s hold %.2f ps at %s" $mode $worst $corner]
-        }
-    }
-    foreach {check scene} {-max_slew slow -max_slew fast -max_capacitance slow -max_capacitance fast} {
-        set count [violation_count $check $scene]
-        if {$count} {
-            lappend misses "$mode [string range $check 1 end] over on $count pins at $scene"
-        }
-    }
-    return $misses
-}
-
-set misses [eco_misses func]
+set figures_before [judged_figures func]
 read_mode shift
 report_shift_figures "shift before"
-lappend misses {*}[eco_misses shift]
+set figures_before [dict merge $figures_before [judged_figures shift]]
+set misses [figure_misses $figures_before]
 
 if {[llength $misses] == 0} {
     eco_note "ECO: no check fails on the extraction of [file tail $eco_input], nothing to repair; the database passes through unchanged"
@@ -102,6 +104,7 @@ if {[llength $misses] == 0} {
     puts $channel "# Written by flow/eco.tcl: nothing to repair"
     puts $channel [list set eco_repair 0]
     puts $channel [list set eco_input $eco_input]
+    puts $channel [list set figures_before $figures_before]
     close $channel
     exit 0
 }
@@ -109,6 +112,36 @@ foreach miss $misses {
     eco_note "ECO miss: $miss"
 }
 read_mode func
+
+# Held cells and nets
+# A round after one whose route read worse than its estimate, or failed,
+# holds the cells and nets that the judgement named (flow/eco_route.tcl),
+# so that the repair leaves them as routed and extracted. Names that a
+# dropped round made are not in its input and are passed over.
+set held_insts {}
+set held_nets_dont_touch {}
+set held_absent 0
+foreach name [dict get $state held_insts] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        incr held_absent
+        continue
+    }
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+}
+foreach name [dict get $state held_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        incr held_absent
+        continue
+    }
+    $net setDoNotTouch 1
+    lappend held_nets_dont_touch $net
+}
+if {[llength $held_insts] || [llength $held_nets_dont_touch] || $held_absent} {
+    eco_note "ECO held: [llength $held_insts] cells, [llength $held_nets_dont_touch] nets; $held_absent names not in [file tail $eco_input]"
+}
 
 
 set markers_before [marker_keys_from_db]
@@ -122,10 +155,6 @@ foreach net [$block getNets] {
 eco_note "ECO input: $routable signal nets, [dict size $markers_before] router markers"
 
 # Repair
-# Congestion is allowed from the start, since otherwise every incremental
-# reroute that meets an overflow also rips up the routed nets that cross it.
-global_route -start_incremental -allow_congestion
-
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 report_figures "func repair_design"
 
@@ -203,6 +232,10 @@ proc net_slew_slack {inst} {
 
 set slew_swaps {}
 foreach inst [slew_drivers] {
+    if {[$inst isDoNotTouch]} {
+        lappend slew_swaps "[$inst getName] held"
+        continue
+    }
     set master [$inst getMaster]
     if {![regexp {^(.*?)x[0-9p]+_(ASAP7_75t)_[A-Z]+$} [$master getName] -> function kit]} {
         continue
@@ -249,6 +282,14 @@ foreach inst [slew_drivers] {
 eco_note "ECO slew drivers: [llength $slew_swaps][expr {[llength $slew_swaps] ? " ([join $slew_swaps {; }])" : ""}]"
 report_figures "func slew drivers"
 
+# Held cells and nets are free again for the route and later stages
+foreach inst $held_insts {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets_dont_touch {
+    $net setDoNotTouch 0
+}
+
 # Legalize new and changed cells
 # Unchanged cells are locked, so only the repair's own cells move.
 set locked {}
@@ -294,6 +335,7 @@ set signatures_after [instance_signatures]
 set changed_cells 0
 set reconnected_cells 0
 set touched_names [dict create]
+set changed_names {}
 dict for {name signature} $signatures_after {
     set nets [lindex $signature 3]
     if {[dict exists $signatures_before $name]} {
@@ -304,6 +346,7 @@ dict for {name signature} $signatures_after {
         set old_nets [lindex $old 3]
         if {[lrange $old 0 2] eq [lrange $signature 0 2]} {
             incr reconnected_cells
+            lappend changed_names $name
             foreach old_net $old_nets net $nets {
                 if {$old_net ne $net} {
                     dict set touched_names $old_net 1
@@ -317,6 +360,7 @@ dict for {name signature} $signatures_after {
         }
     }
     incr changed_cells
+    lappend changed_names $name
     foreach net_name $nets {
         dict set touched_names $net_name 1
     }
@@ -358,6 +402,17 @@ if {$rerouted_percent > $eco_max_rerouted_percent} {
     error "eco: [llength $touched] nets to route, over $eco_max_rerouted_percent% of the design"
 }
 
+# What the repair took each touched net to be, for the judgement of the
+# round: its wire capacitance at SS on the global route's estimate
+estimate_parasitics -global_routing
+set touched_estimates [dict create]
+foreach net $touched {
+    set wire_cap [net_wire_cap [$net getName]]
+    if {$wire_cap ne ""} {
+        dict set touched_estimates [$net getName] $wire_cap
+    }
+}
+
 set held_lengths [hold_nets $held]
 
 # The timer is cleared for the route to keep the peak under 20 GB. The
@@ -380,4 +435,7 @@ puts $channel [list set route_minutes $route_minutes]
 puts $channel [list set markers_before $markers_before]
 puts $channel [list set held_lengths $held_lengths]
 puts $channel [list set touched_names [lmap net $touched {$net getName}]]
+puts $channel [list set touched_estimates $touched_estimates]
+puts $channel [list set changed_names $changed_names]
+puts $channel [list set figures_before $figures_before]
 close $channel

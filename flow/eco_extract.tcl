@@ -1,4 +1,4 @@
-# Parasitics of the buffer ECO's input, in a session of their own
+# Parasitics of the input of a buffer ECO round, in a session of its own
 #
 # Extraction reorders the wires of the database it runs on, and a database
 # written after that loses the M2 end caps at V1 in its DEF and GDS (31,043
@@ -7,11 +7,16 @@
 
 source $::env(PROJECT_ROOT)/flow/settings.tcl
 source $::env(PROJECT_ROOT)/flow/common.tcl
+source $::env(PROJECT_ROOT)/flow/eco_common.tcl
+source $::env(PROJECT_ROOT)/flow/eco_rounds.tcl
 
-set eco_input $results_dir/5_3_vt_swap.odb
-if {[info exists ::env(ECO_DB)]} {
-    set eco_input $::env(ECO_DB)
+# The round's input (flow/eco_rounds.tcl)
+set state [eco_round_state]
+if {[dict get $state done]} {
+    puts "eco_extract: round [dict get $state round] is not needed"
+    exit 0
 }
+set eco_input [dict get $state input]
 set spef_file $results_dir/5_4_eco_before.spef
 file delete -force $spef_file
 read_db $eco_input

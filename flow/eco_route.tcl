@@ -17,7 +17,19 @@ source $::env(PROJECT_ROOT)/flow/clocked.tcl
 
 set report_file $build_dir/reports/5_4_eco_steps.rpt
 source $::env(PROJECT_ROOT)/flow/eco_common.tcl
+source $::env(PROJECT_ROOT)/flow/eco_rounds.tcl
 source $::env(PROJECT_ROOT)/flow/eco_wires.tcl
+
+# The round (flow/eco_rounds.tcl)
+set state [eco_round_state]
+set eco_round [dict get $state round]
+set eco_rounds 1
+if {[info exists ::env(ECO_ROUNDS)]} {
+    set eco_rounds $::env(ECO_ROUNDS)
+}
+if {[dict get $state done]} {
+    exit 0
+}
 
 set routed_lists $results_dir/5_4_eco_routed.tcl
 if {![file exists $routed_lists]} {
@@ -26,7 +38,10 @@ if {![file exists $routed_lists]} {
 source $routed_lists
 if {!$eco_repair} {
     file copy -force $eco_input $results_dir/5_4_eco.odb
-    eco_note "ECO: nothing was repaired, 5_4_eco.odb is a copy of [file tail $eco_input]"
+    file copy -force $results_dir/5_4_eco_before.spef $results_dir/5_4_eco.spef
+    eco_note "ECO round $eco_round: nothing was repaired, 5_4_eco.odb is a copy of [file tail $eco_input]"
+    dict set state done 1
+    write_round_state $state
     exit 0
 }
 
@@ -177,8 +192,9 @@ if {[llength $failures]} {
     write_db $results_dir/5_4_eco_failed.odb
     set spef_file $results_dir/5_4_eco_failed.spef
 } else {
-    write_db $results_dir/5_4_eco.odb
-    set spef_file $results_dir/5_4_eco.spef
+    set round_db $results_dir/5_4_eco_r$eco_round.odb
+    write_db $round_db
+    set spef_file $results_dir/5_4_eco_r$eco_round.spef
 }
 
 # Extracted timing after the reroute, of a failed route too
@@ -189,10 +205,116 @@ write_spef $spef_file
 read_mode func
 check_fast_corner
 report_figures "func after reroute"
-write_clocked_report 5_4_eco
+set figures_after [judged_figures func]
+write_clocked_report 5_4_eco_r$eco_round
+
+# What the route read worse than the repair took it to be
+# A touched net whose extracted wire capacitance exceeds the repair's
+# estimate by a fifth and 1 fF is misjudged. The next round holds it and
+# its cells, so that it keeps its extraction, and holds the cells that this
+# round changed on a path that fails after the reroute.
+set misjudged {}
+dict for {name estimate} $touched_estimates {
+    set extracted [net_wire_cap $name]
+    if {$extracted ne "" && $extracted > 1.2 * $estimate + 1.0} {
+        lappend misjudged [list $name $estimate $extracted [expr {$extracted - $estimate}]]
+    }
+}
+set misjudged [lsort -real -decreasing -index 3 $misjudged]
+eco_note [format "ECO round %d: %d of %d touched nets read heavier than estimated%s" $eco_round \
+    [llength $misjudged] [dict size $touched_estimates] \
+    [expr {[llength $misjudged] ? ", worst [join [lmap item [lrange $misjudged 0 4] {format {%s %.1f to %.1f fF} {*}[lrange $item 0 2]}] {; }]" : ""}]]
+
+set changed_set [dict create]
+foreach name $changed_names {
+    dict set changed_set $name 1
+}
+set hold_insts [dict create]
+set hold_nets [dict create]
+foreach item $misjudged {
+    set name [lindex $item 0]
+    dict set hold_nets $name 1
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            dict set hold_insts [[$iterm getInst] getName] 1
+        }
+    }
+}
+
+# Cells that this round changed on a failing path
+proc failing_path_cells {path_delay scene} {
+    upvar changed_set changed_set hold_insts hold_insts
+    foreach path_end [find_timing_paths -path_delay $path_delay -scene $scene \
+                          -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            set db_pin [sta::sta_to_db_pin $pin]
+            if {$db_pin eq "NULL" || [catch {[$db_pin getInst] getName} name]} {
+                continue
+            }
+            if {[dict exists $changed_set $name]} {
+                dict set hold_insts $name 1
+            }
+        }
+    }
+}
+failing_path_cells max slow
+failing_path_cells min fast
+failing_path_cells min slow
+
 read_mode shift
 report_shift_figures "shift after reroute"
+set figures_after [dict merge $figures_after [judged_figures shift]]
+failing_path_cells min fast
+failing_path_cells min slow
 
 if {[llength $failures]} {
     error "eco: [join [dict values $failures] {; }]"
 }
+
+# Judgement of the round
+# The round is kept if no judged figure ends worse than on its input and
+# one is better, or nothing fails; otherwise the input stands. A round that
+# leaves a check failing passes its result, or its input, to the next
+# round with the held cells and nets added, and the last round, or one
+# that is dropped with nothing new to hold, ends the stage.
+lassign [figure_change $figures_before $figures_after] worse better
+set misses_after [figure_misses $figures_after]
+set kept [expr {![llength $worse] && ([llength $better] || ![llength $misses_after])}]
+set new_insts [lsort [dict keys $hold_insts]]
+set new_nets [lsort [dict keys $hold_nets]]
+set old_insts [dict get $state held_insts]
+set old_nets [dict get $state held_nets]
+set all_insts [lsort -unique [concat $old_insts $new_insts]]
+set all_nets [lsort -unique [concat $old_nets $new_nets]]
+set added [expr {[llength $all_insts] - [llength $old_insts] + [llength $all_nets] - [llength $old_nets]}]
+
+if {$kept} {
+    file copy -force $round_db $results_dir/5_4_eco.odb
+    file copy -force $spef_file $results_dir/5_4_eco.spef
+    file copy -force $build_dir/reports/5_4_eco_r$eco_round.rpt $build_dir/reports/5_4_eco.rpt
+    dict set state input $round_db
+    dict lappend state kept $eco_round
+    set verdict "kept"
+} else {
+    file copy -force $eco_input $results_dir/5_4_eco.odb
+    file copy -force $results_dir/5_4_eco_before.spef $results_dir/5_4_eco.spef
+    set verdict "dropped, [file tail $eco_input] stands"
+}
+dict set state held_insts $all_insts
+dict set state held_nets $all_nets
+set ended ""
+if {![llength [figure_misses [expr {$kept ? $figures_after : $figures_before}]]]} {
+    set ended "nothing fails"
+} elseif {$eco_round >= $eco_rounds} {
+    set ended "the last round"
+} elseif {!$kept && $added == 0} {
+    set ended "dropped with nothing new to hold"
+}
+dict set state done [expr {$ended ne ""}]
+write_round_state $state
+eco_note [format "ECO round %d %s: worse %s; better %s; %d cells and %d nets held for the next round%s" \
+    $eco_round $verdict [expr {[llength $worse] ? [join $worse {, }] : "none"}] \
+    [expr {[llength $better] ? [join $better {, }] : "none"}] [llength $all_insts] [llength $all_nets] \
+    [expr {$ended eq "" ? "" : "; the stage ends: $ended"}]]

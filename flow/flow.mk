@@ -42,12 +42,13 @@ define write_sum
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-# One openroad stage: its log, run time and exit status
+# One openroad stage: its log, run time and exit status; a third argument
+# adds to its environment
 define run_stage
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	@echo "stage $(1)"
 	@/usr/bin/time -f '$(1) %e s %M KB' -o $(FLOW_BUILD)/logs/$(1).time \
-		env $(STAGE_ENV) timeout $(STAGE_TIMEOUT) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+		env $(STAGE_ENV) $(3) timeout $(STAGE_TIMEOUT) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 		$(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
 	@cat $(FLOW_BUILD)/logs/$(1).time
@@ -129,21 +130,32 @@ $(RESULTS)/5_1_global_route.odb: private STAGE_TIMEOUT := 5h
 # other Vt, so that no wire changes (runs/eco.rst)
 $(eval $(call stage_rule,5_3_vt_swap,$(RESULTS)/5_2_detail_route.odb $(CLOCKED) $(MODE_READ),eco_vt))
 
-# Post-route buffer ECO on what the Vt swap leaves: repair, a route of the
-# touched nets with every other routed net held, and in a session of its own
-# a second route of the held nets that a new router marker names, then the
-# route's checks. With no check failing on its extraction, the stage repairs
-# nothing and 5_4_eco.odb is a copy of its input (runs/eco.rst).
-ECO_FILES := $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_wires.tcl $(MODE_READ)
+# Post-route buffer ECO on what the Vt swap leaves, in up to three rounds:
+# extraction, repair, a route of the touched nets with every other routed
+# net held, and in a session of its own a second route of the held nets
+# that a new router marker names, the route's checks and the judgement of
+# the round on its own extraction. A round that reads worse than its input
+# is dropped; a round after one that leaves a check failing starts from
+# the kept result with the misjudged nets and their cells held. With no
+# check failing on its extraction, the stage repairs nothing and
+# 5_4_eco.odb is a copy of its input (runs/eco.rst).
+ECO_ROUNDS := 3
+ECO_FILES := $(FLOW_DIR)/eco_rounds.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_wires.tcl $(MODE_READ)
 $(FLOW_BUILD)/sums/5_4_eco.sum: $(RESULTS)/5_3_vt_swap.odb $(CLOCKED) $(ECO_FILES) $(STAGE_COMMON) FORCE
-	$(call write_sum,5_4_eco)
+	$(call write_sum,5_4_eco rounds $(ECO_ROUNDS))
+
+define eco_round
+	$(call run_stage,5_4_eco_extract_$(1),$(FLOW_DIR)/eco_extract.tcl,ECO_ROUND=$(1) ECO_ROUNDS=$(ECO_ROUNDS))
+	$(call run_stage,5_4_eco_$(1),$(FLOW_DIR)/eco.tcl,ECO_ROUND=$(1) ECO_ROUNDS=$(ECO_ROUNDS))
+	$(call run_stage,5_4_eco_route_$(1),$(FLOW_DIR)/eco_route.tcl,ECO_ROUND=$(1) ECO_ROUNDS=$(ECO_ROUNDS))
+endef
 
 $(RESULTS)/5_4_eco.odb: private STAGE_TIMEOUT := 3h
 $(RESULTS)/5_4_eco.odb: $(FLOW_BUILD)/sums/5_4_eco.sum
 	@mkdir -p $(RESULTS)
-	$(call run_stage,5_4_eco_extract,$(FLOW_DIR)/eco_extract.tcl)
-	$(call run_stage,5_4_eco,$(FLOW_DIR)/eco.tcl)
-	$(call run_stage,5_4_eco_route,$(FLOW_DIR)/eco_route.tcl)
+	$(call eco_round,1)
+	$(call eco_round,2)
+	$(call eco_round,3)
 
 $(eval $(call stage_rule,final,$(RESULTS)/5_4_eco.odb $(CLOCKED),final))
 
