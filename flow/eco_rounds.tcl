@@ -61,6 +61,18 @@ proc figure_change {before after} {
     return [list $worse $better]
 }
 
+# The verdict on a round: kept if no judged figure ends worse than on the
+# input and one is better, or nothing fails; otherwise the input stands.
+# Returns the verdict (1 kept), the worse and the better figures and what
+# still fails on what stands.
+proc round_verdict {before after} {
+    lassign [figure_change $before $after] worse better
+    set misses_after [figure_misses $after]
+    set kept [expr {![llength $worse] && ([llength $better] || ![llength $misses_after])}]
+    set misses [expr {$kept ? $misses_after : [figure_misses $before]}]
+    return [list $kept $worse $better $misses]
+}
+
 # Wire capacitance (fF) of one net at SS on the parasitics that are read,
 # or "" when the timer does not find the net
 proc net_wire_cap {name} {

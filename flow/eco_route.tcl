@@ -279,9 +279,7 @@ if {[llength $failures]} {
 # leaves a check failing passes its result, or its input, to the next
 # round with the held cells and nets added, and the last round, or one
 # that is dropped with nothing new to hold, ends the stage.
-lassign [figure_change $figures_before $figures_after] worse better
-set misses_after [figure_misses $figures_after]
-set kept [expr {![llength $worse] && ([llength $better] || ![llength $misses_after])}]
+lassign [round_verdict $figures_before $figures_after] kept worse better misses
 set new_insts [lsort [dict keys $hold_insts]]
 set new_nets [lsort [dict keys $hold_nets]]
 set old_insts [dict get $state held_insts]
@@ -305,7 +303,7 @@ if {$kept} {
 dict set state held_insts $all_insts
 dict set state held_nets $all_nets
 set ended ""
-if {![llength [figure_misses [expr {$kept ? $figures_after : $figures_before}]]]} {
+if {![llength $misses]} {
     set ended "nothing fails"
 } elseif {$eco_round >= $eco_rounds} {
     set ended "the last round"

@@ -9,7 +9,7 @@ LAYOUT_CHECK := openroad -python -no_init -no_splash -threads 2
 OWN_CHECKS := check-reset-x check-utilization check-hold-area check-vt-mix check-pin-order
 OWN_CASES := $(subst check-,case-,$(OWN_CHECKS))
 
-.PHONY: own-checks own-checks-cases pin-order $(OWN_CHECKS) $(OWN_CASES) case-eco-vt case-shift-reading case-eco-route
+.PHONY: own-checks own-checks-cases pin-order $(OWN_CHECKS) $(OWN_CASES) case-eco-vt case-shift-reading case-eco-route case-eco-round
 
 check-reset-x:
 	$(PYTHON_EXE) scripts/check_reset_x.py --out $(CHECKS_BUILD)/reset_x
@@ -74,7 +74,17 @@ case-pin-order:
 		--edit tests/cases/pin_order_swap.py,west)
 
 own-checks-cases:
-	@$(call own_each,$(OWN_CASES) case-eco-vt case-shift-reading)
+	@$(call own_each,$(OWN_CASES) case-eco-vt case-shift-reading case-eco-round)
+
+# The verdict of the buffer ECO stage on a round: route-13's round, whose
+# setup went from -0.66 to -18.48 ps, must be dropped, and so must a round
+# that takes hold below zero, while rounds that only clear slews or leave
+# nothing failing are kept. Every verdict line is printed.
+case-eco-round:
+	@mkdir -p $(OWN_CASES_BUILD)
+	openroad -no_init -no_splash -exit tests/cases/eco_round_verdict.tcl > $(OWN_CASES_BUILD)/eco_round_verdict.log 2>&1; \
+		status=$$?; grep '^eco_round_verdict\|^FAIL' $(OWN_CASES_BUILD)/eco_round_verdict.log; \
+		test $$status -eq 0 && test $$(grep -c '^eco_round_verdict: ' $(OWN_CASES_BUILD)/eco_round_verdict.log) -eq 4
 
 # The post-route Vt swap stage on its bad inputs: a pair of masters drawn
 # apart must stop it at its twin check, and a moved cell at its check of
