@@ -80,13 +80,15 @@ proc net_wire_cap {name} {
     if {[llength $nets] != 1} {
         return ""
     }
+    # report_net takes a name, and gives a range where the corner's min and
+    # max differ
     sta::redirect_string_begin
-    report_net -scene slow -digits 4 $nets
+    report_net -scene slow -digits 4 [get_full_name $nets]
     set report [sta::redirect_string_end]
-    if {![regexp {Wire capacitance:\s*([-\d.eE+]+)} $report -> wire_cap]} {
+    if {![regexp {Wire capacitance:\s*([0-9.eE+]+)(?:-([0-9.eE+]+))?\s*\n} $report -> low high]} {
         error "eco: no wire capacitance in the report of net $name"
     }
-    return $wire_cap
+    return [expr {$high eq "" ? $low : max($low, $high)}]
 }
 
 # Rounds of the buffer ECO stage

@@ -2,28 +2,43 @@ Post-route ECO stages
 =====================
 
 The buffer ECO stage (``5_4_eco``) follows the Vt swap stage and feeds the
-final stage. It runs as two OpenROAD sessions, ``flow/eco.tcl`` and
-``flow/eco_route.tcl``, which share ``flow/eco_wires.tcl``. The first
-reads ``5_3_vt_swap.odb`` and extracts it. If no check fails there (setup
-at SS, hold at FF and SS in both modes, slews and loads at both corners),
-it repairs nothing and the second session copies the database to
-``5_4_eco.odb`` unchanged. Otherwise it repairs slews, setup and hold on the
-extracted parasitics, legalizes only the cells that the repair added or
-changed, and routes only the nets that those cells touch. For that route
-every other routed net is held: it is made special for the route and
-carries a copy of its wire as special wiring, which the router keeps as
-fixed shapes, and it gets its own wire back afterwards. The first session
-writes ``5_4_eco_routed.odb`` and the lists that the second needs.
+final stage. It runs in up to three rounds, each of three OpenROAD
+sessions: ``flow/eco_extract.tcl``, ``flow/eco.tcl`` and
+``flow/eco_route.tcl``, which share ``flow/eco_wires.tcl`` and
+``flow/eco_rounds.tcl``. The first round reads ``5_3_vt_swap.odb``, and the
+first session extracts it. If no check fails there (setup at SS, hold at
+FF and SS in both modes, slews and loads at both corners), the second
+session repairs nothing and the third copies the database to
+``5_4_eco.odb`` unchanged. Otherwise the second session repairs slews,
+setup and hold on the extracted parasitics, legalizes only the cells that
+the repair added or changed, and routes only the nets that those cells
+touch. A net that the repair changes loses its extraction and is estimated
+from its own incremental global route, which detours round the SRAMs as
+the router does. For the route every other routed net is held: it is made
+special for the route and carries a copy of its wire as special wiring,
+which the router keeps as fixed shapes, and it gets its own wire back
+afterwards. The second session writes ``5_4_eco_routed.odb`` and the lists
+that the third needs.
 
-The second session starts from those files in a router of its own. Where
+The third session starts from those files in a router of its own. Where
 the first route left router markers that the input did not have, it frees
 every held net that such a marker names, destroys the wires of those nets
 and of the touched nets, keeps their guides, holds every other routed net
 as before and routes again. It then checks the route, writes
-``5_4_eco.odb``, extracts it and times it. The second route used to run in
-the first session, where it stopped with ``DRT-0218`` (``eco-4``, section
-"Second route"). Sections "eco-3 to eco-5 on route-5" and "Second route"
-give the figures of the single-session stage under its old name
+``5_4_eco_rN.odb`` (N is the round), extracts it and judges the round on
+that extraction against the round's input: the round is kept if no judged
+figure ends worse than on the input (a slack below both its input figure
+and 0, or more pins over a slew or load limit) and one is better, or
+nothing fails; otherwise the input stands. ``5_4_eco.odb`` is a copy of
+what stands. Where a check still fails, the next round starts from what
+stands and holds (dont-touch) the touched nets whose extracted wire
+capacitance exceeds the repair's estimate by a fifth and 1 fF, their
+cells, and the cells that the round changed on a path that fails after the
+reroute. The stage ends when nothing fails, after the third round, or
+when a dropped round has nothing new to hold. The second route used to run
+in the repair's session, where it stopped with ``DRT-0218`` (``eco-4``,
+section "Second route"). Sections "eco-3 to eco-5 on route-5" and "Second
+route" give the figures of the single-session stage under its old name
 (``5_3_eco``), which the final stage did not read.
 
 =========  ============================================  ==============================
@@ -31,12 +46,15 @@ Direction  File                                          Note
 =========  ============================================  ==============================
 in         ``$(RESULTS)/5_3_vt_swap.odb``                the Vt swap stage's database
 out        ``$(RESULTS)/5_4_eco.odb``                    input of the final stage
-out        ``$(RESULTS)/5_4_eco.spef``                   extraction after the reroute
-work       ``$(RESULTS)/5_4_eco_before.spef``            extraction before the repair
+out        ``$(RESULTS)/5_4_eco.spef``                   extraction of ``5_4_eco.odb``
+work       ``$(RESULTS)/5_4_eco_rN.odb``, ``.spef``      each round's route and extraction
+work       ``$(RESULTS)/5_4_eco_state.tcl``              the next round's input and held names
+work       ``$(RESULTS)/5_4_eco_before.spef``            extraction of the round's input
 work       ``$(RESULTS)/5_4_eco_routed.odb``             the database after the first route
 work       ``$(RESULTS)/5_4_eco_routed.tcl``             held and touched nets, input markers
 report     ``reports/5_4_eco_steps.rpt``                 figures after each step, both sessions
-report     ``reports/5_4_eco.rpt``                       timing report after the reroute
+report     ``reports/5_4_eco.rpt``                       timing report of ``5_4_eco.odb``
+report     ``reports/5_4_eco_rN.rpt``                    timing report of each round
 report     ``reports/5_4_route1_drc.rpt``                router markers after the first route
 report     ``reports/5_4_route2_drc.rpt``                router markers after the second route
 report     ``reports/5_4_antennas.rpt``                  antenna check after the reroute
@@ -181,7 +199,10 @@ The steps, in order:
    rules and read the SPEF into each corner on its own (``read_spef
    -corner``). The worst fast hold path is then timed at both corners, and
    the stage stops unless its fast arrival is the shorter.
-#. ``global_route -start_incremental -allow_congestion``, then
+#. ``global_route -start_incremental -allow_congestion`` and
+   ``estimate_parasitics -global_routing``, whose figures the SPEF then
+   replaces on every net that it holds; a net that a repair changes later
+   is estimated again from its incremental global route. Then
    ``repair_design`` (slew and load margins of 10%), setup repair by sizing
    only, setup repair with buffers, and hold repair, all on func with a
    setup margin of 5 ps and a hold margin of 8 ps.
@@ -210,8 +231,9 @@ The steps, in order:
 The SDC helper that ``func.sdc`` and ``shift.sdc`` source refuses a second
 input delay with a reference pin on a port, and keeps that record in Tcl,
 so the stage clears the record together with the timer. The SPEF read in
-steps 3 and 4 is the one from before the repair, so the nets that the
-repair made have no parasitics there until the reroute.
+steps 3 and 4 is the one from before the repair, read over a new global
+route estimate, so the nets that the repair made have that estimate and
+the nets that it reconnected keep their old extraction until the reroute.
 
 A special box is read by the router as a centre line and a width, so each
 box is laid along a side of even length. A patch of 18 by 3 nm, which the
