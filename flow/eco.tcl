@@ -77,8 +77,12 @@ set_global_routing_layer_adjustment M4-M7 0.15
 if {![file exists $spef_file] || [file mtime $spef_file] < [file mtime $eco_input]} {
     error "eco: no extraction of [file tail $eco_input] in $spef_file, run flow/eco_extract.tcl first"
 }
-# Congestion is allowed from the start, since otherwise every incremental
-# reroute that meets an overflow also rips up the routed nets that cross it.
+# The global route is made afresh for the estimate: the routes that the
+# database keeps miss pins of nets made after the global-route stage, and
+# the resizer stopped on one (RSZ-0074, net9433 of route-13). Congestion is
+# allowed from the start, since otherwise every incremental reroute that
+# meets an overflow also rips up the routed nets that cross it.
+global_route -allow_congestion -congestion_report_file $build_dir/reports/5_4_congestion_start.rpt
 global_route -start_incremental -allow_congestion
 proc read_parasitics {} {
     global spef_file
