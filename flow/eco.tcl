@@ -65,31 +65,11 @@ set_global_routing_layer_adjustment M2 0.6
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M7 0.15
 
-# Parasitics
-# Every net is first estimated from the global route and then takes its
-# extraction, which comes from flow/eco_extract.tcl, run on the same input
-# just before, because extraction here would reorder the wires that this
-# session writes. A net that a repair changes loses its extraction and is
-# estimated again from its own incremental global route, which detours
-# round the SRAMs as the router does. The placement estimate, which the
-# stage used before, crossed them: in route-13 a pin swap on a net across
-# bank 0's upper SRAM read 17 ps better than the route that followed.
+# Extracted parasitics
+# They come from flow/eco_extract.tcl, run on the same input just before,
+# because extraction here would reorder the wires that this session writes.
 if {![file exists $spef_file] || [file mtime $spef_file] < [file mtime $eco_input]} {
     error "eco: no extraction of [file tail $eco_input] in $spef_file, run flow/eco_extract.tcl first"
-}
-# The global route is made afresh for the estimate: the routes that the
-# database keeps miss pins of nets made after the global-route stage, and
-# the resizer stopped on one (RSZ-0074, net9433 of route-13). Congestion is
-# allowed from the start, since otherwise every incremental reroute that
-# meets an overflow also rips up the routed nets that cross it.
-global_route -allow_congestion -congestion_report_file $build_dir/reports/5_4_congestion_start.rpt
-global_route -start_incremental -allow_congestion
-proc read_parasitics {} {
-    global spef_file
-    estimate_parasitics -global_routing
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef_file
-    }
 }
 
 # What fails on the extraction
@@ -117,15 +97,65 @@ foreach miss $misses {
 }
 read_mode func
 
+# Nets that the estimate misjudges
+# A net that the resizer changes loses its extraction and is timed on the
+# placement estimate, which crosses the SRAMs that the router detours
+# round: in route-13 a pin swap on u_allocator/_12743_, a net across bank
+# 0's upper SRAM of 7.7 fF placed and 21.3 fF extracted, read +6.4 ps and
+# routed to -18.5 ps. (The global route's estimate, 18.4 fF there, stopped
+# repair_design with RSZ-0074 on a net whose route misses a pin.) So every
+# signal net on a func setup path within 10 ps of failing at SS whose
+# extraction exceeds its placement estimate by a fifth and 1 fF is held
+# with its cells, and keeps its extraction.
+set near_nets [dict create]
+foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max [expr {$eco_setup_margin + 5.0}]] {
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {$db_pin eq "NULL" || [catch {$db_pin getNet} db_net] || $db_net eq "NULL"
+            || ![is_signal_net $db_net] || [$db_net getSigType] eq "CLOCK"} {
+            continue
+        }
+        dict set near_nets [$db_net getName] $db_net
+    }
+}
+estimate_parasitics -placement
+set near_estimates [dict create]
+dict for {name db_net} $near_nets {
+    dict set near_estimates $name [net_wire_cap $name]
+}
+read_parasitics
+set misjudged_nets {}
+dict for {name db_net} $near_nets {
+    set estimate [dict get $near_estimates $name]
+    set extracted [net_wire_cap $name]
+    if {$estimate ne "" && $extracted ne "" && $extracted > 1.2 * $estimate + 1.0} {
+        lappend misjudged_nets [list $name $estimate $extracted]
+    }
+}
+eco_note [format "ECO estimate: %d signal nets on setup paths within 10 ps of failing, %d read heavier extracted than estimated%s" \
+    [dict size $near_nets] [llength $misjudged_nets] \
+    [expr {[llength $misjudged_nets] ? " ([join [lmap item [lrange $misjudged_nets 0 9] {format {%s %.1f to %.1f fF} {*}$item}] {; }])" : ""}]]
+set held_inst_names [dict get $state held_insts]
+set held_net_names [dict get $state held_nets]
+foreach item $misjudged_nets {
+    set db_net [dict get $near_nets [lindex $item 0]]
+    lappend held_net_names [$db_net getName]
+    foreach iterm [$db_net getITerms] {
+        lappend held_inst_names [[$iterm getInst] getName]
+    }
+}
+
 # Held cells and nets
-# A round after one whose route read worse than its estimate, or failed,
-# holds the cells and nets that the judgement named (flow/eco_route.tcl),
-# so that the repair leaves them as routed and extracted. Names that a
+# These, and in a round after one that left a check failing the cells and
+# nets that its judgement named (flow/eco_route.tcl), are dont-touch for the
+# repair, which so leaves them as routed and extracted. Names that a
 # dropped round made are not in its input and are passed over.
 set held_insts {}
 set held_nets_dont_touch {}
 set held_absent 0
-foreach name [dict get $state held_insts] {
+foreach name [lsort -unique $held_inst_names] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         incr held_absent
@@ -134,7 +164,7 @@ foreach name [dict get $state held_insts] {
     $inst setDoNotTouch 1
     lappend held_insts $inst
 }
-foreach name [dict get $state held_nets] {
+foreach name [lsort -unique $held_net_names] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         incr held_absent
@@ -159,6 +189,10 @@ foreach net [$block getNets] {
 eco_note "ECO input: $routable signal nets, [dict size $markers_before] router markers"
 
 # Repair
+# Congestion is allowed from the start, since otherwise every incremental
+# reroute that meets an overflow also rips up the routed nets that cross it.
+global_route -start_incremental -allow_congestion
+
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 report_figures "func repair_design"
 
@@ -407,8 +441,8 @@ if {$rerouted_percent > $eco_max_rerouted_percent} {
 }
 
 # What the repair took each touched net to be, for the judgement of the
-# round: its wire capacitance at SS on the global route's estimate
-estimate_parasitics -global_routing
+# round: its wire capacitance at SS on the placement estimate
+estimate_parasitics -placement
 set touched_estimates [dict create]
 foreach net $touched {
     set wire_cap [net_wire_cap [$net getName]]

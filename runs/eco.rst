@@ -58,6 +58,7 @@ report     ``reports/5_4_eco_rN.rpt``                    timing report of each r
 report     ``reports/5_4_route1_drc.rpt``                router markers after the first route
 report     ``reports/5_4_route2_drc.rpt``                router markers after the second route
 report     ``reports/5_4_antennas.rpt``                  antenna check after the reroute
+report     ``reports/5_4_congestion_start.rpt``          global route before the repair
 report     ``reports/5_4_congestion.rpt``                incremental global route
 log        ``logs/5_4_route1_maze.log``, ``route2``      router maze logs
 =========  ============================================  ==============================
@@ -199,7 +200,10 @@ The steps, in order:
    rules and read the SPEF into each corner on its own (``read_spef
    -corner``). The worst fast hold path is then timed at both corners, and
    the stage stops unless its fast arrival is the shorter.
-#. ``global_route -start_incremental -allow_congestion`` and
+#. ``global_route -allow_congestion`` afresh, since the routes that the
+   database keeps miss pins of nets made after the global-route stage
+   (``RSZ-0074`` on ``net9433`` of ``route-13``), then
+   ``global_route -start_incremental -allow_congestion`` and
    ``estimate_parasitics -global_routing``, whose figures the SPEF then
    replaces on every net that it holds; a net that a repair changes later
    is estimated again from its incremental global route. Then
