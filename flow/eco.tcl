@@ -193,25 +193,53 @@ eco_note "ECO input: $routable signal nets, [dict size $markers_before] router m
 # reroute that meets an overflow also rips up the routed nets that cross it.
 global_route -start_incremental -allow_congestion
 
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-report_figures "func repair_design"
+# Only what fails on the extraction is repaired: each repair touches nets
+# that are then timed on the estimate, so a check that passes is left
+# alone. In the first round on route-13's database the hold repair, with
+# its margin of 8 ps, put 111 buffers on a hold of +3.09 ps at FF that
+# passed.
+proc input_fails {pattern} {
+    global figures_before
+    foreach miss [figure_misses $figures_before] {
+        if {[string match $pattern $miss]} {
+            return 1
+        }
+    }
+    return 0
+}
+set repair_slews [expr {[input_fails "* slew *"] || [input_fails "* load *"]}]
+set repair_setup [input_fails "func setup *"]
+set repair_func_hold [input_fails "func hold *"]
+set repair_shift_hold [input_fails "shift hold *"]
+eco_note "ECO repairs: slews and loads [expr {$repair_slews ? "yes" : "no"}], setup [expr {$repair_setup ? "yes" : "no"}], func hold [expr {$repair_func_hold ? "yes" : "no"}], shift hold [expr {$repair_shift_hold ? "yes" : "no"}]"
 
-repair_timing -setup -setup_margin $eco_setup_margin -max_passes 400 \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal
-report_figures "func setup, sizing"
+if {$repair_slews} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    report_figures "func repair_design"
+}
 
-repair_timing -setup -setup_margin $eco_setup_margin -max_passes 400 \
-    -skip_buffer_removal
-report_figures "func setup, buffers"
+if {$repair_setup} {
+    repair_timing -setup -setup_margin $eco_setup_margin -max_passes 400 \
+        -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    report_figures "func setup, sizing"
 
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
-report_figures "func hold"
+    repair_timing -setup -setup_margin $eco_setup_margin -max_passes 400 \
+        -skip_buffer_removal
+    report_figures "func setup, buffers"
+}
+
+if {$repair_func_hold} {
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
+    report_figures "func hold"
+}
 
 # Shift hold
-read_mode shift
-report_shift_figures "shift before"
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
-report_figures "shift hold"
+if {$repair_shift_hold} {
+    read_mode shift
+    report_shift_figures "shift before"
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
+    report_figures "shift hold"
+}
 
 # Func setup once more, after the shift-mode buffers. The nets that the
 # repairs made have no parasitics here until the reroute.
@@ -219,7 +247,7 @@ read_mode func
 report_figures "func after repair"
 
 lassign [slack_figures max slow] setup_worst
-if {$setup_worst < 0} {
+if {$repair_setup && $setup_worst < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin -max_passes 400 \
         -skip_buffering -skip_gate_cloning -skip_buffer_removal
     report_figures "func setup, sizing again"

@@ -8,9 +8,9 @@
 # sameness for every pair that it may use before it swaps anything.
 #
 # Setup and slews take the cells of the failing paths one Vt faster (RVT to
-# LVT, LVT to SLVT), hold takes the cells of its failing paths one Vt slower
-# (SLVT to LVT, LVT to RVT) where their setup and slews allow, in both modes
-# at both corners. Every swap is kept only if no check that it touches gets
+# LVT, LVT to SLVT), setup the capture register last, and hold takes the
+# cells of its failing paths one Vt slower (SLVT to LVT, LVT to RVT) where
+# their setup and slews allow, in both modes at both corners. Every swap is kept only if no check that it touches gets
 # worse than its margin.
 
 source $::env(PROJECT_ROOT)/flow/settings.tcl
@@ -254,8 +254,12 @@ proc swap_vt {inst to} {
 }
 
 # Cells on the data path of a path end, with the delay of their arc and the
-# arc's output pin, the slowest first
-proc path_cells {path_end} {
+# arc's output pin, the slowest first. With capture set, the capture
+# register follows last with its data pin, since a faster Vt shortens its
+# setup time: in route-13 the capture register of u_allocator/write_rows[1]
+# in LVT left setup at -0.66 ps with every cell before it in SLVT, and in
+# SLVT the path reads +3.43 ps with 86 ps of hold at FF.
+proc path_cells {path_end {capture 0}} {
     set cells {}
     set points [get_property $path_end points]
     # The path starts at the launch register's output. The register is
@@ -282,7 +286,16 @@ proc path_cells {path_end} {
         }
         set previous_arrival $arrival
     }
-    return [lsort -real -decreasing -index 1 $cells]
+    set cells [lsort -real -decreasing -index 1 $cells]
+    if {$capture} {
+        set end_pin [get_property $path_end endpoint]
+        set end [sta::sta_to_db_pin $end_pin]
+        if {$end ne "NULL" && $end ne "" && ![catch {$end getInst} end_inst]
+            && [[$end_inst getMaster] isSequential]} {
+            lappend cells [list $end_inst -1.0 $end_pin]
+        }
+    }
+    return $cells
 }
 
 # Worst path to an endpoint, found afresh, since a swap invalidates the
@@ -377,7 +390,7 @@ proc repair_setup {label} {
             continue
         }
         set slack [get_property $path_end slack]
-        foreach cell [path_cells $path_end] {
+        foreach cell [path_cells $path_end 1] {
             if {$slack >= $vt_setup_margin} {
                 break
             }

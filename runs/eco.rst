@@ -12,9 +12,12 @@ session repairs nothing and the third copies the database to
 ``5_4_eco.odb`` unchanged. Otherwise the second session repairs slews,
 setup and hold on the extracted parasitics, legalizes only the cells that
 the repair added or changed, and routes only the nets that those cells
-touch. A net that the repair changes loses its extraction and is estimated
-from its own incremental global route, which detours round the SRAMs as
-the router does. For the route every other routed net is held: it is made
+touch. A net that the repair changes loses its extraction and is timed on
+the placement estimate, which crosses the SRAMs that the router detours
+round, so before the repair every signal net on a func setup path within
+10 ps of failing at SS whose extraction exceeds its placement estimate by
+a fifth and 1 fF is held (dont-touch) with its cells and keeps its
+extraction. For the route every other routed net is held: it is made
 special for the route and carries a copy of its wire as special wiring,
 which the router keeps as fixed shapes, and it gets its own wire back
 afterwards. The second session writes ``5_4_eco_routed.odb`` and the lists
@@ -58,7 +61,6 @@ report     ``reports/5_4_eco_rN.rpt``                    timing report of each r
 report     ``reports/5_4_route1_drc.rpt``                router markers after the first route
 report     ``reports/5_4_route2_drc.rpt``                router markers after the second route
 report     ``reports/5_4_antennas.rpt``                  antenna check after the reroute
-report     ``reports/5_4_congestion_start.rpt``          global route before the repair
 report     ``reports/5_4_congestion.rpt``                incremental global route
 log        ``logs/5_4_route1_maze.log``, ``route2``      router maze logs
 =========  ============================================  ==============================
@@ -200,13 +202,11 @@ The steps, in order:
    rules and read the SPEF into each corner on its own (``read_spef
    -corner``). The worst fast hold path is then timed at both corners, and
    the stage stops unless its fast arrival is the shorter.
-#. ``global_route -allow_congestion`` afresh, since the routes that the
-   database keeps miss pins of nets made after the global-route stage
-   (``RSZ-0074`` on ``net9433`` of ``route-13``), then
-   ``global_route -start_incremental -allow_congestion`` and
-   ``estimate_parasitics -global_routing``, whose figures the SPEF then
-   replaces on every net that it holds; a net that a repair changes later
-   is estimated again from its incremental global route. Then
+#. The signal nets on func setup paths within 10 ps of failing at SS are
+   read on the placement estimate and on the extraction, and those that
+   extract more than a fifth and 1 fF heavier are held with their cells,
+   together with what an earlier round named.
+#. ``global_route -start_incremental -allow_congestion``, then
    ``repair_design`` (slew and load margins of 10%), setup repair by sizing
    only, setup repair with buffers, and hold repair, all on func with a
    setup margin of 5 ps and a hold margin of 8 ps.
@@ -235,9 +235,8 @@ The steps, in order:
 The SDC helper that ``func.sdc`` and ``shift.sdc`` source refuses a second
 input delay with a reference pin on a port, and keeps that record in Tcl,
 so the stage clears the record together with the timer. The SPEF read in
-steps 3 and 4 is the one from before the repair, read over a new global
-route estimate, so the nets that the repair made have that estimate and
-the nets that it reconnected keep their old extraction until the reroute.
+the shift and second func steps is the one from before the repair, so the
+nets that the repair made have no parasitics there until the reroute.
 
 A special box is read by the router as a centre line and a width, so each
 box is laid along a side of even length. A patch of 18 by 3 nm, which the
