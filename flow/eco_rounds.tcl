@@ -117,8 +117,11 @@ proc eco_round_state {} {
         set channel [open $file]
         set saved [read $channel]
         close $channel
-        if {[dict get $saved round] != $round - 1} {
-            error "eco: [file tail $file] was written by round [dict get $saved round], not round [expr {$round - 1}]"
+        # A round that ends the stage writes the state once, and the rounds
+        # after it read it as it stands
+        set written [dict get $saved round]
+        if {$written >= $round || (![dict get $saved done] && $written != $round - 1)} {
+            error "eco: [file tail $file] was written by round $written, not round [expr {$round - 1}]"
         }
         set state [dict merge $state $saved]
         dict set state round $round

@@ -10,9 +10,9 @@ first session extracts it. If no check fails there (setup at SS, hold at
 FF and SS in both modes, slews and loads at both corners), the second
 session repairs nothing and the third copies the database to
 ``5_4_eco.odb`` unchanged. Otherwise the second session repairs slews,
-setup and hold on the extracted parasitics, legalizes only the cells that
-the repair added or changed, and routes only the nets that those cells
-touch. A net that the repair changes loses its extraction and is timed on
+setup and hold on the extracted parasitics, each only where its check
+fails there, legalizes only the cells that the repair added or changed,
+and routes only the nets that those cells touch. A net that the repair changes loses its extraction and is timed on
 the placement estimate, which crosses the SRAMs that the router detours
 round, so before the repair every signal net on a func setup path within
 10 ps of failing at SS whose extraction exceeds its placement estimate by
@@ -206,15 +206,18 @@ The steps, in order:
    read on the placement estimate and on the extraction, and those that
    extract more than a fifth and 1 fF heavier are held with their cells,
    together with what an earlier round named.
-#. ``global_route -start_incremental -allow_congestion``, then
-   ``repair_design`` (slew and load margins of 10%), setup repair by sizing
-   only, setup repair with buffers, and hold repair, all on func with a
-   setup margin of 5 ps and a hold margin of 8 ps.
-#. Shift hold. ``sta::clear_sta`` drops the constraints and parasitics,
-   ``shift.sdc`` and the SPEF are read again, output hold is counted and
-   then taken out of the repair, and hold is repaired.
-#. Func again, the same way, to see that the shift buffers left setup
-   alone. A sizing pass follows if setup fails.
+#. ``global_route -start_incremental -allow_congestion``, then each repair
+   whose check fails on the extraction, and only those: ``repair_design``
+   (slew and load margins of 10%) for slews and loads, setup repair by
+   sizing only and then with buffers for func setup, and hold repair for
+   func hold, on func with a setup margin of 5 ps and a hold margin of
+   8 ps.
+#. Shift hold, where it fails. ``sta::clear_sta`` drops the constraints
+   and parasitics, ``shift.sdc`` and the SPEF are read again, output hold
+   is counted and then taken out of the repair, and hold is repaired.
+#. Func again, the same way, to see that the other repairs left setup
+   alone. Where setup failed on the input, a sizing pass follows if setup
+   fails here.
 #. Every cell that the repair did not add, move or resize is locked,
    ``detailed_placement`` moves the rest, and the cells are unlocked.
    ``global_route -end_incremental -allow_congestion`` routes the dirty nets.
