@@ -10,8 +10,8 @@ edge, and the scan ports on the south edge. Inside are 14 SRAM macros
 and about 100,000 standard cells, routed on M2 to M7, with the supply
 brought out as straps on M9. The pins, packet formats and registers are
 given in "Baikal-RPB interface". This note covers what the chip around the
-block must provide, with the figures of the latest layout, run ``route-13``,
-and of its sign-off run (``sign-8`` in the run table).
+block must provide, with the figures of the latest layout, run ``route-14``,
+and of its sign-off run (``sign-9`` in the run table).
 
 The block is not signed off yet. Its outline, pins, supply straps and
 constraints are ready for the chip floorplan, its GDS passes the routing,
@@ -26,16 +26,16 @@ still misses (see Known limitations).
      - Source
    * - Outline
      - 353.268 x 196.56 um (69,438 um2), core inset by 2.16 um
-     - final database of ``route-13``
+     - final database of ``route-14``
    * - Macros
      - 6 ``fakeram7_256x256``, 4 ``fakeregfile_128x64``, 4 ``fakeram7_256x32``
      - netlist
    * - Standard cells
-     - 101,321, taps, fillers and decaps aside
-     - final database of ``route-13`` (Vt mix check)
+     - 101,210, taps, fillers and decaps aside
+     - final database of ``route-14`` (Vt mix check)
    * - Power, workload run at TT
      - 165.7 mW, of which 103.8 mW in the SRAMs (an estimate, see below)
-     - sign-off run on ``route-13``
+     - sign-off run on ``route-14``
 
 The power is taken from the activity of the bench's workload run, which has
 no cell delays, so glitch power is left out.
@@ -77,19 +77,19 @@ crossing between them is made inside the block.
 The block was timed with these uncertainties, so jitter and chip-level skew
 beyond them are not covered. The port budgets below count from each clock's
 mean arrival at the block's registers, measured from the edge at its pin.
-The sign-off run on ``route-13`` gives these means (midway between the
+The sign-off run on ``route-14`` gives these means (midway between the
 early and the late arrival); the pclk roots are delayed to about the
 ``core_clk`` mean, for shift mode:
 
 ================  ==========  ==========  ==========
 Clock             SS (ps)     TT (ps)     FF (ps)
 ================  ==========  ==========  ==========
-``core_clk``      262.4       211.3       185.3
+``core_clk``      262.3       211.3       185.3
 ``pclk0``         266.3       207.2       175.2
 ``pclk1``         265.9       207.0       175.0
 ``pclk2``         257.4       201.4       171.3
-``pclk3``         253.6       197.9       167.9
-``test_clk``      262.2       210.7       184.3
+``pclk3``         253.6       198.0       167.9
+``test_clk``      262.2       210.7       184.2
 ================  ==========  ==========  ==========
 
 The trees themselves are described in "Clock trees and skew schedule",
@@ -254,7 +254,7 @@ A weaker driver or a larger load at chip level takes time from the block's
 side. In ``func`` mode ``scan_en`` is held at 0.
 
 An input must reach the pin no later than its maximum after the mean
-arrival. At SS in ``route-13`` that is 262.4 + 423 = 685.4 ps after the
+arrival. At SS in ``route-14`` that is 262.3 + 423 = 685.3 ps after the
 ``core_clk`` edge enters its pin for ``xbar_data``. The minimum of 0 means
 that the data must not change at the pin before that mean, which at FF is
 185.3 ps after the edge enters the pin. A crossbar register clocked from the
@@ -324,7 +324,7 @@ and the M9 straps keep the count and pitch above.
 
 The block's share of static IR drop is 3% on each rail, measured from its M9
 straps. The drop in the chip grid up to the straps adds to it. The sign-off
-run on ``route-13`` gives 1.48% (10.4 mV) on ``VDD``, worst at a buffer of
+run on ``route-14`` gives 1.48% (10.3 mV) on ``VDD``, worst at a buffer of
 the west strip's clock tree by the west edge, and 1.09% (7.66 mV) on
 ``VSS``, worst at ``u_meta_a1``, so the share is met with room for the chip grid
 (on the platform's stock grid, ``route-5`` read 6.98% on ``VSS``).
@@ -336,7 +336,7 @@ While shifting, the tester clock (``test_clk``) drives all five clock pins
 in phase and ``scan_en`` is held at 1. ``scan_en`` is also the test enable
 of every clock gate, which lets the gated FIFO entries shift. Every flop
 except the synchronizer stages is a scan flop, on one of 16 chains, and no
-chain crosses a domain. In ``route-13`` the chains are:
+chain crosses a domain. In ``route-14`` the chains are:
 
 ================================  ============  ======  ================
 Chains                            Clock (func)  Length  ``scan_out``
@@ -348,7 +348,7 @@ Chains                            Clock (func)  Length  ``scan_out``
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Data comes out of a
 chain inverted when its length is odd, as the scan shift simulation of the
-final netlist of ``route-13`` showed for all 16 chains. A full load takes
+final netlist of ``route-14`` showed for all 16 chains. A full load takes
 1,714 shift cycles, 17.1 us at 100 MHz.
 
 Each ``pclkN`` tree has a chain of buffers at its root that brings its
@@ -360,7 +360,7 @@ as port clock latency in the timing models.
 The constraints assume that the five clock pins see the test clock at the
 same time. Skew between them at chip level moves the port slices against
 the rest of the block and changes the hold at the ports, where shift mode
-has 6.7 ps of hold slack at FF in ``sign-8``. Only
+has 1.5 ps of hold slack at FF in ``sign-9``. Only
 shifting is timed. A capture with ``scan_en`` low under the test clock has
 no mode of its own in the constraints.
 
@@ -375,25 +375,16 @@ the kit's cells. These figures rest on those views and are estimates:
 - Every slack at SS and FF on a path that starts or ends at an SRAM pin. No
   port budget is among them, because every input is registered and every
   output comes from a register.
-- The 103.7 mW of SRAM power in the figures above, and so the total power.
+- The 103.8 mW of SRAM power in the figures above, and so the total power.
 - The IR drop, whose current map contains that SRAM power.
 
 Known limitations
 -----------------
 
-The sign-off run on ``route-13`` failed, and the miss below stands in the
-project's pending list with its figure.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Figure (``route-13``)
-     - Effect at chip level
-   * - Slack
-     - Setup -18.5 ps at SS in func on one path inside the block, from
-       ``u_config/tx_enable[0]`` to ``u_allocator/write_rows[1]``
-     - Inside the block. At SS ``core_clk`` has no margin on that path.
-
-The cause and the tool's lines are in the run record, "Layout of the timer
-mend (route-13)".
+The sign-off run on ``route-14`` (``sign-9``) failed no check of the
+layout. Setup at SS in func has 0.4 ps of slack and hold at FF 1.5 ps, so
+the block keeps no margin of its own beyond the constraints'
+uncertainties. The project's own clock report still places six SRAM clock
+pins 15.2 to 22.1 ps early at SS against its 15 ps tolerance; that report
+is not part of sign-off (run record, "Layout of the setup mend
+(route-14)").

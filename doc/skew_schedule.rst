@@ -25,7 +25,7 @@ Domains
 Registers are the flop clock pins of a clock, gated flops included, and the
 SRAM clock pins are counted apart as a scheduled group. The clock gates are
 ICGx1 cells, one per FIFO entry, and they are tree cells, not sinks. The
-counts come from the clock report on the final database of ``route-13``.
+counts come from the clock report on the final database of ``route-14``.
 
 .. list-table::
    :header-rows: 1

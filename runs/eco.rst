@@ -564,8 +564,9 @@ implant layers. ``flow/eco_vt.tcl`` swaps cells between the two:
   obstructions (92 pairs, all alike);
 - on extracted parasitics, with both corners loaded, it takes the slowest
   cells of each path that misses setup by less than 5 ps to SLVT, one at a
-  time, keeping a swap only if the path gains and hold through the cell
-  stays above 3 ps or no worse;
+  time, then the launch register and last the capture register, keeping a
+  swap only if the path gains, hold through the cell stays above 3 ps or
+  no worse, and a register's own setup and hold keep their margins;
 - it takes the driver of each pin over its slew limit at SS to SLVT;
 - it takes the fastest SLVT cells of each path under 3 ps of hold margin,
   at FF and SS in func and in shift, back to LVT, keeping a swap only if
@@ -692,3 +693,41 @@ hold before its swaps as sign-off does, -7.59 ps at FF on 19 endpoints and
 shift, +3.01 ps at FF in func and +5.10 ps setup, with 77 swaps (67 from
 LVT to RVT, 8 to SLVT, 2 back to LVT) and all 209,056 wires and places
 kept.
+
+Rounds on route-13's database (``eco-8``, ``route-14``)
+--------------------------------------------------------
+
+``eco-8`` ran the stage's rounds as of commit 40b92fc, which repaired
+every check once any failed, on ``route-13``'s ``5_3_vt_swap.odb``. Figures
+of its first round from ``reports/5_4_eco_steps.rpt`` (own extraction, ps):
+
+==============================  =========  ========  ========  ========
+Step                            Setup SS   Hold FF   Hold SS   Slews SS
+==============================  =========  ========  ========  ========
+before                          -0.66      +3.09     +13.02    3 over
+``repair_design``               -0.66      +3.09     +13.02    0
+setup, sizing                   -19.91     +3.09     +13.02    0
+setup, buffers                  -18.97     +3.09     +13.02    0
+func hold (111 buffers)         -18.97     +8.01     +24.68    0
+after repair, stale wires       -9.72      +8.01     +24.68    0
+sizing again                    +1.28      +8.01     +24.68    0
+after the reroute               -8.21      +6.73     +24.68    0
+==============================  =========  ========  ========  ========
+
+Its sizing pass made no move and still ended 19 ps worse than it began. A
+probe session that repeated the pass on the same input read the held nets
+at their extraction throughout; the worst path after it gave 52.4 ps to
+``rebuffer18203`` and the 100 um net before it, against 36.2 ps in
+``sign-8``. That the pass left that net on the placement estimate after a
+move that it tried and undid is the likely reading; it was not checked.
+Without the held nets the same pass read +8.7 ps, as in ``route-13``. The
+round
+touched 308 nets, 7 of which routed more than a fifth heavier than
+estimated, and it was dropped for its setup, so ``5_3_vt_swap.odb`` stood.
+
+``route-14`` ran the stage as it now stands on the Vt swap stage's new
+output (setup +0.60 ps, hold +3.09 ps at FF, 3 slews over at SS). Only
+slews failed, so its one round ran ``repair_design`` alone (19 buffers),
+routed 38 nets to no marker, read setup +0.39 ps, hold +1.47 ps at FF and
+no slew over after the reroute, was kept, and ended the stage
+(``closure.rst``, "Layout of the setup mend (route-14)").

@@ -52,6 +52,10 @@ tree-3    (cc)     6      SRAM clocks                                           
 route-13  (cc)     6      buffer ECO, final   -18.5     -0.02     +6.7   0         0           91,273   348.9 x 192.2  16,763
 sign-8    (cc)     6      sign-off            -18.5     -0.02     +6.7   0         0           91,273   348.9 x 192.2  16,763
 eco-7     (cc)     6      buffer ECO          -8.8      -0.01     +8.0             0           91,273   348.9 x 192.2
+eco-8     (dd)     6      buffer ECO          -8.2      -0.01     +6.7             0           91,273   348.9 x 192.2
+route-14  (dd)     6      buffer ECO, final   +0.4      0         +1.5   0         0           91,273   348.9 x 192.2  16,755
+sign-9    (dd)     6      sign-off            +0.4      0         +1.5   0         0           91,273   348.9 x 192.2  16,755
+sign-10   (dd)     6      sign-off            +0.4      0         +1.5   0         0           91,273   348.9 x 192.2  16,755
 ========  =======  =====  ==================  ========  ========  =====  ========  ==========  =======  =============  ==========
 
 (a) The RTL of commit 183cd02 with ``FIFO_DEPTH`` 8, before the flow
@@ -219,6 +223,18 @@ sign-off's. ``eco-7``: a second round of the buffer ECO stage's three
 sessions on ``route-13``'s ``5_4_eco.odb`` (``ECO_DB``), eight threads, in
 a folder of its own; WNS and hold are its figures after the reroute on its
 own extraction. It is not part of the flow.
+
+(dd) ``eco-8``: the buffer ECO stage's rounds of commit 40b92fc on
+``route-13``'s ``5_3_vt_swap.odb``, twelve threads, stopped in its second
+round; WNS and hold are its first round's figures after the reroute, on its
+own extraction, and that round was dropped. ``route-14``: ``make signoff
+RECORD=--record`` on commit 10b46c2 on 12 threads in a copy of
+``route-13``'s build folder, which redid the Vt swap stage, the buffer ECO
+stage, the final stage and GDS; every stage up to detailed routing is
+``route-13``'s. WNS and hold of ``route-14`` are the buffer ECO stage's
+figures after its reroute, ``sign-9``'s are sign-off's. ``sign-10``:
+``signoff run --record`` again on ``route-14``'s build, with the pending
+row of ``route-13``'s setup miss removed (``closure.rst``).
 
 The area column is the standard-cell area that the hold-buffer check
 counts, given from ``route-8`` on.

@@ -2,9 +2,9 @@
 
 Baikal-RPB is the zero-copy transmit buffer and replay engine of one PCIe switch station, in ASAP7. TLPs arrive from the switch crossbar on a 512-bit write channel in `core_clk` (1.0625 GHz) and are stored once, as linked 64-byte cells, in three banks of two 256x256 SRAMs. Four x4 ports, each in its own asynchronous 1.0 GHz `pclkN`, read them out through per-port FIFOs, add sequence numbers and LCRC, and replay them on NAK or timeout. A TLP stays in place until its port acknowledges it, so a replay is a second read, not a copy.
 
-![Routed layout of run route-13, drawn from its final DEF by flow/layout_image.py: the six bank SRAMs in three mirrored columns, the metadata and ring columns, the standard-cell density in grey, M6 signal wires in blue and long M4 and M5 signal wires in orange](doc/images/layout_routed.png)
+![Routed layout of run route-14, drawn from its final DEF by flow/layout_image.py: the six bank SRAMs in three mirrored columns, the metadata and ring columns, the standard-cell density in grey, M6 signal wires in blue and long M4 and M5 signal wires in orange](doc/images/layout_routed.png)
 
-**Status.** The block is not signed off. The last layout and sign-off are run `route-13` and its sign-off run `sign-8`: `make signoff RECORD=--record` on 12 threads from an empty build folder on commit 99d4cff, which carries the replay timer mend of 8a3ac2f, the west strip's tree kept west of bank 0, the buffer ECO stage's slew step and the pclk root count of 460 (`runs/closure.rst`, "Layout of the timer mend (route-13)"). `sign-8` gave SIGNOFF FAIL with 25 checks passed. The one check that the layout fails is slack: setup -18.5 ps at SS on one endpoint, `u_config/tx_enable[0]` to `u_allocator/write_rows[1]`, left by the buffer ECO stage's reroute of a net across bank 0. Hold passes (+6.7 ps at FF in both modes), and so do the clocks check (`core_clk` port skew 25.2 ps at SS, limit 47.05) and the electrical check (worst slew 317.0 ps at SS, limit 320); those two failed in `sign-8` only because their pending rows from `sign-7` were still listed, and the rows are now removed. The own clock report passes insertion (319.6 ps at SS) and skew (62.8 ps at SS) and fails six SRAM clock pins that sit 15.2 to 22.1 ps early at SS. The table below gives `route-13`'s and `sign-8`'s figures where its run column names them.
+**Status.** The block is signed off: SIGNOFF PASS in `sign-10`. The last layout is run `route-14`: `make signoff RECORD=--record` on 12 threads on commit 10b46c2, in a copy of `route-13`'s build folder, so that the content stamps redid the Vt swap stage, the buffer ECO stage, the final stage and GDS, and kept `route-13`'s stages up to detailed routing (commit 99d4cff, whose RTL and flow up to that stage are those of 10b46c2). The Vt swap stage now tries a failing path's capture register, and the buffer ECO stage runs in rounds that are each judged on the extraction of their own route, holds the nets that the placement estimate misjudges and repairs only what fails (`runs/closure.rst`, "Layout of the setup mend (route-14)"). Its sign-off run `sign-9` passed 27 checks and failed only slack, on the pending row of `route-13`'s setup miss, which no longer fails: setup is +0.4 ps at SS and hold +1.5 ps at FF. `sign-10`, the same `signoff run --record` on `route-14`'s build with that row removed from `signoff/pending`, gave SIGNOFF PASS with 28 checks passed. The own clock report passes insertion (319.6 ps at SS) and skew (62.8 ps at SS) and fails six SRAM clock pins that sit 15.2 to 22.1 ps early at SS. The table below gives `route-13`'s figures for the stages that `route-14` kept, and `route-14`'s and `sign-9`'s for the rest, as its run column names them.
 
 
 ## Targets and results
@@ -13,12 +13,12 @@ Each figure names its run; `runs/runs.rst` gives each run's commit and `runs/` i
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cells written per 1000 core cycles, credits held | 1000 | 1000 | bench `workload`, `sign-8` |
-| beats per 1000 port cycles, lowest port | 1000 | 1000 | bench `workload`, `sign-8` |
-| cut-through, accepted cell to first beat | at most 12,000 ps | 7,773 ps | bench `latency`, `sign-8` |
-| 272-byte TLPs, lowest port | at least 903 permille | 903 permille | bench `rate272`, `sign-8` |
-| coverage, lines and branches | 90% each | 100% and 100% | `sign-8` |
-| mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 19 of 20; every survivor has a written reason (`runs/bench.rst`) | `sign-8` |
+| cells written per 1000 core cycles, credits held | 1000 | 1000 | bench `workload`, `sign-9` |
+| beats per 1000 port cycles, lowest port | 1000 | 1000 | bench `workload`, `sign-9` |
+| cut-through, accepted cell to first beat | at most 12,000 ps | 7,773 ps | bench `latency`, `sign-9` |
+| 272-byte TLPs, lowest port | at least 903 permille | 903 permille | bench `rate272`, `sign-9` |
+| coverage, lines and branches | 90% each | 100% and 100% | `sign-9` |
+| mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 19 of 20; every survivor has a written reason (`runs/bench.rst`) | `sign-9` |
 | outline | die at most 69,500 um2, 1.8 to 1 at 52% | 353.268 x 196.560 um (69,438 um2), core 348.948 x 192.240 um, 52.0% after the scan swap | `route-6` |
 | cells at synthesis | planned about 50,000 | 91,273 at `FIFO_DEPTH` 6 (`doc/plan.rst` gives each unit of `route-5`) | `route-13` |
 | setup after detailed placement (SS, ideal clocks) | 0 | +2.5 ps | `route-13` |
@@ -27,25 +27,25 @@ Each figure names its run; `runs/runs.rst` gives each run's commit and `runs/` i
 | global-route overflow | none | 0 | `route-13` |
 | setup and hold at global route after repair (SS, FF) | 0 | -22.3 ps on 5 endpoints, hold +7.7 ps, after -143.4 ps on 734 endpoints and hold -21.4 ps before repair | `route-13` |
 | detailed-route markers | none | 0 after 7 rounds (39,520 after the first) | `route-13` |
-| setup, signoff, func (SS) | 0 | -18.5 ps on 1 of 47,068 endpoints | `sign-8` |
-| hold, signoff, func (FF) | 0 | +6.7 ps | `sign-8` |
-| hold, signoff, shift (SS, FF) | 0 | +21.5 ps at SS, +6.7 ps at FF | `sign-8` |
-| routing, signoff | no marker | pass, no marker | `sign-8` |
-| DRC, signoff | none | pass, no judged marker | `sign-8` |
-| LVS, signoff | no short or open | pass | `sign-8` |
-| IR drop, static, signoff | at most 3% | 1.48% VDD (10.4 mV), 1.09% VSS (7.66 mV) | `sign-8` |
-| power, signoff (TT, workload) | none set | 165.7 mW | `sign-8` |
-| core_clk port skew, signoff | at most 47.05 ps | 25.2 ps at SS, 26.4 ps at TT, 30.5 ps at FF, none of 615 port registers over | `sign-8` |
-| slew, signoff (SS) | at most 320 ps; clock pins 60 ps at TT | 317.0 ps, none over; clock pins 52.7 ps at TT, none over | `sign-8` |
-| insertion delay, core_clk (own clock report) | at most 350 ps | 319.6 ps at SS | `route-13` final |
-| skew within a domain (own clock report) | at most 80 ps | core_clk 62.8 ps at SS, 41.8 ps at FF | `route-13` final |
-| hold-buffer area (own check) | at most 10% of standard-cell area, hold clean at SS and FF in both modes | 2.85% (6,543 buffers, 477.0 of 16,763 um2); hold clean at sign-off | `route-13` final, `sign-8` |
-| Vt mix (own check) | at most 25% SLVT | SLVT 14.9%, LVT 85.1%, RVT 23 cells | `route-13` final |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack failed (setup), clocks and electrical failed only on their stale pending rows | `sign-8` |
+| setup, signoff, func (SS) | 0 | +0.4 ps, `u_config/tx_enable[0]` to `u_bank0_lo` `addr_in[6]` | `sign-9` |
+| hold, signoff, func (FF) | 0 | +1.5 ps, at `u_bank0_hi` `wd_in[124]` | `sign-9` |
+| hold, signoff, shift (SS, FF) | 0 | +7.2 ps at SS, +1.5 ps at FF | `sign-9` |
+| routing, signoff | no marker | pass, no marker | `sign-9` |
+| DRC, signoff | none | pass, no judged marker | `sign-9` |
+| LVS, signoff | no short or open | pass | `sign-9` |
+| IR drop, static, signoff | at most 3% | 1.48% VDD (10.3 mV), 1.09% VSS (7.66 mV) | `sign-9` |
+| power, signoff (TT, workload) | none set | 165.7 mW | `sign-9` |
+| core_clk port skew, signoff | at most 47.05 ps | 25.2 ps at SS, 26.5 ps at TT, 30.6 ps at FF, none of 615 port registers over | `sign-9` |
+| slew, signoff (SS) | at most 320 ps; clock pins 60 ps at TT | 317.2 ps, none over; clock pins 52.7 ps at TT, none over | `sign-9` |
+| insertion delay, core_clk (own clock report) | at most 350 ps | 319.6 ps at SS | `route-14` final |
+| skew within a domain (own clock report) | at most 80 ps | core_clk 62.8 ps at SS, 41.9 ps at FF | `route-14` final |
+| hold-buffer area (own check) | at most 10% of standard-cell area, hold clean at SS and FF in both modes | 2.80% (6,432 buffers, 468.9 of 16,755 um2); hold clean at sign-off | `route-14` final, `sign-9` |
+| Vt mix (own check) | at most 25% SLVT | SLVT 14.9%, LVT 85.1%, RVT 23 cells | `route-14` final |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (`sign-9` failed only on the stale pending row of `route-13`'s setup miss) | `sign-10` |
 
 ## Skew schedule
 
-The schedule holds no offset: every group is planned at its domain's mean, and the pclk roots are delayed to the `core_clk` mean for shift mode. `doc/skew_schedule.rst` derives it, and `doc/skew_schedule_table.rst` (generated by `scripts/skew_table.py` from the clock report, `make skew-table CLOCK_RUN=route-13`) gives each group's reason. The routed latencies below are those of `route-13`. Every group but the SRAM pins lands within 15 ps of plan at both corners, the crossbar input group 12.0 ps late at FF and 9.9 ps at SS. Six SRAM pins sit 15.2 to 22.1 ps early at SS (`u_meta_a0`'s rclk by 22.1 ps), and all 18 are within 15 ps at FF, the corner at which their feeds are sized. The schedule holds no offset on the evidence of the path reports in `runs/skew_offsets.rst`.
+The schedule holds no offset: every group is planned at its domain's mean, and the pclk roots are delayed to the `core_clk` mean for shift mode. `doc/skew_schedule.rst` derives it, and `doc/skew_schedule_table.rst` (generated by `scripts/skew_table.py` from the clock report, `make skew-table CLOCK_RUN=route-14`) gives each group's reason. The routed latencies below are those of `route-14`, the same as `route-13`'s to 0.1 ps. Every group but the SRAM pins lands within 15 ps of plan at both corners, the crossbar input group 12.0 ps late at FF and 9.9 ps at SS. Six SRAM pins sit 15.2 to 22.1 ps early at SS (`u_meta_a0`'s rclk by 22.1 ps), and all 18 are within 15 ps at FF, the corner at which their feeds are sized. The schedule holds no offset on the evidence of the path reports in `runs/skew_offsets.rst`.
 
 | group | clock | mode | pins | planned FF / SS (ps) | mean FF / SS (ps) | within 15 ps FF / SS |
 |---|---|---|---|---|---|---|
@@ -67,7 +67,7 @@ The schedule holds no offset: every group is planned at its domain's mean, and t
 
 ## Hold-buffer result
 
-On `route-13`'s final database, hold buffers take 2.85% of the standard-cell area (6,543 buffers, 477.0 of 16,763 um2, by `scripts/check_hold_area.py`), against a limit of 10%, and `sign-8` reads hold clean: +6.7 ps at FF in func and in shift.
+On `route-14`'s final database, hold buffers take 2.80% of the standard-cell area (6,432 buffers, 468.9 of 16,755 um2, by `scripts/check_hold_area.py`), against a limit of 10%, and `sign-9` reads hold clean: +1.5 ps at FF in func and in shift, +7.2 ps at SS in shift.
 
 ## Hand-off views
 
@@ -173,31 +173,37 @@ The abstract obstructs every layer that holds a shape over the whole block, so M
 
 ## Pin order
 
-`doc/pin_order.rst` gives the pin order on every edge as placed, and the crossbar and port owners adopt it: the crossbar channel on the west edge, data bits 255:0 over the south half and 511:256 over the north half in bit order with the control pins between, the four port slices on the east edge with port 0 to the north, each `pclkN` and its reset inside its port's slice, `core_clk` and `core_rst_n` on the north edge and the scan ports on the south edge. It is generated from the database by `make pin-order` (from `route-6`'s placement), and `make check-pin-order` fails when the database and the table differ; it passes on `route-13`'s final database. `doc/integration.rst` tells the chip team how to place the block: clocks, resets, budgets, supply and IR share, shift-mode clocking, and what rests on estimates.
+`doc/pin_order.rst` gives the pin order on every edge as placed, and the crossbar and port owners adopt it: the crossbar channel on the west edge, data bits 255:0 over the south half and 511:256 over the north half in bit order with the control pins between, the four port slices on the east edge with port 0 to the north, each `pclkN` and its reset inside its port's slice, `core_clk` and `core_rst_n` on the north edge and the scan ports on the south edge. It is generated from the database by `make pin-order` (from `route-6`'s placement), and `make check-pin-order` fails when the database and the table differ; it passes on `route-14`'s final database. `doc/integration.rst` tells the chip team how to place the block: clocks, resets, budgets, supply and IR share, shift-mode clocking, and what rests on estimates.
 
 ## Status
 
 Closed:
 
 - Specification, interface, review table and protocol models (`doc/`), and the RTL of every unit. After the freeze at 363e8c9 the allocator changed (2d7ebfa, 101479d), 2e3e5e6 mends the port's read-side-clear level and the replay timer, and 8a3ac2f keeps the replay timer stopped after a timeout until the replay's first TLP ends.
-- Testbench: thirteen cases in twelve runs pass. Three of them fail on the RTL before a mend: `stall_reset` and `replay_timer` before 2e3e5e6, and `replay_timeout_tlp` (two replay starts instead of one on every port) before 8a3ac2f. Coverage (100% of lines and branches) and mutants (26 of 30, 19 of 20) meet their bars in CI and in `sign-8`. Every mutant survivor has a written reason in `runs/bench.rst`. `sign-8` ran the bench of 99d4cff, without `replay_timeout_tlp`, which came in b509fda and passes in CI.
+- Testbench: thirteen cases in twelve runs pass. Three of them fail on the RTL before a mend: `stall_reset` and `replay_timer` before 2e3e5e6, and `replay_timeout_tlp` (two replay starts instead of one on every port) before 8a3ac2f. Coverage (100% of lines and branches) and mutants (26 of 30, 19 of 20) meet their bars in CI and in `sign-9`, which ran the bench of 10b46c2 with all thirteen cases. Every mutant survivor has a written reason in `runs/bench.rst`.
 - The outline is fixed at the frozen core (348.948 x 192.240 um), and the floorplan check holds it.
-- Routing, DRC, LVS and IR drop pass at sign-off (`sign-8`; IR drop 1.48% on VDD and 1.09% on VSS, against 3%).
-- Hold passes at sign-off (`sign-8`): +6.7 ps at FF in func and in shift, +21.5 ps at SS in shift.
-- Clocks and electrical pass at sign-off (`sign-8`): `core_clk` port skew 25.2 ps at SS, 26.4 ps at TT and 30.5 ps at FF (limit 47.05), clock slew 52.7 ps at TT (limit 60), worst slew 317.0 ps at SS (limit 320). The west strip's tree now stays west of bank 0, and the buffer ECO stage gives a driver that still breaks the slew limit on the extraction the smallest cell of its function that meets it (no driver needed it in `route-13`).
-- Own clock report on `route-13`: `core_clk` insertion 319.6 ps at SS (limit 350), skew 62.8 ps at SS and 41.8 ps at FF (limit 80), the crossbar input and output groups, the FIFO write sides, the port registers and the pclk roots (460 pins each, as planned) within 15 ps of plan.
+- Routing, DRC, LVS and IR drop pass at sign-off (`sign-9`; IR drop 1.48% on VDD and 1.09% on VSS, against 3%).
+- Slack passes at sign-off (`sign-9`): setup +0.4 ps at SS in func, `u_config/tx_enable[0]` to `u_bank0_lo`'s `addr_in[6]`; hold +1.5 ps at FF in func and in shift, +12.0 ps at SS in func and +7.2 ps at SS in shift. The endpoint that `route-13` missed, `u_allocator/write_rows[1]`, passes with its capture register in SLVT.
+- Clocks and electrical pass at sign-off (`sign-9`): `core_clk` port skew 25.2 ps at SS, 26.5 ps at TT and 30.6 ps at FF (limit 47.05), clock slew 52.7 ps at TT (limit 60), worst slew 317.2 ps at SS (limit 320).
+- Own clock report on `route-14`: `core_clk` insertion 319.6 ps at SS (limit 350), skew 62.8 ps at SS and 41.9 ps at FF (limit 80), the crossbar input and output groups, the FIFO write sides, the port registers and the pclk roots (460 pins each, as planned) within 15 ps of plan.
 - Flow in the project's own Tcl stages to GDS, with a content stamp per stage; `make handoff` builds and reads back every hand-off view; `doc/integration.rst` is written.
 - The flow's shift reading times every endpoint that sign-off times, and the delivered SDC reads without the sign-off command's helper.
-- Own scripts, each seen to fail on its bad input in `tests/cases/`: four-state reset check, utilization, hold-buffer area, Vt mix, pin order, floorplan and outline (in CI), scan shift simulation, clock report with its scheduled groups, the hand-off read-backs, the Vt swap stage's twin and wire checks (in CI) and the buffer ECO stage's route checks.
+- Own scripts, each seen to fail on its bad input in `tests/cases/`: four-state reset check, utilization, hold-buffer area, Vt mix, pin order, floorplan and outline (in CI), scan shift simulation, clock report with its scheduled groups, the hand-off read-backs, the Vt swap stage's twin and wire checks (in CI), the buffer ECO stage's route checks and its rounds' verdict (`make case-eco-round`, in CI).
 
 Open (each stands in `signoff/pending` with its figure; `runs/closure.rst` records the runs, `runs/eco.rst` the post-route stages):
 
-- Slack (`sign-8`): setup -18.5 ps at SS in func on one endpoint, `u_config/tx_enable[0]` to `u_allocator/write_rows[1]`. The Vt swap stage left it at -0.7 ps. The buffer ECO stage's repair read +6.4 ps on its estimate, but its reroute brought the net `u_allocator/_12743_`, which crosses bank 0's upper SRAM, back 2.1 fF heavier. A trial of a second round of the same stage on `route-13`'s database ended at -8.8 ps after its reroute, so the stage's estimate of nets across an SRAM column is what stands in the way.
-- Clock report (`route-13`): six SRAM clock pins 15.2 to 22.1 ps early at SS (limit 15), `u_meta_a0`'s rclk and wclk, `u_bank2_hi`, `u_meta_b0`'s rclk and wclk and `u_meta_b1`'s rclk. All 18 are within 15 ps at FF, where their feeds are sized.
+- Clock report (`route-14`): six SRAM clock pins 15.2 to 22.1 ps early at SS (limit 15), `u_meta_a0`'s rclk (22.1) and wclk (21.8), `u_bank2_hi` (19.9), `u_meta_b0`'s rclk and wclk and `u_meta_b1`'s rclk. All 18 are within 15 ps at FF, where their feeds are sized.
+
+Known weaknesses, not failing any check:
+
+- The margins are thin: setup +0.4 ps at SS and hold +1.5 ps at FF at sign-off (`sign-9`, `sign-10`), the hold at an SRAM input whose view is typical only.
+- The buffer ECO stage still times a net that it changes on the placement estimate; it holds the misjudged nets on near-failing setup paths and drops a round that routes worse, but it does not estimate a detour. The global route's estimate stopped `repair_design` with `RSZ-0074` and is not used.
+- `route-14` kept `route-13`'s stages up to detailed routing, whose global route had ended at -22.3 ps on 5 endpoints; a run from an empty build folder on 10b46c2 was not made.
+- `sign-10` is the `signoff` command run alone on `route-14`'s build after `make signoff` (`sign-9`); the own scripts ran once, in `sign-9`'s `make signoff`.
 
 ## Release 1.1
 
-Release 1.1 has not been made. The hand-off views below are still those of `route-5`, with the SDC of `route-9`; the hand-off of `route-13` has not been built.
+Release 1.1 has not been made. The hand-off views below are still those of `route-5`, with the SDC of `route-9`; the hand-off of `route-14` has not been built.
 
 ## Release 1.0
 
@@ -258,6 +264,8 @@ CI places without the placer's timing-driven passes (`GPL_TIMING_DRIVEN=0`), whi
 | `signoff` command | about 32 min | about 45 min |
 | own scripts, scan shift simulation and clock report with their bad inputs | about 27 min | about 22 min |
 | whole `make signoff` | about 4 h 40 min | 3 h 2 min |
+
+`route-14` redid only the stages after detailed routing in a copy of `route-13`'s folder: Vt swap 21 min 52 s, buffer ECO 24 min 28 s (one round at work, rounds 2 and 3 not needed), final stage and GDS 4 min 22 s, the `signoff` command 34 min 46 s and the own scripts about 26 min, with a CI rehearsal beside the buffer ECO stage.
 
 ## Make targets
 
